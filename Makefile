@@ -1,0 +1,32 @@
+SHELL := /bin/bash
+TOP := pipewort_chip
+CONFIG := signoff/pipewort.toml
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+STDCELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export TMPDIR := /tmp
+
+.PHONY: all models lint ci ci-signoff early signoff model-selftest
+
+all: place
+
+# SIMULATION MODELS
+# Standard cells are simulated from their Liberty functions; the clock gate has its own model in sim/.
+models: build/models/sg13g2_cells.v
+
+build/models/sg13g2_cells.v: $(STDCELL_LIB)
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(STDCELL_LIB); write_verilog -noattr $@"
+
+lint: models
+	verilator --lint-only -Wall -Wno-fatal --timing --timescale 1ns/1ps -f sim/kit_models.f $(RTL) --top-module $(TOP)
+
+# CONTINUOUS INTEGRATION
+ci: ci-signoff place early check-floorplan
+
+ci-signoff: models
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+
+early: place
+	signoff run $(CONFIG) --early build/flow/place.odb
+
+-include flow/flow.mk

@@ -1,0 +1,18 @@
+====
+Runs
+====
+
+Each row is one run of the flow. WNS and TNS are setup slack at the slow corner in the functional mode, hold is the worst hold slack at the fast corner, overflow is global-route overflow and area is standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)

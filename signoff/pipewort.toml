@@ -1,0 +1,44 @@
+include = "signoff/pipewort.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[timing.macro_pin]]
+name = ["u_pad_host_irq/pad", "u_pad_host_ack/pad", "u_pad_spi_miso/pad", "u_pad_test_scan_out_*/pad", "u_pad_test_bist_done/pad", "u_pad_test_bist_fail/pad"]
+reason = "The 10 pF board load of the specification is above the output pads' Liberty max_capacitance but inside their delay tables."
+
+[[inserted]]
+hold = { test_scan_en = 0 }
+ports = ["test_scan_in*", "test_scan_out*"]
+stage = "layout"
+reason = "Scan chains are stitched after placement; the RTL declares the scan ports with outputs tied low."
+
+[power]
+workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
