@@ -136,11 +136,11 @@ The target uses SPI mode 0, most significant bit first. A frame starts when
      - word address A, bit 15 first
      - word address A, bit 15 first
    * - 25 to 32
-     - word 0, bits 31 to 24
+     - data
      - dummy clocks, ``spi_mosi`` ignored
-   * - from 33
-     - ``spi_mosi`` carries word k (k = 0, 1, ...) on edges 25 + 32k to 56 + 32k, bit 31 first
-     - ``spi_miso`` carries word k, bit b on the edge 64 + 32k - b
+   * - from 25
+     - word k (k = 0, 1, ...) on ``spi_mosi`` at edges 25 + 32k to 56 + 32k, bit 31 first
+     - word k on ``spi_miso``, bit b sampled by the host at edge 64 + 32k - b
 
 Any other command makes the target ignore the rest of the frame. ``spi_mosi``
 is sampled on every rising edge. ``spi_miso`` is driven from the first rising
@@ -164,13 +164,13 @@ Handshake timing
 ----------------
 
 Each word crosses to the core clock by a request and acknowledge handshake
-(see Registers, bridge). The request for read word 0 is raised on edge 24,
+(see the control section of the specification). The request for read word 0 is raised on edge 24,
 and the request for word k + 1 about three edges after word k is loaded. The
 core serves a register access within 10 core cycles of the request. A window
 access waits in addition for the owning unit. Each word has a deadline:
 
-- read word 0 must be acknowledged 6 ``spi_sck`` periods after its request
-  (about 70 core cycles at 10 MHz) and later read words 27 periods after theirs
+- read word 0 must be acknowledged within 6 ``spi_sck`` periods of its request
+  (about 70 core cycles at 10 MHz) and later read words within 27 periods of theirs
 - a write must complete within 25 periods so that the next word of a burst
   finds the handshake idle
 
