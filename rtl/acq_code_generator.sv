@@ -1,0 +1,218 @@
+// E1-C replica generator with BOC(1,1) subcarrier and code word prefetch.
+module acq_code_generator #(
+  parameter int COLUMNS = 32
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        stop,
+  input  logic [2:0]  sat,
+  input  logic [13:0] code_start,
+  input  logic [7:0]  first_pass,
+  input  logic        init,          // pulse: start of a fill
+  output logic        ready,
+  input  logic        step,
+  input  logic        jump,          // last sample of a pass
+  output logic        code_bit,
+  output logic        code_req,
+  output logic [9:0]  code_addr,
+  input  logic        code_grant,
+  input  logic        code_rvalid,
+  input  logic [63:0] code_rdata
+);
+
+  localparam int SAMPLES = 16368;
+  localparam int PASS_STEP = 2 * COLUMNS;     // samples between the replicas of two passes
+
+  typedef enum logic [2:0] {
+    IDLE,
+    INDEX,
+    FIRST,
+    SECOND,
+    RUN
+  } state_t;
+
+  state_t       state;
+  logic [15:0]  work;            // signed start index under reduction
+  logic [8:0]   remaining;
+  logic [13:0]  index;           // sample of the code period
+  logic [63:0]  current_word;
+  logic [63:0]  next_word;
+  logic [63:0]  previous_word;
+  logic         next_valid;
+  logic         want;
+  logic [5:0]   wanted;
+  logic         fetch_active;
+  logic         fetch_stale;
+  logic [5:0]   fetch_tag;
+  logic         word_end;
+  logic [13:0]  step_index;
+  logic [14:0]  jump_sum;
+  logic [13:0]  jump_index;
+  logic         jump_back;
+  logic         advance;
+  logic         fetch_start;
+  logic         fetch_return;
+
+  // START INDEX
+  // The index starts 2 * COLUMNS - 2 samples ahead of sample 0 of the fill's
+  // first pass, so that the priming fills the delay line up to its last tap.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else if (stop) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (init) begin
+            state <= INDEX;
+          end
+        end
+        INDEX: begin
+          if (!work[15] && remaining == '0) begin
+            state <= FIRST;
+          end
+        end
+        FIRST: begin
+          if (next_valid) begin
+            state <= SECOND;
+          end
+        end
+        SECOND: begin
+          if (next_valid) begin
+            state <= RUN;
+          end
+        end
+        RUN: begin
+          if (init) begin
+            state <= INDEX;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign ready = (state == RUN);
+
+  always_ff @(posedge clk) begin
+    if (init) begin
+      work      <= 16'd2 - 16'(code_start);
+      remaining <= 9'(first_pass) + 9'd1;
+    end else if (state == INDEX) begin
+      if (work[15]) begin
+        work <= work + 16'(SAMPLES);
+      end else if (remaining != '0) begin
+        work      <= work - 16'(PASS_STEP);
+        remaining <= remaining - 9'd1;
+      end
+    end
+  end
+
+  // INDEX AND SUBCARRIER
+  assign word_end   = (index[7:0] == 8'hFF) || (index == 14'(SAMPLES - 1));
+  assign step_index = (index == 14'(SAMPLES - 1)) ? '0 : index + 14'd1;
+  assign jump_sum   = 15'(index) + 15'd1 - 15'(PASS_STEP);
+  assign jump_index = jump_sum[14] ? 14'(jump_sum + 15'(SAMPLES)) : jump_sum[13:0];
+  assign jump_back  = (jump_index[13:8] != index[13:8]);
+  assign advance    = step && !jump && word_end;
+
+  always_ff @(posedge clk) begin
+    if (state == INDEX && !work[15] && remaining == '0) begin
+      index <= work[13:0];
+    end else if (step && jump) begin
+      index <= jump_index;
+    end else if (step) begin
+      index <= step_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    code_bit <= current_word[index[7:2]] ^ index[1];
+  end
+
+  // CODE WORDS
+  // The step back at a pass boundary may re-enter the previous word, which is
+  // still held, so the boundary never waits for a fetch.
+  assign fetch_start  = want && !next_valid && !fetch_active;
+  assign fetch_return = fetch_active && !code_req && code_rvalid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+      want       <= 1'b0;
+      wanted     <= '0;
+    end else if (stop) begin
+      next_valid <= 1'b0;
+      want       <= 1'b0;
+    end else begin
+      if (fetch_return && !fetch_stale && want && !next_valid && fetch_tag == wanted) begin
+        next_valid <= 1'b1;
+      end
+      if (state == INDEX && !work[15] && remaining == '0) begin
+        want       <= 1'b1;
+        wanted     <= work[13:8];
+        next_valid <= 1'b0;
+      end else if (state == FIRST && next_valid) begin
+        wanted     <= wanted + 6'd1;
+        next_valid <= 1'b0;
+      end else if (advance) begin
+        wanted     <= index[13:8] + 6'd2;
+        next_valid <= 1'b0;
+      end else if (step && jump && jump_back) begin
+        wanted     <= index[13:8];
+        next_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_return && !fetch_stale && want && !next_valid && fetch_tag == wanted) begin
+      next_word <= code_rdata;
+    end
+    if (state == FIRST && next_valid) begin
+      current_word <= next_word;
+    end else if (advance) begin
+      current_word  <= next_word;
+      previous_word <= current_word;
+    end else if (step && jump && jump_back) begin
+      current_word <= previous_word;
+      next_word    <= current_word;
+    end
+  end
+
+  // FETCH
+  // A request is never withdrawn once raised. Data of a request that a stop
+  // has overtaken is dropped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_req     <= 1'b0;
+      code_addr    <= '0;
+      fetch_active <= 1'b0;
+      fetch_stale  <= 1'b0;
+      fetch_tag    <= '0;
+    end else begin
+      if (fetch_start && !stop) begin
+        code_req     <= 1'b1;
+        code_addr    <= {sat, 1'b1, wanted};
+        fetch_active <= 1'b1;
+        fetch_tag    <= wanted;
+      end else if (code_req && code_grant) begin
+        code_req <= 1'b0;
+      end else if (fetch_return) begin
+        fetch_active <= 1'b0;
+      end
+      if (stop && fetch_active) begin
+        fetch_stale <= 1'b1;
+      end else if (fetch_return) begin
+        fetch_stale <= 1'b0;
+      end
+    end
+  end
+
+  // The next word must be in place before the index leaves the current one.
+  assert property (@(posedge clk) disable iff (!rst_n) advance |-> next_valid);
+
+endmodule
