@@ -1,24 +1,24 @@
 // Pad ring of Pipewort-RLR around its core.
 module pipewort_chip (
-  input  logic core_clk,
-  input  logic rst_n,
-  input  logic sample_clk,
-  input  logic [1:0] sample_i,
-  input  logic [1:0] sample_q,
-  input  logic spi_sck,
-  input  logic spi_cs_n,
-  input  logic spi_mosi,
-  input  logic test_clk,
-  input  logic [1:0] test_mode,
-  input  logic test_scan_en,
-  input  logic [3:0] test_scan_in,
-  input  logic test_bist_start,
-  output logic spi_miso,
-  output logic host_irq,
-  output logic host_ack,
-  output logic [3:0] test_scan_out,
-  output logic test_bist_done,
-  output logic test_bist_fail
+  input  wire       core_clk,
+  input  wire       rst_n,
+  input  wire       sample_clk,
+  input  wire [1:0] sample_i,
+  input  wire [1:0] sample_q,
+  input  wire       spi_sck,
+  input  wire       spi_cs_n,
+  input  wire       spi_mosi,
+  input  wire       test_clk,
+  input  wire [1:0] test_mode,
+  input  wire       test_scan_en,
+  input  wire [3:0] test_scan_in,
+  input  wire       test_bist_start,
+  output wire       spi_miso,
+  output wire       host_irq,
+  output wire       host_ack,
+  output wire [3:0] test_scan_out,
+  output wire       test_bist_done,
+  output wire       test_bist_fail
 );
 
   // CORE SIDE OF THE PADS
