@@ -127,8 +127,10 @@ Fill schedule
 A fill writes 16,368 consecutive stream samples, from a start sample, into the
 buffer. The acquisition engine raises ``fill_request`` and holds it until
 ``fill_done``, with ``fill_first`` high for the first fill of a search. The
-buffer takes a request in a cycle in which it is idle, reading
-``fill_first``, ``fill_interval`` and ``fill_drift`` in that cycle. After
+buffer takes a request in a cycle in which it is idle and reads
+``fill_first`` in that cycle. It reads ``fill_interval`` and ``fill_drift``
+while it advances the schedule, so both must stay constant during a search.
+After
 ``fill_done`` it takes no new request until ``fill_request`` has been low for
 at least one cycle.
 
@@ -156,28 +158,27 @@ If the start sample of a later fill has already been processed when the
 buffer compares it with the count (start - ``sample_count`` negative, taken
 as a signed 32-bit difference), the buffer pulses ``fill_overrun`` and
 advances T once more by 16,368 I + D. It repeats this, one pulse per skipped
-start, until the start lies ahead. The comparison takes three cycles after
-the request is taken, so a start fewer than three samples ahead can still be
-missed at the fastest test rates. ``fill_overrun`` goes to the register unit,
+start, until the start lies ahead. The comparison is made in the fourth cycle
+after the request is taken, so a start fewer than four samples ahead can
+still be missed at the fastest test rates. ``fill_overrun`` goes to the register unit,
 and the engine is not told.
 
 Fill layout and completion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sample j of the fill (0 to 16,367) goes to word j/16 at bits
-[4(j mod 16)+3 : 4(j mod 16)]. Sixteen samples are packed in a register, and
-word w is written in the cycle after its last sample is processed, into SB0
-at address w for w < 512 and into SB1 at w - 512 otherwise, with every bit
-enabled. ``fill_done`` pulses for one cycle in the cycle after word 1,022 is
-written.
+[4(j mod 16)+3 : 4(j mod 16)], in SB0 at address j/16 for j/16 < 512 and in
+SB1 at j/16 - 512 otherwise. Each sample is written in the cycle in which it
+is processed, into its own four bits through the macro's bit mask, so the
+buffer keeps no packing register. ``fill_done`` pulses for one cycle in the
+cycle after sample 16,367 is written.
 
 If ``stream_valid`` falls during a fill, or while the buffer waits for the
 start, the fill is abandoned and restarts as a first fill: it begins with
 sample 0 of the returning stream and the schedule is set anew from that
-sample. Words already written stay until the new fill overwrites them. A
-word whose last sample was a stream sample is still written and completes
-the fill if it is word 1,022. If ``fill_request`` falls before ``fill_done``,
-the buffer drops the fill and returns to idle.
+sample. Samples already written stay until the new fill overwrites them. If
+``fill_request`` falls before ``fill_done``, the buffer drops the fill and
+returns to idle.
 
 Replay
 ------
