@@ -96,7 +96,8 @@ channel then copies the twelve sums into the shadow register that drives
 sets the overrun bit. Two epochs are never dumped:
 
 - the first epoch after a start, which is partial
-- an epoch in which ``live_ok`` was low in any cycle (the dropped bit is set)
+- an epoch in which ``live_ok`` was low in any cycle between its first sample
+  and the first sample of the next epoch (the dropped bit is set)
 
 While ``live_ok`` is low no sample is taken and the NCOs stand still.
 
@@ -181,9 +182,11 @@ The loop unit serves one dump at a time. A channel ``n`` is pending when
 ``dump_valid[n]`` or ``test_dump_valid[n]`` is high, and the unit takes the
 first pending channel after the one it served last, in the order 0 to 5. A
 test dump is served ahead of the same channel's own dump and is processed
-exactly like it. At the end of an update the unit pulses ``dump_taken[n]`` or
-``test_dump_taken[n]``. An update takes fewer than 200 cycles, plus the wait
-for ``symbol_ready`` when a symbol is sent. ``busy`` is high while an
+exactly like it. When the update has read the dump, the unit pulses
+``dump_taken[n]`` or ``test_dump_taken[n]`` for one cycle, and the source must
+lower its valid in the next cycle. The pulse comes about 90 cycles after the
+valid is seen, 8 more on a closed channel, and a symbol follows it. The next
+update starts when the symbol has been accepted. ``busy`` is high while an
 update runs or a dump is pending.
 
 A channel whose ``channel_clear`` is high is not served. If ``channel_clear[n]``
@@ -402,5 +405,5 @@ Test timing
 With a clean signal and ``closed`` set, carrier lock comes after 8 agreeing
 epochs. CS25 sync needs 25 dumps, and page sync needs 260 dumps from a pattern
 start (up to 510 from an arbitrary start). Driven by test dumps, each update
-takes fewer than 200 cycles, so a 300-dump page sync run needs less than
-60,000 cycles of loop time.
+takes about 100 cycles, so a 300-dump page sync run needs about 30,000 cycles
+of loop time.
