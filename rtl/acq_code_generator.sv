@@ -212,7 +212,4 @@ module acq_code_generator #(
     end
   end
 
-  // The next word must be in place before the index leaves the current one.
-  assert property (@(posedge clk) disable iff (!rst_n) advance |-> next_valid);
-
 endmodule

@@ -34,7 +34,6 @@ module acq_dump #(
   logic [3:0]  words_left;
   logic [1:0]  shifts;
   logic [2:0]  packed_count;
-  logic        magnitude_valid;
   logic        total_valid;
   logic [17:0] magnitude_i;
   logic [17:0] magnitude_q;
@@ -104,16 +103,13 @@ module acq_dump #(
   // MAGNITUDE AND SUM
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      magnitude_valid <= 1'b0;
-      total_valid     <= 1'b0;
-      packed_count    <= '0;
+      total_valid  <= 1'b0;
+      packed_count <= '0;
     end else if (stop) begin
-      magnitude_valid <= 1'b0;
-      total_valid     <= 1'b0;
-      packed_count    <= '0;
+      total_valid  <= 1'b0;
+      packed_count <= '0;
     end else begin
-      magnitude_valid <= shift_taken;
-      total_valid     <= magnitude_valid;
+      total_valid <= shift_taken;
       if (next_word) begin
         packed_count <= '0;
       end else if (total_valid) begin
@@ -123,10 +119,11 @@ module acq_dump #(
   end
 
   // A pass sum never exceeds 147,312 in magnitude, so 18 bits hold it.
+  assign magnitude_i = chain_i[18] ? 18'(-chain_i) : 18'(chain_i);
+  assign magnitude_q = chain_q[18] ? 18'(-chain_q) : 18'(chain_q);
+
   always_ff @(posedge clk) begin
-    magnitude_i <= chain_i[18] ? 18'(-chain_i) : 18'(chain_i);
-    magnitude_q <= chain_q[18] ? 18'(-chain_q) : 18'(chain_q);
-    total       <= 19'(magnitude_i) + 19'(magnitude_q);
+    total <= 19'(magnitude_i) + 19'(magnitude_q);
   end
 
   // SHIFT, SATURATE AND PACK

@@ -12,11 +12,8 @@ module acq_peak (
   output logic [11:0] peak_phase
 );
 
-  logic        word_valid;
   logic        pair_valid;
   logic        best_valid;
-  logic [9:0]  word_addr;
-  logic [63:0] word_values;
   logic [9:0]  pair_addr;
   logic [15:0] low_value;
   logic        low_index;
@@ -28,48 +25,38 @@ module acq_peak (
   // VALID PIPELINE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_valid <= 1'b0;
       pair_valid <= 1'b0;
       best_valid <= 1'b0;
     end else if (clear) begin
-      word_valid <= 1'b0;
       pair_valid <= 1'b0;
       best_valid <= 1'b0;
     end else begin
-      word_valid <= result_valid && enable;
-      pair_valid <= word_valid;
+      pair_valid <= result_valid && enable;
       best_valid <= pair_valid;
     end
   end
 
-  assign busy = word_valid || pair_valid || best_valid;
-
-  // WORD CAPTURE
-  always_ff @(posedge clk) begin
-    if (result_valid) begin
-      word_addr   <= result_addr;
-      word_values <= result_values;
-    end
-  end
+  assign busy = pair_valid || best_valid;
 
   // PAIRS
-  // The higher entry of a pair wins only when strictly greater, so ties keep
-  // the lower phase.
+  // The grid holds a written word on its result port for several cycles, so
+  // the pairs are compared straight from it. The higher entry of a pair wins
+  // only when strictly greater, so ties keep the lower phase.
   always_ff @(posedge clk) begin
-    if (word_valid) begin
-      pair_addr <= word_addr;
-      if (word_values[31:16] > word_values[15:0]) begin
-        low_value <= word_values[31:16];
+    if (result_valid) begin
+      pair_addr <= result_addr;
+      if (result_values[31:16] > result_values[15:0]) begin
+        low_value <= result_values[31:16];
         low_index <= 1'b1;
       end else begin
-        low_value <= word_values[15:0];
+        low_value <= result_values[15:0];
         low_index <= 1'b0;
       end
-      if (word_values[63:48] > word_values[47:32]) begin
-        high_value <= word_values[63:48];
+      if (result_values[63:48] > result_values[47:32]) begin
+        high_value <= result_values[63:48];
         high_index <= 1'b1;
       end else begin
-        high_value <= word_values[47:32];
+        high_value <= result_values[47:32];
         high_index <= 1'b0;
       end
     end
