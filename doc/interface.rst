@@ -699,13 +699,19 @@ BIST
 ====
 
 In BIST mode a rising edge of ``test_bist_start``, held high for at least
-three core cycles, starts a March C- run on all nine macros. The run takes
-5,126 core cycles from the first core clock edge that sees the synchronised
-start, plus two cycles of synchronisation (43.7 us at 117.5 MHz).
+three core cycles, starts a March C- run on all nine macros. The engine sees
+the start within three rising edges of ``core_clk`` after ``test_bist_start``
+rises, its result is final 5,124 cycles after that edge, and
+``test_bist_done`` follows one cycle later. A run therefore takes at most
+5,128 core cycles (43.6 us at 117.5 MHz).
+
 ``test_bist_done`` rises at the end of the run and stays high until the next
 start. ``test_bist_fail`` is valid while ``test_bist_done`` is high and is 1
 when any macro failed. ``BIST_STATUS`` gives the same result with a map of the
-failing macros. Leaving BIST mode during a run abandons it without ``done``.
+failing macros. A 512x64 macro is in the map when it differs from both of its
+neighbours in one read. A failure with none of them in the map comes from a
+fault that neighbouring macros share, or one in all seven. Leaving BIST mode
+during a run abandons it without ``done``.
 
 The run writes every word of every macro, so the memory contents are lost.
 
