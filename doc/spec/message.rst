@@ -204,9 +204,9 @@ each broken sequence:
   ``matched`` stays set only when the data equal ``beacon_id[39:20]``
   (second page) or ``beacon_id[19:0]`` (third page).
 - good page with start 0 and ``parts`` of 3: the message is complete and
-  ``parts`` returns to 0. ``ack_match`` pulses for one cycle, with
-  ``ack_channel`` = ``n``, when ``matched`` is set and the first four data
-  bits equal ``ack_code``.
+  ``parts`` returns to 0, while ``matched`` keeps its value. ``ack_match``
+  pulses for one cycle, with ``ack_channel`` = ``n``, when ``matched`` is set
+  and the first four data bits equal ``ack_code``.
 - good page with start 0 and ``parts`` of 0: no change.
 
 ``ack_channel`` holds its value until the next match.
@@ -233,8 +233,10 @@ A half-page is decoded in four phases:
 - check: for an odd part, 114 further cycles finish the CRC (see below), and
   the result is applied in the next cycle.
 
-A half-page takes well under 10,000 cycles, so six channels use less than
-1% of the decoder's time at one half-page per second each.
+A half-page takes 6,845 to 6,866 cycles from the start of decoding to the
+end of the second traceback (the spread is the wait for symbol writes), and
+an odd part needs 116 more cycles until its page event. Six channels thus use
+0.4% of the decoder's time at one half-page per second each.
 
 The CRC is computed in the order of traceback, last bit first. With
 ``x^-1`` the inverse of x modulo the generator, the register runs
