@@ -647,7 +647,7 @@ and ``k[0]`` = 0 gives bits 31:0 and 1 gives bits 63:32.
      - phase p is at bits [16(p mod 4)+15 : 16(p mod 4)] of word p/4, so at window offset p/2, bits [16(p mod 2)+15 : 16(p mod 2)]. Phases 4,092 to 4,095 are never written.
    * - subframe, 1,024 words
      - SF
-     - page data, as given in the message unit's section
+     - page slot p (0 to 14) of buffer b of channel n is words 64n + 32b + 2p and 64n + 32b + 2p + 1. Data bit x (0 to 127) of the page is at window offset 128n + 64b + 4p + x/32, bit 31 - (x mod 32).
    * - sample, 2,046 words
      - SB0 (words 0 to 511), SB1 (512 to 1,022)
      - sample n of the last fill is at bits [4(n mod 16)+3 : 4(n mod 16)] of word n/16, so at window offset n/8, bits [4(n mod 8)+3 : 4(n mod 8)]
