@@ -58,6 +58,11 @@ module message (
   logic [5:0]  full_0;
   logic [5:0]  full_1;
   logic        intake_busy;
+  logic        residue_write;
+  logic        residue_read;
+  logic [2:0]  residue_channel;
+  logic [23:0] residue_data;
+  logic        residue_grant;
 
   message_deinterleave u_deinterleave (
     .clk                 (clk),
@@ -81,6 +86,11 @@ module message (
     .decode_data         (decode_data),
     .decode_release      (decode_release),
     .block_full          (block_full),
+    .residue_write       (residue_write),
+    .residue_read        (residue_read),
+    .residue_channel     (residue_channel),
+    .residue_data        (residue_data),
+    .residue_grant       (residue_grant),
     .filling             (filling),
     .full_0              (full_0),
     .full_1              (full_1),
@@ -161,7 +171,13 @@ module message (
     .even_pending   (even_pending),
     .good_counts    (good_counts),
     .bad_counts     (bad_counts),
-    .busy           (page_busy)
+    .busy           (page_busy),
+    .residue_write  (residue_write),
+    .residue_read   (residue_read),
+    .residue_channel (residue_channel),
+    .residue_data   (residue_data),
+    .residue_grant  (residue_grant),
+    .residue_rdata  (decode_data[23:0])
   );
 
   // SUBFRAME STORE

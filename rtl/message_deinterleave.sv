@@ -24,6 +24,12 @@ module message_deinterleave (
   input  logic        decode_release,
   output logic [5:0]  block_full,         // the buffer next to decode is full
 
+  input  logic        residue_write,      // held until residue_grant
+  input  logic        residue_read,
+  input  logic [2:0]  residue_channel,
+  input  logic [23:0] residue_data,
+  output logic        residue_grant,
+
   output logic [5:0]  filling,
   output logic [5:0]  full_0,
   output logic [5:0]  full_1,
@@ -67,7 +73,7 @@ module message_deinterleave (
   assign held = known_channel & channel_clear[channel];
   assign store = known_channel & (source_start | filling[channel]);
   assign target_full = fill_buffer[channel] ? full_1[channel] : full_0[channel];
-  assign take = source_valid & ~decode_read & ~held & ~(store & target_full);
+  assign take = source_valid & ~decode_read & ~residue_write & ~residue_read & ~held & ~(store & target_full);
 
   assign symbol_ready = take & symbol_valid;
   assign test_symbol_ready = take & ~symbol_valid;
@@ -171,26 +177,42 @@ module message_deinterleave (
   end
 
   // DI PORT
+  // Symbol writes come first, then decoder reads, then the CRC residues, which
+  // sit in the unused word 30 of each channel's buffer 0.
   logic        memory_enable;
+  logic        memory_write;
   logic [8:0]  memory_address;
+  logic [31:0] memory_data;
   logic [31:0] write_mask;
+  logic        residue_write_grant;
 
   assign decode_grant = decode_read & ~write_valid;
-  assign memory_enable = (write_valid | decode_read) & ~bist_en;
-  assign memory_address = write_valid ? write_address : {decode_channel, decode_buffer[decode_channel], decode_word};
+  assign residue_grant = (residue_write | residue_read) & ~write_valid & ~decode_read;
+  assign residue_write_grant = residue_grant & residue_write;
+  assign memory_enable = (write_valid | decode_read | residue_grant) & ~bist_en;
+  assign memory_write = write_valid | residue_write_grant;
 
   always_comb begin
-    write_mask = 32'd0;
-    write_mask[4 * write_nibble +: 4] = 4'hF;
+    memory_address = {residue_channel, 6'd30};
+    memory_data = {8'd0, residue_data};
+    write_mask = 32'h00FF_FFFF;
+    if (write_valid) begin
+      memory_address = write_address;
+      memory_data = {8{write_value}};
+      write_mask = 32'd0;
+      write_mask[4 * write_nibble +: 4] = 4'hF;
+    end else if (decode_read) begin
+      memory_address = {decode_channel, decode_buffer[decode_channel], decode_word};
+    end
   end
 
   sram_512x32 u_sram (
     .clk      (clk),
     .men      (memory_enable),
-    .wen      (write_valid),
-    .ren      (~write_valid),
+    .wen      (memory_write),
+    .ren      (~memory_write),
     .addr     (memory_address),
-    .din      ({8{write_value}}),
+    .din      (memory_data),
     .bm       (write_mask),
     .dout     (decode_data),
     .bist_en  (bist_en),

@@ -23,10 +23,29 @@ module message_page (
   output logic [5:0]  even_pending,
   output logic [47:0] good_counts,
   output logic [47:0] bad_counts,
-  output logic        busy
+  output logic        busy,
+
+  output logic        residue_write,
+  output logic        residue_read,
+  output logic [2:0]  residue_channel,
+  output logic [23:0] residue_data,
+  input  logic        residue_grant,
+  input  logic [23:0] residue_rdata
 );
 
   localparam logic [24:0] GENERATOR = 25'h1864CFB;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    STORE,
+    FLUSH,
+    FETCH,
+    FETCH_WAIT,
+    CHECK
+  } state_t;
+
+  state_t     state;
+  logic [6:0] flush_count;
 
   // CRC REGISTER
   // The register runs R = R / x + u over the bits, last bit first.
@@ -36,11 +55,9 @@ module message_page (
   logic        crc_input;
   logic        crc_shift;
   logic [6:0]  last_protected;
-  logic        flushing;
-  logic [6:0]  flush_count;
 
   assign last_protected = trace_odd ? 7'd105 : 7'd113;
-  assign crc_shift = (trace_valid & (trace_step <= last_protected)) | flushing;
+  assign crc_shift = (trace_valid & (trace_step <= last_protected)) | (state == FLUSH);
   assign crc_input = trace_valid & trace_bit;
   assign crc_reduced = crc[0] ? ({1'b0, crc} ^ GENERATOR) : {1'b0, crc};
   assign crc_next = crc_reduced[24:1] ^ {23'd0, crc_input};
@@ -53,6 +70,8 @@ module message_page (
     end
   end
 
+  assign residue_data = crc;
+
   // SAR CAPTURE
   always_ff @(posedge clk) begin
     if (trace_valid & trace_odd & (trace_step == 7'd57)) begin
@@ -61,49 +80,66 @@ module message_page (
   end
 
   // PAIRING AND CHECK
-  logic [23:0] residue [6];
-  logic [2:0]  check_channel;
-  logic        checking;
-  logic        check_good;
-  logic        odd_alone;
-  logic        even_again;
-  logic        check_cleared;
+  // An even part leaves its residue in DI. An odd part runs 114 more steps with
+  // zero input and is compared with the residue read back from DI.
+  logic checking;
+  logic check_good;
+  logic odd_alone;
+  logic even_again;
+  logic odd_paired;
+  logic access_cleared;
 
   assign odd_alone = part_done & trace_odd & ~even_pending[decode_channel];
   assign even_again = part_done & ~trace_odd & even_pending[decode_channel];
-  assign check_good = crc == residue[check_channel];
-  assign check_cleared = channel_clear[check_channel];
+  assign odd_paired = part_done & trace_odd & even_pending[decode_channel];
+  assign checking = (state == CHECK) & ~access_cleared;
+  assign check_good = crc == residue_rdata;
+  assign access_cleared = channel_clear[residue_channel];
+  assign residue_write = state == STORE;
+  assign residue_read = state == FETCH;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flushing <= 1'b0;
+      state <= IDLE;
       flush_count <= 7'd0;
-      checking <= 1'b0;
-      check_channel <= 3'd0;
-    end else if (clear) begin
-      flushing <= 1'b0;
-      checking <= 1'b0;
+      residue_channel <= 3'd0;
+    end else if (clear | ((state != IDLE) & access_cleared)) begin
+      state <= IDLE;
     end else begin
-      checking <= flushing & (flush_count == 7'd0) & ~check_cleared;
-      if (part_done & trace_odd & even_pending[decode_channel]) begin
-        flushing <= 1'b1;
-        flush_count <= 7'd113;
-        check_channel <= decode_channel;
-      end else if (flushing) begin
-        flush_count <= flush_count - 7'd1;
-        if ((flush_count == 7'd0) | check_cleared) begin
-          flushing <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (part_done & ~trace_odd) begin
+            residue_channel <= decode_channel;
+            state <= STORE;
+          end else if (odd_paired) begin
+            residue_channel <= decode_channel;
+            flush_count <= 7'd113;
+            state <= FLUSH;
+          end
         end
-      end
-      if (check_cleared) begin
-        checking <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (part_done & ~trace_odd) begin
-      residue[decode_channel] <= crc;
+        STORE: begin
+          if (residue_grant) begin
+            state <= IDLE;
+          end
+        end
+        FLUSH: begin
+          flush_count <= flush_count - 7'd1;
+          if (flush_count == 7'd0) begin
+            state <= FETCH;
+          end
+        end
+        FETCH: begin
+          if (residue_grant) begin
+            state <= FETCH_WAIT;
+          end
+        end
+        FETCH_WAIT: begin
+          state <= CHECK;
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
     end
   end
 
@@ -121,7 +157,7 @@ module message_page (
       event_valid <= (checking | odd_alone | even_again) & ~clear;
       event_good <= checking & check_good;
       if (checking) begin
-        event_channel <= check_channel;
+        event_channel <= residue_channel;
       end else if (part_done) begin
         event_channel <= decode_channel;
       end
@@ -138,7 +174,7 @@ module message_page (
     logic part_here;
 
     assign wipe = clear | channel_clear[n];
-    assign checked_here = checking & (check_channel == n);
+    assign checked_here = checking & (residue_channel == n);
     assign part_here = part_done & (decode_channel == n);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -167,6 +203,6 @@ module message_page (
     assign bad_counts[8 * n +: 8] = bad_count[n];
   end
 
-  assign busy = flushing | checking | event_valid | page_ok | page_crc_fail;
+  assign busy = (state != IDLE) | event_valid | page_ok | page_crc_fail;
 
 endmodule

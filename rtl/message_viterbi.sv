@@ -42,7 +42,7 @@ module message_viterbi (
   logic [2:0]  scan;
   logic [6:0]  step;
   logic [1:0]  group;
-  logic [3:0]  cycle;
+  logic [4:0]  cycle;
   logic [63:0] survivor_data;
 
   logic        abort;
@@ -52,14 +52,21 @@ module message_viterbi (
   logic        last_group;
   logic        last_step;
   logic        butterfly;
+  logic        write_low;
+  logic        write_high;
 
   assign abort = clear | ((state != IDLE) & channel_clear[decode_channel]);
   assign start = (state == IDLE) & block_full[scan] & ~channel_clear[scan];
   assign scan_next = (scan == 3'd5) ? 3'd0 : scan + 3'd1;
-  assign group_end = (state == GROUP) & (cycle == 4'd12);
+  assign group_end = (state == GROUP) & (cycle == 5'd20);
   assign last_group = group == 2'd3;
   assign last_step = step == 7'd119;
-  assign butterfly = (state == GROUP) & (cycle >= 4'd2) & (cycle <= 4'd9);
+  // A group reads old word 2g at cycle 0 and 2g+1 at cycle 9. Each butterfly
+  // is computed in one cycle and its two new metrics are written in the next
+  // two, the second write sharing a cycle with the next butterfly.
+  assign butterfly = (state == GROUP) & (cycle[0] ? ((cycle >= 5'd11) & (cycle <= 5'd17)) : ((cycle >= 5'd2) & (cycle <= 5'd8)));
+  assign write_low = (state == GROUP) & (cycle[0] ? ((cycle >= 5'd3) & (cycle <= 5'd7)) : ((cycle >= 5'd10) & (cycle <= 5'd18)));
+  assign write_high = (state == GROUP) & (cycle[0] ? ((cycle >= 5'd11) & (cycle <= 5'd19)) : ((cycle >= 5'd4) & (cycle <= 5'd8)));
 
   assign decode_read = state == FETCH;
   assign decode_word = step[6:2];
@@ -83,7 +90,7 @@ module message_viterbi (
       decode_channel <= 3'd0;
       step <= 7'd0;
       group <= 2'd0;
-      cycle <= 4'd0;
+      cycle <= 5'd0;
     end else if (abort) begin
       state <= IDLE;
       if (clear) begin
@@ -109,13 +116,13 @@ module message_viterbi (
         end
         BRANCH: begin
           group <= 2'd0;
-          cycle <= 4'd0;
+          cycle <= 5'd0;
           state <= GROUP;
         end
         GROUP: begin
-          cycle <= cycle + 4'd1;
+          cycle <= cycle + 5'd1;
           if (group_end) begin
-            cycle <= 4'd0;
+            cycle <= 5'd0;
             group <= group + 2'd1;
             if (last_group) begin
               step <= step + 7'd1;
@@ -199,9 +206,9 @@ module message_viterbi (
   logic        low_decision;
   logic        high_decision;
 
-  assign butterfly_index = cycle[2:0] - 3'd2;
+  assign butterfly_index = cycle[3:1] - 3'd1;
   assign low_state = {group, butterfly_index};
-  assign pair_index = {~cycle[1], cycle[0]};
+  assign pair_index = butterfly_index[1:0];
   assign pair = survivor_data[16 * pair_index +: 16];
   assign output_1 = low_state[4] ^ low_state[3] ^ low_state[2];
   assign output_2 = low_state[3] ^ low_state[2] ^ low_state[0];
@@ -221,15 +228,17 @@ module message_viterbi (
   assign low_decision = low_difference[7];
   assign high_decision = high_difference[7];
 
-  logic [63:0] low_word;
-  logic [63:0] high_word;
-  logic [7:0]  low_decisions;
-  logic [7:0]  high_decisions;
+  logic [7:0] low_metric;
+  logic [7:0] high_metric;
+  logic [2:0] written_index;
+  logic [7:0] low_decisions;
+  logic [7:0] high_decisions;
 
   always_ff @(posedge clk) begin
     if (butterfly) begin
-      low_word <= {(low_decision ? low_from_1 : low_from_0), low_word[63:8]};
-      high_word <= {(high_decision ? high_from_1 : high_from_0), high_word[63:8]};
+      low_metric <= low_decision ? low_from_1 : low_from_0;
+      high_metric <= high_decision ? high_from_1 : high_from_0;
+      written_index <= butterfly_index;
       low_decisions <= {low_decision, low_decisions[7:1]};
       high_decisions <= {high_decision, high_decisions[7:1]};
     end
@@ -293,37 +302,36 @@ module message_viterbi (
     memory_access = 1'b0;
     memory_write = 1'b0;
     memory_address = {1'b0, read_step};
-    memory_data = low_word;
-    memory_mask = {64{1'b1}};
+    memory_data = {8{low_metric}};
+    memory_mask = 64'd0;
+    memory_mask[8 * written_index +: 8] = 8'hFF;
     if (state == TRACE) begin
       memory_access = issuing;
+    end else if (write_low) begin
+      memory_access = 1'b1;
+      memory_write = 1'b1;
+      memory_address = {4'b1111, ~bank, 1'b0, group};
+    end else if (write_high) begin
+      memory_access = 1'b1;
+      memory_write = 1'b1;
+      memory_address = {4'b1111, ~bank, 1'b1, group};
+      memory_data = {8{high_metric}};
     end else if (state == GROUP) begin
       case (cycle)
-        4'd0: begin
+        5'd0: begin
           memory_access = 1'b1;
           memory_address = {4'b1111, bank, group, 1'b0};
         end
-        4'd4: begin
+        5'd9: begin
           memory_access = 1'b1;
           memory_address = {4'b1111, bank, group, 1'b1};
         end
-        4'd10: begin
-          memory_access = 1'b1;
-          memory_write = 1'b1;
-          memory_address = {4'b1111, ~bank, 1'b0, group};
-        end
-        4'd11: begin
-          memory_access = 1'b1;
-          memory_write = 1'b1;
-          memory_address = {4'b1111, ~bank, 1'b1, group};
-          memory_data = high_word;
-        end
-        4'd12: begin
+        5'd20: begin
           memory_access = 1'b1;
           memory_write = 1'b1;
           memory_address = {1'b0, step};
           memory_data = {{4{high_decisions}}, {4{low_decisions}}};
-          memory_mask = {32'd0, 32'd0};
+          memory_mask = 64'd0;
           memory_mask[8 * group +: 8] = 8'hFF;
           memory_mask[32 + 8 * group +: 8] = 8'hFF;
         end

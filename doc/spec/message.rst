@@ -34,7 +34,7 @@ half-page. Test symbols follow exactly the same rules as loop symbols.
 A symbol is taken (``ready`` high in the cycle of ``valid``) unless one of the
 following holds, in which case it waits:
 
-- the decoder is reading DI in this cycle or has a read waiting for the port,
+- the decoder or the CRC check is waiting for the DI port,
 - ``channel_clear`` of its channel is high,
 - the symbol would be stored and the channel's fill buffer is still full.
 
@@ -58,7 +58,9 @@ symbol with index ``i`` thus sits in row ``r = i div 30`` and column
 ``j = 8c + r``. It is stored in DI word ``64 n + 32 b + c`` (channel ``n``,
 buffer ``b``) at bits ``[4r+3:4r]``, written through the bit mask. Word ``c``
 thus holds the coded symbols ``8c`` to ``8c+7`` in order from the low nibble.
-Words 30 and 31 of each buffer and words 384 to 511 are not used.
+Word ``64 n + 30`` holds the CRC residue of the channel's pending even part
+(see below). Word 31 of each buffer, word 30 of buffer 1 and words 384 to
+511 are not used.
 
 Coded symbol ``2k`` is the G1 output and symbol ``2k+1`` the inverted G2
 output of the encoder for data bit ``k`` (0 to 119).
@@ -225,27 +227,31 @@ A half-page is decoded in four phases:
 
 - forward pass: 120 steps, each reading the step's DI word (at most one wait
   for a pending symbol write), then four groups of eight butterflies. A group
-  reads two old metric words, computes one butterfly per cycle, and writes
-  two new metric words and its 16 decisions.
+  takes 21 cycles. It reads two old metric words, computes one butterfly
+  every two cycles, writes each new metric through the byte mask, and ends
+  with one write of its 16 decisions.
 - first traceback: 120 survivor reads, one per cycle, to find ``u(0)``.
 - second traceback: the same reads, now with the part known, which feed the
   CRC, the SAR capture and the SF writes.
-- check: for an odd part, 114 further cycles finish the CRC (see below), and
-  the result is applied in the next cycle.
+- check: an even part writes its residue into DI. An odd part takes 114
+  further cycles to finish the CRC (see below), reads the residue back and
+  applies the result.
 
-A half-page takes 6,845 to 6,866 cycles from the start of decoding to the
-end of the second traceback (the spread is the wait for symbol writes), and
-an odd part needs 116 more cycles until its page event. Six channels thus use
-0.4% of the decoder's time at one half-page per second each.
+A half-page takes 10,685 to 10,698 cycles from the start of decoding to the
+end of the second traceback in the unit testbench (the spread is the wait
+for symbol writes), and an odd part needs 118 more cycles until its page
+event, plus any wait for the DI port. Six channels thus use 0.6% of the
+decoder's time at one half-page per second each.
 
 The CRC is computed in the order of traceback, last bit first. With
 ``x^-1`` the inverse of x modulo the generator, the register runs
 ``R = R x^-1 + u(k)`` over even bits 113 to 0, which leaves
-``E = sum u(k) x^-k``, and is stored as the channel's pending residue. The odd
-part runs the same recursion over bits 105 to 0 and then 114 steps with zero
-input, and the page is good when the result equals ``E``. This is the
+``E = sum u(k) x^-k``, which is written into DI as the channel's residue. The
+odd part runs the same recursion over bits 105 to 0 and then 114 steps with
+zero input, and the page is good when the result equals ``E``. This is the
 condition that the 220-bit codeword is a multiple of the generator, and it
-needs one 24-bit register and one residue per channel.
+needs one 24-bit register for all channels. DI accesses are served in the
+order: symbol write, decoder read, residue write or read.
 
 Survivor memory
 ---------------
@@ -267,8 +273,31 @@ Survivor memory
 Step ``k`` reads bank ``k mod 2`` and writes the other. Step 0 reads bank 0
 but uses the start metrics instead. Group ``g`` (0 to 3) of a step reads old
 words ``2g`` and ``2g+1`` and computes the butterflies ``t = 8g`` to
-``8g+7`` (with ``t + 32``), so it writes new words ``g`` and ``g + 4`` and
-decision bits ``8g`` to ``8g+7`` and ``8g+32`` to ``8g+39`` through the mask.
+``8g+7`` (with ``t + 32``), so it writes bytes of new words ``g`` and
+``g + 4`` and decision bits ``8g`` to ``8g+7`` and ``8g+32`` to ``8g+39``
+through the mask. The group's cycles are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - VS access
+     - butterfly computed
+   * - 0, 9
+     - read old word ``2g``, ``2g+1``
+     - none
+   * - 2, 4, 6, 8, 11, 13, 15, 17
+     - none at 2, else the previous butterfly's ``t + 32`` metric
+     - ``8g`` to ``8g+7`` in order
+   * - 3, 5, 7, 10, 12, 14, 16, 18
+     - the last butterfly's ``t`` metric
+     - none
+   * - 19
+     - the last butterfly's ``t + 32`` metric
+     - none
+   * - 20
+     - the group's decisions
+     - none
 
 Clears and reset
 ----------------
