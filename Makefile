@@ -3,6 +3,7 @@ TOP := pipewort_chip
 CONFIG := signoff/pipewort.toml
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 STDCELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+IO_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 export TMPDIR := /tmp
 
 .PHONY: all models lint ci ci-signoff early signoff model-selftest
@@ -10,12 +11,16 @@ export TMPDIR := /tmp
 all: place
 
 # SIMULATION MODELS
-# Standard cells are simulated from their Liberty functions; the clock gate has its own model in sim/.
-models: build/models/sg13g2_cells.v
+# Cells and pads are simulated from their Liberty functions; the clock gate has its own model in sim/.
+models: build/models/sg13g2_cells.v build/models/sg13g2_io.v
 
 build/models/sg13g2_cells.v: $(STDCELL_LIB)
 	mkdir -p $(@D)
 	yosys -q -p "read_liberty -ignore_miss_func $(STDCELL_LIB); write_verilog -noattr $@"
+
+build/models/sg13g2_io.v: $(IO_LIB)
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(IO_LIB); write_verilog -noattr $@"
 
 lint: models
 	verilator --lint-only -Wall -Wno-fatal --timing --timescale 1ns/1ps -f sim/kit_models.f $(RTL) --top-module $(TOP)

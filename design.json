@@ -2,15 +2,41 @@
   "top": "pipewort_chip",
   "files": [
     "rtl/pipewort_pkg.sv",
+    "rtl/acq.sv",
+    "rtl/acq_code_generator.sv",
+    "rtl/acq_column.sv",
+    "rtl/acq_dump.sv",
+    "rtl/acq_peak.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
-    "rtl/reset_sync.sv",
-    "rtl/sync_2ff.sv",
-    "rtl/sram_512x64.sv",
-    "rtl/sram_512x32.sv",
-    "rtl/sram_256x64.sv",
+    "rtl/code_memory.sv",
+    "rtl/grid.sv",
+    "rtl/loop.sv",
+    "rtl/loop_divider.sv",
+    "rtl/loop_sync.sv",
+    "rtl/mbist.sv",
+    "rtl/message.sv",
+    "rtl/message_deinterleave.sv",
+    "rtl/message_page.sv",
+    "rtl/message_rlm.sv",
+    "rtl/message_subframe.sv",
+    "rtl/message_viterbi.sv",
+    "rtl/pipewort_chip.sv",
     "rtl/pipewort_core.sv",
-    "rtl/pipewort_chip.sv"
+    "rtl/regs.sv",
+    "rtl/regs_bridge.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sample_buffer.sv",
+    "rtl/sample_fifo.sv",
+    "rtl/sample_port.sv",
+    "rtl/spi.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_512x32.sv",
+    "rtl/sram_512x64.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/track.sv",
+    "rtl/track_code.sv",
+    "rtl/track_correlator.sv"
   ],
   "inc": [],
   "clocks": [
