@@ -1,0 +1,1027 @@
+// Self-checking top-level testbench of Pipewort-RLR.
+module pipewort_tb;
+  import pipewort_pkg::*;
+
+  // PINS
+  logic       core_clk;
+  logic       rst_n;
+  logic       sample_clk;
+  logic [1:0] sample_i;
+  logic [1:0] sample_q;
+  logic       spi_sck;
+  logic       spi_cs_n;
+  logic       spi_mosi;
+  logic       test_clk;
+  logic [1:0] test_mode;
+  logic       test_scan_en;
+  logic [3:0] test_scan_in;
+  logic       test_bist_start;
+  wire        spi_miso;
+  wire        host_irq;
+  wire        host_ack;
+  wire  [3:0] test_scan_out;
+  wire        test_bist_done;
+  wire        test_bist_fail;
+
+  pipewort_chip dut (
+    .core_clk        (core_clk),
+    .rst_n           (rst_n),
+    .sample_clk      (sample_clk),
+    .sample_i        (sample_i),
+    .sample_q        (sample_q),
+    .spi_sck         (spi_sck),
+    .spi_cs_n        (spi_cs_n),
+    .spi_mosi        (spi_mosi),
+    .test_clk        (test_clk),
+    .test_mode       (test_mode),
+    .test_scan_en    (test_scan_en),
+    .test_scan_in    (test_scan_in),
+    .test_bist_start (test_bist_start),
+    .spi_miso        (spi_miso),
+    .host_irq        (host_irq),
+    .host_ack        (host_ack),
+    .test_scan_out   (test_scan_out),
+    .test_bist_done  (test_bist_done),
+    .test_bist_fail  (test_bist_fail)
+  );
+
+  // A weak driver on spi_miso shows whether the pad drives it.
+  logic miso_probe;
+
+  assign (weak0, weak1) spi_miso = miso_probe;
+
+  // RUN SETTINGS
+  string     test_name;
+  real       core_period;
+  real       sample_period;
+  real       sck_period;
+  real       test_period;
+  real       watchdog_ns;
+  int        seed;
+  bit        settings_ready;
+  bit        sample_running;
+  bit        test_clock_running;
+  int        errors;
+  bit        finished;
+
+  initial begin
+    core_period = 8.51;
+    sample_period = 20.0;
+    sck_period = 100.0;
+    test_period = 40.0;
+    watchdog_ns = 2.0e6;
+    seed = 1;
+    test_name = "spi";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("seed=%d", seed));
+    settings_ready = 1'b1;
+  end
+
+  // CHECKS
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("BENCH FAIL %0.1f ns: %s", $realtime, message);
+    end
+  endtask
+
+  task automatic check(input bit condition, input string message);
+    if (!condition) begin
+      fail(message);
+    end
+  endtask
+
+  task automatic check_value(input string what, input logic [63:0] got, input logic [63:0] expected);
+    if (got !== expected) begin
+      fail($sformatf("%s: read %h, expected %h", what, got, expected));
+    end
+  endtask
+
+  task automatic finish_run();
+    if (!finished) begin
+      finished = 1'b1;
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end
+      else begin
+        $display("%0d checks failed", errors);
+        $display("BENCH FAIL");
+      end
+      $finish;
+    end
+  endtask
+
+  bit watchdog_armed;
+
+  initial begin : watchdog
+    wait (watchdog_armed);
+    #(watchdog_ns);
+    fail($sformatf("watchdog after %0.0f ns in run %s", watchdog_ns, test_name));
+    finish_run();
+  end
+
+  // CLOCKS
+  initial begin : core_clock
+    core_clk = 1'b0;
+    wait (settings_ready);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin : sample_clock
+    sample_clk = 1'b0;
+    wait (settings_ready);
+    forever begin
+      wait (sample_running);
+      #(sample_period / 2.0);
+      sample_clk = 1'b1;
+      #(sample_period / 2.0);
+      sample_clk = 1'b0;
+    end
+  end
+
+  initial begin : test_clock
+    test_clk = 1'b0;
+    wait (settings_ready);
+    forever begin
+      wait (test_clock_running);
+      #(test_period / 2.0);
+      test_clk = ~test_clk;
+    end
+  end
+
+  task automatic core_cycles(input int count);
+    repeat (count) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // SIGNAL SYNTHESIS
+  // The raw stream follows the reference model's integer rules exactly.
+  localparam int SOURCES = 6;
+  localparam longint unsigned CODE_LENGTH_FIXED = 64'(CODE_CHIPS) << 32;
+  localparam int RAW_THRESHOLD = 148;
+  localparam int RAW_LOG_SIZE = 1 << 22;
+
+  logic [63:0]     code_image [0:1023];         // {sat, code, word}
+  logic [15:0]     raw_carrier_table [0:63];    // {cos, sin}, signed bytes
+  bit              source_active [SOURCES];
+  int              source_sat [SOURCES];
+  int              source_amplitude [SOURCES];
+  longint unsigned source_code_phase [SOURCES];
+  longint unsigned source_code_step [SOURCES];
+  int unsigned     source_carrier_phase [SOURCES];
+  int unsigned     source_carrier_step [SOURCES];
+  int              source_epoch [SOURCES];
+  int unsigned     source_data_seed [SOURCES];
+  int unsigned     noise_state;
+  longint          raw_index;                   // raw samples driven so far
+  logic [3:0]      raw_log [RAW_LOG_SIZE];      // {i_sign, i_mag, q_sign, q_mag}
+
+  initial begin
+    $readmemh("tests/cases/code_memory.hex", code_image);
+    $readmemh("tests/cases/raw_carrier.hex", raw_carrier_table);
+  end
+
+  function automatic bit code_chip(input int sat, input int code, input int chip);
+    logic [63:0] word;
+    word = code_image[sat * 128 + code * 64 + chip / 64];
+    return word[chip % 64];
+  endfunction
+
+  function automatic bit data_bit(input int unsigned data_seed, input int epoch);
+    longint unsigned value;
+    if (data_seed == 0) begin
+      return 1'b0;
+    end
+    value = (64'(data_seed) * 64'd2654435761 + 64'(epoch) * 64'd40503) & 64'hFFFF_FFFF;
+    value = value ^ (value >> 15);
+    return value[7];
+  endfunction
+
+  function automatic bit cs25_chip(input int index);
+    logic [24:0] code;
+    code = 25'b0011100000001010110110010;
+    return code[24 - index];
+  endfunction
+
+  function automatic int unsigned xorshift(input int unsigned state);
+    int unsigned value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  function automatic int noise_of(input int unsigned word);
+    return int'(word[7:0]) + int'(word[15:8]) + int'(word[23:16]) + int'(word[31:24]) - 510;
+  endfunction
+
+  function automatic logic [1:0] quantise(input int value);
+    if (value >= RAW_THRESHOLD) begin
+      return 2'b01;
+    end
+    if (value >= 0) begin
+      return 2'b00;
+    end
+    if (value >= -RAW_THRESHOLD) begin
+      return 2'b10;
+    end
+    return 2'b11;
+  endfunction
+
+  function automatic longint unsigned raw_code_step(input real doppler_hz);
+    return longint'(real'(64'd1 << 28) * (1.0 + doppler_hz / 1575.42e6) + 0.5);
+  endfunction
+
+  function automatic int unsigned raw_carrier_step(input real doppler_hz);
+    longint step;
+    real exact;
+    exact = doppler_hz / 16.368e6 * 4294967296.0;
+    step = (exact >= 0.0) ? longint'(exact + 0.5) : -longint'(-exact + 0.5);
+    return step[31:0];
+  endfunction
+
+  // Sets up source n; code_phase is in 2^-32 chip at raw sample raw_index.
+  task automatic set_source(input int n, input int sat, input int amplitude,
+                            input longint unsigned code_phase, input real doppler_hz,
+                            input int unsigned data_seed, input int epoch = 0);
+    source_active[n] = 1'b1;
+    source_sat[n] = sat;
+    source_amplitude[n] = amplitude;
+    source_code_phase[n] = code_phase;
+    source_code_step[n] = raw_code_step(doppler_hz);
+    source_carrier_phase[n] = 0;
+    source_carrier_step[n] = raw_carrier_step(doppler_hz);
+    source_epoch[n] = epoch;
+    source_data_seed[n] = data_seed;
+  endtask
+
+  function automatic logic [3:0] next_raw_sample();
+    int total_i;
+    int total_q;
+    int chip;
+    bit half;
+    bit bit_b;
+    bit bit_c;
+    int symbol;
+    logic [15:0] entry;
+    total_i = 0;
+    total_q = 0;
+    for (int n = 0; n < SOURCES; n++) begin
+      if (source_active[n]) begin
+        chip = int'(source_code_phase[n] >> 32);
+        half = source_code_phase[n][31];
+        bit_b = code_chip(source_sat[n], 0, chip) ^ data_bit(source_data_seed[n], source_epoch[n]) ^ half;
+        bit_c = code_chip(source_sat[n], 1, chip) ^ cs25_chip(source_epoch[n] % 25) ^ half;
+        symbol = (bit_b ? -1 : 1) - (bit_c ? -1 : 1);
+        entry = raw_carrier_table[source_carrier_phase[n] >> 26];
+        total_i += source_amplitude[n] * symbol * int'($signed(entry[15:8]));
+        total_q += source_amplitude[n] * symbol * int'($signed(entry[7:0]));
+        source_code_phase[n] += source_code_step[n];
+        if (source_code_phase[n] >= CODE_LENGTH_FIXED) begin
+          source_code_phase[n] -= CODE_LENGTH_FIXED;
+          source_epoch[n]++;
+        end
+        source_carrier_phase[n] += source_carrier_step[n];
+      end
+    end
+    noise_state = xorshift(noise_state);
+    total_i += noise_of(noise_state);
+    noise_state = xorshift(noise_state);
+    total_q += noise_of(noise_state);
+    return {quantise(total_i), quantise(total_q)};
+  endfunction
+
+  // Samples change a quarter period after the rising edge that captures the previous one.
+  initial begin : sample_source
+    logic [3:0] value;
+    sample_i = 2'b00;
+    sample_q = 2'b00;
+    raw_index = 0;
+    wait (settings_ready);
+    forever begin
+      @(posedge sample_clk);
+      #(sample_period / 4.0);
+      value = next_raw_sample();
+      raw_log[raw_index % RAW_LOG_SIZE] = value;
+      raw_index++;
+      sample_i = value[3:2];
+      sample_q = value[1:0];
+    end
+  end
+
+  // SPI HOST
+  // Mode 0: the host changes spi_mosi and spi_cs_n on the falling edge and samples
+  // spi_miso just before the rising edge.
+  logic [31:0] spi_words [0:4095];
+  bit          spi_read_bits [$];
+
+  bit miso_check;
+
+  task automatic spi_shift(input bit value);
+    logic held;
+    spi_mosi = value;
+    #(sck_period / 2.0);
+    if (miso_check && spi_read_bits.size() > 0) begin
+      held = spi_miso;
+      miso_probe = ~held;
+      #0.001;
+      check(spi_miso === held, "spi_miso not driven inside a frame");
+      miso_probe = 1'b0;
+    end
+    spi_read_bits.push_back(spi_miso);
+    spi_sck = 1'b1;
+    #(sck_period / 2.0);
+    spi_sck = 1'b0;
+  endtask
+
+  task automatic spi_begin();
+    spi_read_bits.delete();
+    spi_cs_n = 1'b0;
+  endtask
+
+  task automatic spi_end();
+    #(sck_period / 2.0);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(sck_period);
+  endtask
+
+  task automatic spi_header(input logic [7:0] command, input logic [15:0] address);
+    for (int index = 7; index >= 0; index--) begin
+      spi_shift(command[index]);
+    end
+    for (int index = 15; index >= 0; index--) begin
+      spi_shift(address[index]);
+    end
+  endtask
+
+  // A write frame can end early after cut_bits data bits, and with quick_end the
+  // host raises spi_cs_n on the falling edge right after the last bit.
+  task automatic spi_write(input logic [15:0] address, input int words,
+                           input int cut_bits = -1, input bit quick_end = 1'b0);
+    int sent;
+    spi_begin();
+    spi_header(SPI_WRITE, address);
+    sent = 0;
+    for (int word = 0; word < words; word++) begin
+      for (int index = 31; index >= 0; index--) begin
+        if (cut_bits < 0 || sent < cut_bits) begin
+          spi_shift(spi_words[word][index]);
+          sent++;
+        end
+      end
+    end
+    if (quick_end) begin
+      spi_cs_n = 1'b1;
+      spi_mosi = 1'b0;
+      #(sck_period);
+    end
+    else begin
+      spi_end();
+    end
+  endtask
+
+  // Read data bit 31 of the first word is sampled on the rising edge after the
+  // eight dummy clocks.
+  localparam int READ_HEADER_EDGES = 32;
+
+  task automatic spi_read(input logic [15:0] address, input int words);
+    spi_begin();
+    spi_header(SPI_READ, address);
+    for (int index = 0; index < 8; index++) begin
+      spi_shift(1'b0);
+    end
+    for (int word = 0; word < words; word++) begin
+      for (int index = 31; index >= 0; index--) begin
+        spi_shift(1'b0);
+      end
+    end
+    for (int word = 0; word < words; word++) begin
+      for (int index = 0; index < 32; index++) begin
+        spi_words[word][31 - index] = spi_read_bits[READ_HEADER_EDGES + 32 * word + index];
+      end
+    end
+    spi_end();
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] value);
+    spi_words[0] = value;
+    spi_write(address, 1);
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] value);
+    spi_read(address, 1);
+    value = spi_words[0];
+  endtask
+
+
+  // REGISTER MAP HELPERS
+  localparam logic [15:0] CH_CTRL            = 16'h0;
+  localparam logic [15:0] CH_CARRIER_INIT    = 16'h1;
+  localparam logic [15:0] CH_CODE_STEP_INIT  = 16'h2;
+  localparam logic [15:0] CH_CODE_PHASE_INIT = 16'h3;
+  localparam logic [15:0] CH_TRACK_STATUS    = 16'h4;
+  localparam logic [15:0] CH_LOOP_STATUS     = 16'h5;
+  localparam logic [15:0] DUMP_COMMIT        = 16'hC;
+
+  function automatic logic [15:0] channel_register(input int n, input logic [15:0] offset);
+    return BASE_CHANNEL + 16'(16 * n) + offset;
+  endfunction
+
+  function automatic logic [15:0] code_offset(input int sat, input int code, input int word);
+    return BASE_CODE + 16'(256 * sat + 128 * code + word);
+  endfunction
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] mask,
+                                 input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    read_register(address, value);
+    check_value(name, value & mask, expected & mask);
+  endtask
+
+  task automatic clear_spi_error();
+    write_register(REG_STATUS, 32'h1);
+  endtask
+
+  task automatic expect_spi_error(input bit expected, input string what);
+    logic [31:0] value;
+    read_register(REG_STATUS, value);
+    check_value($sformatf("STATUS.spi_error after %s", what), 64'(value[0]), 64'(expected));
+    if (value[0]) begin
+      clear_spi_error();
+    end
+  endtask
+
+  // Loads one code of one satellite (128 window words) in a single burst.
+  task automatic load_code(input int sat, input int code);
+    for (int word = 0; word < 64; word++) begin
+      spi_words[2 * word] = code_image[sat * 128 + code * 64 + word][31:0];
+      spi_words[2 * word + 1] = code_image[sat * 128 + code * 64 + word][63:32];
+    end
+    spi_write(code_offset(sat, code, 0), 128);
+  endtask
+
+  task automatic wait_sample_count(input longint target, input longint latest);
+    logic [31:0] value;
+    value = 0;
+    while (longint'(value) < target) begin
+      read_register(REG_SAMPLE_COUNT, value);
+    end
+    if (longint'(value) > latest) begin
+      fail($sformatf("schedule slipped: sample count %0d, latest %0d", value, latest));
+    end
+  endtask
+
+  task automatic wait_irq(input int limit_cycles, input string what);
+    int cycles;
+    cycles = 0;
+    while (host_irq !== 1'b1 && cycles < limit_cycles) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (host_irq !== 1'b1) begin
+      fail($sformatf("no host_irq for %s within %0d cycles", what, limit_cycles));
+    end
+  endtask
+
+  // SAMPLE STREAM CHECKS
+  longint sample_edges;
+  longint stream_raw_first;                     // raw index of input sample 0
+
+  always @(posedge sample_clk) begin
+    sample_edges <= sample_edges + 1;
+  end
+
+  function automatic logic [1:0] decimate_component(input logic [1:0] c0, input logic [1:0] c1,
+                                                    input logic [1:0] c2, input logic [1:0] c3);
+    int total;
+    logic sign;
+    total = 0;
+    total += (c0[1] ? -1 : 1) * (c0[0] ? 3 : 1);
+    total += (c1[1] ? -1 : 1) * (c1[0] ? 3 : 1);
+    total += (c2[1] ? -1 : 1) * (c2[0] ? 3 : 1);
+    total += (c3[1] ? -1 : 1) * (c3[0] ? 3 : 1);
+    if (total < 0) begin
+      sign = 1'b1;
+    end
+    else if (total == 0) begin
+      sign = c3[1];
+    end
+    else begin
+      sign = 1'b0;
+    end
+    return {sign, (total >= 6 || total <= -6)};
+  endfunction
+
+  function automatic logic [3:0] stream_value(input longint raw_first, input longint n);
+    logic [3:0] r0;
+    logic [3:0] r1;
+    logic [3:0] r2;
+    logic [3:0] r3;
+    longint base;
+    base = raw_first + 4 * n;
+    r0 = raw_log[base % RAW_LOG_SIZE];
+    r1 = raw_log[(base + 1) % RAW_LOG_SIZE];
+    r2 = raw_log[(base + 2) % RAW_LOG_SIZE];
+    r3 = raw_log[(base + 3) % RAW_LOG_SIZE];
+    return {decimate_component(r0[3:2], r1[3:2], r2[3:2], r3[3:2]),
+            decimate_component(r0[1:0], r1[1:0], r2[1:0], r3[1:0])};
+  endfunction
+
+  // Compares window words of the sample buffer with stream samples first .. first + 8 words.
+  task automatic check_sample_window(input int offset, input int words, input longint raw_first,
+                                     input longint first_sample, input string what);
+    logic [31:0] expected;
+    spi_read(BASE_SAMPLE + 16'(offset), words);
+    for (int word = 0; word < words; word++) begin
+      for (int n = 0; n < 8; n++) begin
+        expected[4 * n +: 4] = stream_value(raw_first, first_sample + 8 * (offset + word) + n);
+      end
+      check_value($sformatf("%s, sample window word %0d", what, offset + word), spi_words[word], expected);
+    end
+  endtask
+
+  // RESET AND START
+  task automatic start_pins();
+    rst_n = 1'b0;
+    spi_sck = 1'b0;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    miso_probe = 1'b0;
+    test_mode = 2'b00;
+    test_scan_en = 1'b0;
+    test_scan_in = 4'b0000;
+    test_bist_start = 1'b0;
+    sample_edges = 0;
+    for (int n = 0; n < SOURCES; n++) begin
+      source_active[n] = 1'b0;
+    end
+  endtask
+
+  // rst_n rises at 500 ns, between two sample clock edges.
+  task automatic power_on_reset();
+    sample_running = 1'b1;
+    #(500.0);
+    stream_raw_first = sample_edges + 1;
+    rst_n = 1'b1;
+    #(100.0);
+  endtask
+
+
+  // SEARCH RUN
+  // Two searches of the last two passes, the first with the signal's epoch midway
+  // between two columns and the second with code_start one sample later.
+  localparam int SEARCH_HEADER = 32;
+  localparam int SEARCH_WORDS = SEARCH_HEADER + 2 * 4096;
+
+  logic [31:0] search_case [0:SEARCH_WORDS-1];
+  int          columns;
+  int          half_bin_passes;
+
+  task automatic read_columns();
+    logic [31:0] value;
+    read_register(REG_ACQ_COLUMNS, value);
+    columns = int'(value[7:0]);
+    check(columns >= 24 && columns <= 48 && columns % 4 == 0,
+          $sformatf("ACQ_COLUMNS reads %0d", columns));
+    if (columns < 24 || columns > 48 || columns % 4 != 0) begin
+      columns = 32;
+    end
+    half_bin_passes = (HALF_CHIP_PHASES + columns - 1) / columns;
+  endtask
+
+  task automatic configure_search_sources();
+    $readmemh("tests/cases/search.hex", search_case);
+    sample_period = real'(search_case[13]) / 1000.0;
+    noise_state = search_case[12];
+    set_source(0, int'(search_case[3]), int'(search_case[4]), 0, 0.0, 0, int'(search_case[14]));
+    source_code_phase[0] = {search_case[5], search_case[6]};
+    source_code_step[0] = {search_case[7], search_case[8]};
+    source_carrier_step[0] = search_case[9];
+  endtask
+
+  // Checks the grid entries from phase first to 4,091 against grid of the case.
+  task automatic check_grid(input int first, input int grid_base, input string what);
+    int offset;
+    int words;
+    logic [15:0] expected;
+    offset = first / 2;
+    words = 2046 - offset;
+    spi_read(BASE_GRID + 16'(offset), words);
+    for (int word = 0; word < words; word++) begin
+      for (int half = 0; half < 2; half++) begin
+        expected = search_case[grid_base + 2 * (offset + word) + half][15:0];
+        check_value($sformatf("%s, grid phase %0d", what, 2 * (offset + word) + half),
+                    64'(spi_words[word][16 * half +: 16]), 64'(expected));
+      end
+    end
+  endtask
+
+  logic [31:0] grid_tail [2];
+
+  task automatic start_search(input int index, input logic [31:0] fill_epoch);
+    longint fill_start;
+    write_register(REG_ACQ_CODE_START, search_case[15 + index]);
+    spi_read(BASE_GRID + 16'd2046, 2);
+    grid_tail[0] = spi_words[0];
+    grid_tail[1] = spi_words[1];
+    fill_start = longint'(fill_epoch) * SAMPLES_PER_FILL;
+    wait_sample_count(fill_start - SAMPLES_PER_FILL, fill_start - 1000);
+    write_register(REG_ACQ_CTRL, 32'h0000_0001);
+  endtask
+
+  task automatic finish_search(input int index, input logic [31:0] fill_epoch);
+    logic [31:0] value;
+    int first_phase;
+    longint fill_start;
+
+    fill_start = longint'(fill_epoch) * SAMPLES_PER_FILL;
+    wait_irq(2 * (SAMPLES_PER_FILL * 16 + 3 * SAMPLES_PER_FILL), "search done");
+
+    read_register(REG_IRQ_STATUS, value);
+    check_value("IRQ_STATUS.acq_done", 64'(value[0]), 64'd1);
+    write_register(REG_IRQ_STATUS, 32'h1);
+    check(host_irq === 1'b0, "host_irq still high after IRQ_STATUS was cleared");
+    read_register(REG_ACQ_STATUS, value);
+    check_value("ACQ_STATUS.busy after done", 64'(value[0]), 64'd0);
+    check_value("ACQ_STATUS passes done", 64'(value[31:16]), 64'd2);
+    read_register(REG_ACQ_PEAK, value);
+    check_value($sformatf("search %0d ACQ_PEAK at %0d columns", index, columns),
+                64'(value[27:0]), 64'(search_case[17 + 7 * index + (columns - 24) / 4][27:0]));
+
+    first_phase = (half_bin_passes - 2) * columns;
+    check_grid(first_phase, SEARCH_HEADER + 4096 * index, $sformatf("search %0d", index));
+    spi_read(BASE_GRID + 16'd2046, 2);
+    check_value("grid word 1,023 bits 31:0 after the last pass", 64'(spi_words[0]), 64'(grid_tail[0]));
+    check_value("grid word 1,023 bits 63:32 after the last pass", 64'(spi_words[1]), 64'(grid_tail[1]));
+    check_sample_window(0, 4, stream_raw_first, fill_start, $sformatf("search %0d fill", index));
+    check_sample_window(2042, 4, stream_raw_first, fill_start, $sformatf("search %0d fill", index));
+  endtask
+
+  task automatic run_search();
+    logic [31:0] value;
+    logic [31:0] written [16];
+
+    check_value("sample clock edges before rst_n rises", 64'(stream_raw_first - 1), 64'(search_case[0]));
+    sck_period = 40.0;
+    load_code(int'(search_case[3]), 0);
+    load_code(int'(search_case[3]), 1);
+    sck_period = 100.0;
+    read_columns();
+    write_register(REG_ACQ_SAT, search_case[3]);
+    write_register(REG_ACQ_CARRIER, search_case[10]);
+    write_register(REG_ACQ_FIRST_PASS, 32'(half_bin_passes - 2));
+    write_register(REG_ACQ_PASS_COUNT, 32'h0);
+    write_register(REG_ACQ_SHIFT, search_case[11]);
+    write_register(REG_IRQ_MASK, 32'h1);
+
+    // Channels on the searched satellite keep the code memory busy.
+    for (int n = 0; n < CHANNELS; n++) begin
+      write_register(channel_register(n, CH_CODE_STEP_INIT), 32'h4000_0000);
+      write_register(channel_register(n, CH_CODE_PHASE_INIT), 32'(1000 * n));
+      write_register(channel_register(n, CH_CTRL), 32'h1 | (search_case[3] << 4));
+    end
+
+    start_search(0, search_case[1]);
+
+    // Code writes that end on the falling edge after the last bit, during the passes.
+    wait_sample_count(longint'(search_case[1] + 1) * SAMPLES_PER_FILL + 200,
+                      longint'(search_case[1] + 1) * SAMPLES_PER_FILL + 4000);
+    for (int word = 0; word < 16; word++) begin
+      written[word] = $urandom;
+      spi_words[0] = written[word];
+      spi_write(code_offset(7, word % 2, 40 + word), 1, -1, 1'b1);
+    end
+    read_register(REG_ACQ_STATUS, value);
+    check(value[0] === 1'b1, "the search ended before the code writes were done");
+    finish_search(0, search_case[1]);
+    for (int word = 0; word < 16; word++) begin
+      read_register(code_offset(7, word % 2, 40 + word), value);
+      check_value($sformatf("code word written during a search, %0d", word), 64'(value), 64'(written[word]));
+    end
+
+    start_search(1, search_case[2]);
+    finish_search(1, search_case[2]);
+    for (int n = 0; n < CHANNELS; n++) begin
+      write_register(channel_register(n, CH_CTRL), 32'h0);
+    end
+  endtask
+
+  // SPI RUN
+  task automatic expect_high_impedance(input string what);
+    miso_probe = 1'b0;
+    #1;
+    check(spi_miso === 1'b0, $sformatf("spi_miso driven %s", what));
+    miso_probe = 1'b1;
+    #1;
+    check(spi_miso === 1'b1, $sformatf("spi_miso driven %s", what));
+    miso_probe = 1'b0;
+  endtask
+
+  // Bits that spi_miso shows outside the data of a read must be 0.
+  task automatic expect_quiet_miso(input int from, input int to, input string what);
+    for (int index = from; index < to && index < spi_read_bits.size(); index++) begin
+      check(spi_read_bits[index] === 1'b0, $sformatf("spi_miso high at edge %0d of %s", index + 1, what));
+    end
+  endtask
+
+  task automatic write_read_back(input logic [15:0] address, input logic [31:0] mask,
+                                 input logic [31:0] value, input string name);
+    write_register(address, value);
+    expect_quiet_miso(0, 56, $sformatf("the write of %s", name));
+    expect_register(address, 32'hFFFF_FFFF, value & mask, name);
+    expect_quiet_miso(0, 32, $sformatf("the read of %s", name));
+  endtask
+
+  task automatic run_spi();
+    logic [31:0] value;
+    logic [31:0] expected [64];
+    logic [15:0] addresses [13];
+    logic [31:0] masks [13];
+
+    // First frame after rst_n
+    read_register(REG_ID, value);
+    check_value("ID in the first frame after rst_n", 64'(value), 64'(CHIP_ID));
+    expect_high_impedance("between frames");
+    miso_check = 1'b1;
+
+    // Reset values
+    expect_register(REG_STATUS, 32'hFFFF_FFFD, 32'h0, "STATUS after reset");
+    expect_register(REG_RESET, 32'hFFFF_FFFF, 32'h0, "RESET after reset");
+    expect_register(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after reset");
+    expect_register(REG_IRQ_MASK, 32'hFFFF_FFFF, 32'h0, "IRQ_MASK after reset");
+    expect_register(REG_ACK_STATUS, 32'hFFFF_FFFF, 32'h0, "ACK_STATUS after reset");
+    expect_register(REG_ACK_CODE, 32'hFFFF_FFFF, 32'h1, "ACK_CODE after reset");
+    expect_register(REG_ACQ_STATUS, 32'hFFFF_FFFF, 32'h0, "ACQ_STATUS after reset");
+    expect_register(REG_ACQ_PEAK, 32'hFFFF_FFFF, 32'h0, "ACQ_PEAK after reset");
+    expect_register(REG_BIST_STATUS, 32'hFFFF_FFFF, 32'h0, "BIST_STATUS after reset");
+    expect_register(REG_MODE, 32'hFFFF_FFFF, 32'h0, "MODE in functional mode");
+    read_columns();
+    spi_read(REG_BEACON_ID_LO, 3);
+    check_value("BEACON_ID_LO after reset", 64'(spi_words[0]), 64'd0);
+    check_value("BEACON_ID_HI after reset", 64'(spi_words[1]), 64'd0);
+    check_value("ACK_CODE after reset, burst", 64'(spi_words[2]), 64'd1);
+    spi_read(REG_ACQ_CTRL, 10);
+    for (int word = 0; word < 10; word++) begin
+      if (word != 1) begin
+        check_value($sformatf("acquisition register %0d after reset", word), 64'(spi_words[word]), 64'd0);
+      end
+    end
+    for (int n = 0; n < CHANNELS; n++) begin
+      spi_read(channel_register(n, CH_CTRL), 6);
+      for (int word = 0; word < 6; word++) begin
+        check_value($sformatf("channel %0d register %0d after reset", n, word), 64'(spi_words[word]), 64'd0);
+      end
+    end
+
+    // Single writes and reads of every writable register
+    addresses = '{REG_IRQ_MASK, REG_BEACON_ID_LO, REG_BEACON_ID_HI, REG_ACK_CODE, REG_ACQ_SAT,
+                  REG_ACQ_CARRIER, REG_ACQ_CODE_START, REG_ACQ_FIRST_PASS, REG_ACQ_PASS_COUNT,
+                  REG_ACQ_SHIFT, REG_FILL_INTERVAL, REG_FILL_DRIFT, REG_LOOP_GAINS};
+    masks = '{32'h0000_00FF, 32'hFFFF_FFFF, 32'h0FFF_FFFF, 32'h0000_000F, 32'h0000_0007,
+              32'hFFFF_FFFF, 32'h0000_3FFF, 32'h0000_00FF, 32'h0000_00FF,
+              32'h0000_000F, 32'h0000_00FF, 32'h0000_FFFF, 32'hFFFF_FFFF};
+    for (int index = 0; index < 13; index++) begin
+      write_read_back(addresses[index], masks[index], $urandom, $sformatf("register %h", addresses[index]));
+    end
+    write_register(REG_IRQ_MASK, 32'h0);
+    write_read_back(REG_ACQ_CTRL, 32'h0000_0F00, 32'h0000_0A00, "ACQ_CTRL fills");
+    write_register(REG_ACQ_CTRL, 32'h0);
+    for (int n = 0; n < CHANNELS; n++) begin
+      write_read_back(channel_register(n, CH_CARRIER_INIT), 32'hFFFF_FFFF, $urandom, "CH_CARRIER_INIT");
+      write_read_back(channel_register(n, CH_CODE_STEP_INIT), 32'hFFFF_FFFF, $urandom, "CH_CODE_STEP_INIT");
+      write_read_back(channel_register(n, CH_CODE_PHASE_INIT), 32'h0000_FFFF, 32'($urandom_range(16367)),
+                      "CH_CODE_PHASE_INIT");
+    end
+    for (int index = 0; index < 12; index++) begin
+      value = $urandom;
+      write_register(BASE_TEST_DUMP + 16'(index), value);
+      expect_register(BASE_TEST_DUMP + 16'(16 * 3 + index), 32'hFFFF_FFFF,
+                      {{13{value[18]}}, value[18:0]}, "DUMP_VALUE, sign-extended and shared");
+    end
+    expect_register(BASE_TEST_DUMP + DUMP_COMMIT, 32'hFFFF_FFFF, 32'h0, "DUMP_COMMIT with nothing pending");
+
+    // Burst write and read of the search registers, back to back frames
+    for (int word = 0; word < 8; word++) begin
+      expected[word] = $urandom;
+      spi_words[word] = expected[word];
+    end
+    spi_write(REG_ACQ_SAT, 8);
+    spi_read(REG_ACQ_SAT, 8);
+    for (int word = 0; word < 8; word++) begin
+      check_value($sformatf("burst register %0d", word), 64'(spi_words[word]),
+                  64'(expected[word] & masks[4 + word]));
+    end
+    expect_quiet_miso(0, 32, "a burst read");
+
+    // Code memory at 10 MHz, burst and single
+    for (int word = 0; word < 64; word++) begin
+      expected[word] = $urandom;
+      spi_words[word] = expected[word];
+    end
+    spi_write(code_offset(3, 1, 32), 64);
+    spi_read(code_offset(3, 1, 32), 64);
+    for (int word = 0; word < 64; word++) begin
+      check_value($sformatf("code window burst word %0d", word), 64'(spi_words[word]), 64'(expected[word]));
+    end
+    for (int word = 0; word < 64; word += 7) begin
+      read_register(code_offset(3, 1, 32 + word), value);
+      check_value($sformatf("code window single word %0d", word), 64'(value), 64'(expected[word]));
+    end
+    for (int word = 0; word < 8; word++) begin
+      spi_words[0] = expected[word] ^ 32'hFFFF_0000;
+      spi_write(code_offset(4, 0, word), 1, -1, 1'b1);
+      read_register(code_offset(4, 0, word), value);
+      check_value($sformatf("code word written with a quick frame end, %0d", word), 64'(value),
+                  64'(expected[word] ^ 32'hFFFF_0000));
+    end
+    expect_register(REG_STATUS, 32'h1, 32'h0, "STATUS.spi_error after legal accesses");
+
+    // Refused accesses
+    read_register(16'h0003, value);
+    check_value("unmapped read", 64'(value), 64'd0);
+    expect_spi_error(1'b0, "an unmapped read");
+    write_register(16'h0003, 32'h1234_5678);
+    expect_spi_error(1'b1, "an unmapped write");
+    expect_spi_error(1'b0, "clearing spi_error");
+    write_register(REG_ID, 32'h0);
+    expect_spi_error(1'b1, "a write of ID");
+    expect_register(REG_ID, 32'hFFFF_FFFF, CHIP_ID, "ID after a refused write");
+    write_register(REG_ACQ_COLUMNS, 32'h0);
+    expect_spi_error(1'b1, "a write of ACQ_COLUMNS");
+    write_register(BASE_GRID + 16'd4, 32'h0);
+    expect_spi_error(1'b1, "a write of the grid window");
+    write_register(BASE_SAMPLE + 16'd4, 32'h0);
+    expect_spi_error(1'b1, "a write of the sample window");
+    write_register(BASE_SUBFRAME + 16'd4, 32'h0);
+    expect_spi_error(1'b1, "a write of the subframe window");
+    write_register(16'h0107, 32'h0);
+    expect_spi_error(1'b1, "a write of an unused channel word");
+
+    write_register(REG_RESET, 32'h2);
+    write_register(REG_ACQ_CTRL, 32'h0000_0300);
+    expect_spi_error(1'b1, "a write of ACQ_CTRL in reset");
+    expect_register(REG_ACQ_STATUS, 32'hFFFF_FFFF, 32'h0, "ACQ_STATUS in reset");
+    expect_register(BASE_GRID, 32'hFFFF_FFFF, 32'h0, "grid window in reset");
+    expect_spi_error(1'b0, "refused reads");
+    write_register(REG_ACQ_SAT, 32'h5);
+    expect_spi_error(1'b0, "a write of ACQ_SAT while the engine is in reset");
+    write_register(REG_RESET, 32'h0);
+    expect_register(REG_ACQ_CTRL, 32'hFFFF_FFFF, 32'h0, "ACQ_CTRL after a refused write");
+
+    write_register(REG_RESET, 32'h4);
+    write_register(channel_register(0, CH_CTRL), 32'h0000_0071);
+    expect_spi_error(1'b1, "a write of CH_CTRL in reset");
+    write_register(channel_register(0, CH_CARRIER_INIT), 32'h1);
+    expect_spi_error(1'b0, "a write of CH_CARRIER_INIT in reset");
+    write_register(channel_register(1, CH_CTRL), 32'h0000_0100);
+    expect_spi_error(1'b0, "a write of another channel's CH_CTRL");
+    write_register(BASE_TEST_DUMP + DUMP_COMMIT, 32'h1);
+    expect_spi_error(1'b1, "a test dump of a channel in reset");
+    write_register(BASE_TEST_SYMBOL, 32'h1);
+    expect_spi_error(1'b1, "a test symbol of a channel in reset");
+    write_register(REG_RESET, 32'h0);
+    expect_register(channel_register(0, CH_CTRL), 32'hFFFF_FFFF, 32'h0, "CH_CTRL after a refused write");
+    expect_register(channel_register(1, CH_CTRL), 32'hFFFF_FFFF, 32'h100, "CH_CTRL of channel 1");
+    write_register(channel_register(1, CH_CTRL), 32'h0);
+
+    write_register(REG_RESET, 32'h100);
+    write_register(BASE_TEST_DUMP + 16'h10 + DUMP_COMMIT, 32'h1);
+    expect_spi_error(1'b1, "a test dump with the loop unit in reset");
+    expect_register(channel_register(2, CH_LOOP_STATUS), 32'hFFFF_FFFF, 32'h0, "CH_LOOP_STATUS in reset");
+    write_register(REG_RESET, 32'h200);
+    write_register(BASE_TEST_SYMBOL + 16'd2, 32'h1);
+    expect_spi_error(1'b1, "a test symbol with the message unit in reset");
+    expect_register(BASE_MESSAGE + 16'd2, 32'hFFFF_FFFF, 32'h0, "MESSAGE_STATUS in reset");
+    expect_register(BASE_SUBFRAME, 32'hFFFF_FFFF, 32'h0, "subframe window in reset");
+    expect_spi_error(1'b0, "refused reads");
+    write_register(REG_RESET, 32'h0);
+
+    // Unknown command, frame cut inside a word, address wrap
+    write_register(REG_BEACON_ID_LO, 32'hCAFE_0001);
+    write_register(REG_BEACON_ID_HI, 32'h0000_0002);
+    spi_begin();
+    spi_header(8'h12, REG_BEACON_ID_LO);
+    for (int index = 0; index < 32; index++) begin
+      spi_shift(1'b1);
+    end
+    spi_end();
+    expect_register(REG_BEACON_ID_LO, 32'hFFFF_FFFF, 32'hCAFE_0001, "BEACON_ID_LO after an unknown command");
+    spi_words[0] = 32'h1111_2222;
+    spi_words[1] = 32'h0333_4444;
+    spi_write(REG_BEACON_ID_LO, 2, 32 + 20);
+    spi_read(REG_BEACON_ID_LO, 2);
+    check_value("first word of a cut burst", 64'(spi_words[0]), 64'h1111_2222);
+    check_value("word cut by the frame end", 64'(spi_words[1]), 64'h0000_0002);
+    spi_read(16'hFFFF, 2);
+    check_value("read at address 0xFFFF", 64'(spi_words[0]), 64'd0);
+    check_value("read wrapped to address 0", 64'(spi_words[1]), 64'(CHIP_ID));
+    expect_spi_error(1'b0, "the reads");
+
+    // Pins in functional mode
+    miso_check = 1'b0;
+    expect_high_impedance("after the last frame");
+    check(host_irq === 1'b0 && host_ack === 1'b0, "host pins high without an event");
+    check(test_bist_done === 1'b0 && test_bist_fail === 1'b0, "BIST pins high in functional mode");
+    check(test_scan_out === 4'b0000, "scan outputs high in functional mode");
+  endtask
+
+  // BIST RUN
+  task automatic bist_run(input int limit, output int cycles);
+    test_bist_start = 1'b1;
+    core_cycles(4);
+    test_bist_start = 1'b0;
+    cycles = 4;
+    while (test_bist_done !== 1'b1 && cycles < limit) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+  endtask
+
+  task automatic run_bist();
+    logic [31:0] value;
+    int cycles;
+
+    test_clock_running = 1'b1;
+    spi_words[0] = 32'h5A5A_0001;
+    spi_write(code_offset(0, 0, 0), 1);
+    check(test_bist_done === 1'b0 && test_bist_fail === 1'b0, "BIST pins high in functional mode");
+
+    test_mode = 2'b10;
+    core_cycles(4);
+    expect_register(REG_MODE, 32'hFFFF_FFFF, 32'h2, "MODE in BIST mode");
+    expect_register(code_offset(0, 0, 0), 32'hFFFF_FFFF, 32'h0, "code window in BIST mode");
+    write_register(code_offset(0, 0, 0), 32'h1);
+    expect_spi_error(1'b1, "a code write in BIST mode");
+    check(test_bist_done === 1'b0, "test_bist_done before the first run");
+
+    bist_run(7000, cycles);
+    $display("BIST run took %0d core cycles from the start pin", cycles);
+    check(test_bist_done === 1'b1, "BIST did not finish");
+    check(cycles >= 5126 && cycles <= 5140, $sformatf("BIST took %0d cycles", cycles));
+    check(test_bist_fail === 1'b0, "BIST failed on good macros");
+    read_register(REG_BIST_STATUS, value);
+    check_value("BIST_STATUS after a good run", 64'(value), 64'h2);
+    core_cycles(20);
+    check(test_bist_done === 1'b1, "test_bist_done fell before the next start");
+
+    // Leaving BIST mode abandons a run
+    bist_run(1000, cycles);
+    check(test_bist_done === 1'b0, "test_bist_done high during a run");
+    test_mode = 2'b00;
+    core_cycles(4);
+    check(test_bist_done === 1'b0 && test_bist_fail === 1'b0, "BIST pins high after leaving BIST mode");
+    test_mode = 2'b10;
+    core_cycles(6000);
+    check(test_bist_done === 1'b0, "an abandoned BIST run raised done");
+
+    bist_run(7000, cycles);
+    check(test_bist_done === 1'b1 && test_bist_fail === 1'b0, "second BIST run did not pass");
+    read_register(REG_BIST_STATUS, value);
+    check_value("BIST_STATUS after the second run", 64'(value), 64'h2);
+
+    test_mode = 2'b11;
+    core_cycles(4);
+    check(test_bist_done === 1'b0 && test_bist_fail === 1'b0, "BIST pins high in mode 11");
+    expect_register(REG_MODE, 32'hFFFF_FFFF, 32'h3, "MODE 11");
+    spi_words[0] = 32'hA5A5_0002;
+    spi_write(code_offset(0, 0, 0), 1);
+    expect_register(code_offset(0, 0, 0), 32'hFFFF_FFFF, 32'hA5A5_0002, "code window after BIST");
+    expect_spi_error(1'b0, "functional accesses after BIST");
+    test_mode = 2'b00;
+  endtask
+
+  // RUN DISPATCH
+  initial begin : dispatch
+    start_pins();
+    wait (settings_ready);
+    case (test_name)
+      "search": begin
+        configure_search_sources();
+        watchdog_ns = 8.0e6;
+      end
+      "bist": begin
+        watchdog_ns = 1.0e6;
+      end
+      default: begin
+        watchdog_ns = 2.0e6;
+      end
+    endcase
+    watchdog_armed = 1'b1;
+    power_on_reset();
+    case (test_name)
+      "spi": run_spi();
+      "search": run_search();
+      "bist": run_bist();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
