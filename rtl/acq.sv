@@ -171,15 +171,29 @@ module acq #(
   assign dump_first = (fill_index == '0);
 
   // REPLAY
+  // The flags of the sample in selection are registered a cycle ahead,
+  // because each of them fans out widely.
   logic sel_valid;
-  logic sel_first;
   logic sel_last;
   logic sel_snapshot;
+  logic first_next;
 
-  assign sel_valid    = (state == PASS);
-  assign sel_first    = (sel_valid && sample_index == '0) || (state == TAIL);
-  assign sel_last     = sel_valid && (sample_index == 14'(SAMPLES - 1));
-  assign sel_snapshot = sel_valid && (sample_index == 14'(SAMPLES - 2 * COLUMNS));
+  assign sel_valid  = (state == PASS);
+  assign first_next = (state == PRIME_LINE && prime_left == 7'd1)
+                   || (state == PASS && sample_index == 14'(SAMPLES - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sel_last     <= 1'b0;
+      sel_snapshot <= 1'b0;
+    end else if (stop) begin
+      sel_last     <= 1'b0;
+      sel_snapshot <= 1'b0;
+    end else begin
+      sel_last     <= (state == PASS) && (sample_index == 14'(SAMPLES - 2));
+      sel_snapshot <= (state == PASS) && (sample_index == 14'(SAMPLES - 2 * COLUMNS - 1));
+    end
+  end
 
   // Word 0 of the next pass is read during the last word of this one.
   assign replay_read = (state == PRIME_LINE && prime_left == 7'(REPLAY_LATENCY))
@@ -199,7 +213,6 @@ module acq #(
 
   // CARRIER WIPE-OFF
   logic [31:0]       carrier_phase;
-  logic [31:0]       phase_used;
   logic [3:0]        sample;
   logic signed [4:0] raw_i;
   logic signed [4:0] raw_q;
@@ -208,11 +221,13 @@ module acq #(
   logic signed [4:0] wiped_i;
   logic signed [4:0] wiped_q;
 
-  assign phase_used = sel_first ? '0 : carrier_phase;
-
+  // The phase returns to zero after the last sample of a pass, so that it
+  // comes straight from the register.
   always_ff @(posedge clk) begin
-    if (sel_valid) begin
-      carrier_phase <= phase_used + carrier_step;
+    if (sel_last || !sel_valid) begin
+      carrier_phase <= '0;
+    end else begin
+      carrier_phase <= carrier_phase + carrier_step;
     end
   end
 
@@ -221,7 +236,7 @@ module acq #(
   assign raw_q  = 5'(signed'({sample[1], sample[1] ^ sample[0], 1'b1}));
 
   always_comb begin
-    case (phase_used[31:29])
+    case (carrier_phase[31:29])
       3'd0: begin
         carrier_cos = 5'sd2;
         carrier_sin = 5'sd1;
@@ -270,29 +285,28 @@ module acq #(
   logic              center_restart;
   logic              center_snapshot;
   logic              center_load;
-  logic              tau_valid;
-  logic              tau_restart;
+  logic              restart_due;      // dump registers load in the next cycle
 
   always_ff @(posedge clk) begin
     center_i <= sel_valid ? wiped_i : '0;
     center_q <= sel_valid ? wiped_q : '0;
   end
 
+  // The restart runs a cycle ahead of the sample, because every column
+  // registers its own copy.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       center_valid    <= 1'b0;
       center_restart  <= 1'b0;
       center_snapshot <= 1'b0;
       center_load     <= 1'b0;
-      tau_valid       <= 1'b0;
-      tau_restart     <= 1'b0;
+      restart_due     <= 1'b0;
     end else begin
       center_valid    <= sel_valid;
-      center_restart  <= sel_first;
+      center_restart  <= first_next && !stop;
       center_snapshot <= sel_snapshot;
       center_load     <= sel_last;
-      tau_valid       <= center_valid;
-      tau_restart     <= center_restart;
+      restart_due     <= center_restart;
     end
   end
 
@@ -353,19 +367,20 @@ module acq #(
   assign chain_q[19*COLUMNS +: 19]        = '0;
 
   acq_column u_column [COLUMNS-1:0] (
-    .clk        (clk),
-    .sample_i   (column_i),
-    .sample_q   (column_q),
-    .restart    (column_restart),
-    .snapshot   (column_snapshot),
-    .load       (column_load),
-    .shift      (column_shift),
-    .code_in    (code_line[COLUMNS-1:0]),
-    .code_out   (code_line[COLUMNS:1]),
-    .chain_i_in (chain_i[19*COLUMNS+18:19]),
-    .chain_q_in (chain_q[19*COLUMNS+18:19]),
-    .chain_i    (chain_i[19*COLUMNS-1:0]),
-    .chain_q    (chain_q[19*COLUMNS-1:0])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .sample_i     (column_i),
+    .sample_q     (column_q),
+    .restart_next (column_restart),
+    .snapshot     (column_snapshot),
+    .load         (column_load),
+    .shift        (column_shift),
+    .code_in      (code_line[COLUMNS-1:0]),
+    .code_out     (code_line[COLUMNS:1]),
+    .chain_i_in   (chain_i[19*COLUMNS+18:19]),
+    .chain_q_in   (chain_q[19*COLUMNS+18:19]),
+    .chain_i      (chain_i[19*COLUMNS-1:0]),
+    .chain_q      (chain_q[19*COLUMNS-1:0])
   );
 
   // CODE GENERATOR
@@ -393,7 +408,7 @@ module acq #(
   // PASS RESULTS
   // The restart of a pass's sample 0 loads the dump registers. The first
   // restart of a fill finds no pass in the columns and starts no readout.
-  assign dump_start = tau_restart && columns_active;
+  assign dump_start = restart_due && columns_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -409,8 +424,8 @@ module acq #(
       if (fill_enter) begin
         columns_active <= 1'b0;
         column_word    <= 13'(first_pass) * 13'(WORDS_PER_PASS);
-      end else if (tau_restart) begin
-        columns_active <= tau_valid;
+      end else if (restart_due) begin
+        columns_active <= center_valid;
         if (columns_active) begin
           column_word <= column_word + 13'(WORDS_PER_PASS);
         end
@@ -456,7 +471,7 @@ module acq #(
     end
   end
 
-  assign drain_complete = !center_restart && !tau_restart && !dump_busy && !grid_pending && !peak_busy;
+  assign drain_complete = !center_restart && !restart_due && !dump_busy && !grid_pending && !peak_busy;
 
   acq_peak u_peak (
     .clk           (clk),

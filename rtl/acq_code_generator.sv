@@ -44,10 +44,14 @@ module acq_code_generator #(
   logic         fetch_active;
   logic         fetch_stale;
   logic [5:0]   fetch_tag;
+  logic         index_loaded;
   logic         word_end;
   logic [13:0]  step_index;
+  logic [13:0]  next_index;
   logic [14:0]  jump_sum;
   logic [13:0]  jump_index;
+  logic [14:0]  ahead_sum;
+  logic [5:0]   ahead_word;
   logic         jump_back;
   logic         advance;
   logic         fetch_start;
@@ -69,7 +73,7 @@ module acq_code_generator #(
           end
         end
         INDEX: begin
-          if (!work[15] && remaining == '0) begin
+          if (index_loaded) begin
             state <= FIRST;
           end
         end
@@ -112,22 +116,36 @@ module acq_code_generator #(
   end
 
   // INDEX AND SUBCARRIER
-  assign word_end   = (index[7:0] == 8'hFF) || (index == 14'(SAMPLES - 1));
-  assign step_index = (index == 14'(SAMPLES - 1)) ? '0 : index + 14'd1;
-  assign jump_sum   = 15'(index) + 15'd1 - 15'(PASS_STEP);
-  assign jump_index = jump_sum[14] ? 14'(jump_sum + 15'(SAMPLES)) : jump_sum[13:0];
-  assign jump_back  = (jump_index[13:8] != index[13:8]);
-  assign advance    = step && !jump && word_end;
+  // Whether the index sits on the last sample of a word, and whether a jump
+  // from the next sample would re-enter the previous word, are registered
+  // with the index, because they select all three code words. The jump flag
+  // assumes a plain step, which always precedes the last sample of a pass.
+  assign index_loaded = (state == INDEX) && !work[15] && (remaining == '0);
+  assign step_index   = (index == 14'(SAMPLES - 1)) ? '0 : index + 14'd1;
+  assign jump_sum     = 15'(index) + 15'd1 - 15'(PASS_STEP);
+  assign jump_index   = jump_sum[14] ? 14'(jump_sum + 15'(SAMPLES)) : jump_sum[13:0];
+  assign ahead_sum    = 15'(step_index) + 15'd1 - 15'(PASS_STEP);
+  assign ahead_word   = ahead_sum[14] ? 6'(14'(ahead_sum + 15'(SAMPLES)) >> 8) : ahead_sum[13:8];
 
-  always_ff @(posedge clk) begin
-    if (state == INDEX && !work[15] && remaining == '0) begin
-      index <= work[13:0];
+  always_comb begin
+    if (index_loaded) begin
+      next_index = work[13:0];
     end else if (step && jump) begin
-      index <= jump_index;
+      next_index = jump_index;
     end else if (step) begin
-      index <= step_index;
+      next_index = step_index;
+    end else begin
+      next_index = index;
     end
   end
+
+  always_ff @(posedge clk) begin
+    index     <= next_index;
+    word_end  <= (next_index[7:0] == 8'hFF) || (next_index == 14'(SAMPLES - 1));
+    jump_back <= (ahead_word != step_index[13:8]);
+  end
+
+  assign advance = step && !jump && word_end;
 
   always_ff @(posedge clk) begin
     code_bit <= current_word[index[7:2]] ^ index[1];
@@ -151,7 +169,7 @@ module acq_code_generator #(
       if (fetch_return && !fetch_stale && want && !next_valid && fetch_tag == wanted) begin
         next_valid <= 1'b1;
       end
-      if (state == INDEX && !work[15] && remaining == '0) begin
+      if (index_loaded) begin
         want       <= 1'b1;
         wanted     <= work[13:8];
         next_valid <= 1'b0;

@@ -1,9 +1,10 @@
 // One correlator column: code taps, sign wipe-off, I and Q sums and its dump register.
 module acq_column (
   input  logic               clk,
+  input  logic               rst_n,
   input  logic signed [4:0]  sample_i,
   input  logic signed [4:0]  sample_q,
-  input  logic               restart,      // sample 0 of a pass
+  input  logic               restart_next, // sample 0 of a pass follows
   input  logic               snapshot,
   input  logic               load,
   input  logic               shift,
@@ -21,6 +22,7 @@ module acq_column (
   logic               shadow_late;
   logic signed [18:0] sum_i;
   logic signed [18:0] sum_q;
+  logic               restart;
   logic signed [18:0] base_i;
   logic signed [18:0] base_q;
   logic signed [18:0] term_i;
@@ -47,6 +49,16 @@ module acq_column (
   assign code_out = code_late;
 
   // ACCUMULATE
+  // Each column keeps its own copy of the restart, because it gates all 76
+  // sum and dump bits and would otherwise stretch across four columns.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart <= 1'b0;
+    end else begin
+      restart <= restart_next;
+    end
+  end
+
   // A set code bit negates the sample: invert here and add the carry below.
   assign base_i = restart ? '0 : sum_i;
   assign base_q = restart ? '0 : sum_q;
