@@ -92,15 +92,16 @@ correlates the sample stream with the replica delayed by 2k samples, which is
 phase p ``COLUMNS`` + k.
 
 The replica that column k needs at the start of a pass belongs to the end of
-the code period. We therefore fill the delay line before the first pass of a
-fill by running the generator for 2 ``COLUMNS`` - 1 cycles ahead of sample 0
-(the priming). Between passes a shadow line takes a copy of the delay line when
-sample 16,368 - 2 ``COLUMNS`` of the pass is accumulated, and the delay line
-is loaded from the shadow in the cycle of the pass's last sample. At the same
-boundary the generator steps back by 2 ``COLUMNS`` - 1 samples. The copy at
-that sample is exactly the delay line content that the next pass needs,
-because the next pass's replica is the current one advanced by
-2 ``COLUMNS`` samples.
+the code period. Before the first pass of a fill we therefore run the
+generator for 2 ``COLUMNS`` - 2 cycles ahead of sample 0 (the priming), which
+fills the delay line up to the last tap that a column reads. Between passes a
+shadow line takes a copy of the delay line in the cycle that accumulates
+sample 16,368 - 2 ``COLUMNS``, and the delay line is loaded from the shadow at
+the end of the cycle that accumulates the pass's last sample. The copy is
+exactly the content that the next pass needs, because the next pass's replica
+is the current one advanced by 2 ``COLUMNS`` samples. For the same reason the
+generator continues after a pass's last sample from the sample
+2 ``COLUMNS`` - 1 before it, not from the one after it.
 
 The wiped sample is registered at the replay point and then in one register
 per group of four columns, which sits among its columns. The first sample of
@@ -111,6 +112,11 @@ and restarts its accumulators with the new sample, so no cycle is lost between
 passes. After the last pass of a fill one further cycle loads the dump
 registers.
 
+The restart gates all 76 sum and dump bits of a column, so every column keeps
+its own restart register, fed a cycle ahead from its group. The other pass
+controls (snapshot, load and dump shift) go through the group registers with
+the sample.
+
 Dump and the search grid
 ------------------------
 
@@ -118,8 +124,8 @@ The dump registers form a chain through neighbouring columns with column 0 at
 its output. During the pass that follows, the chain is shifted one column at a
 time, v is formed at the output, and four values are packed into a grid word:
 phase phi is in grid word phi/4 at bits [16(phi mod 4)+15 : 16(phi mod 4)].
-Grid words 1,023 and above are dropped. A dump readout of 32 columns takes
-about 80 cycles.
+Grid words 1,023 and above are dropped. The readout takes about 10 cycles
+per grid word (80 cycles at 32 columns), far less than a pass.
 
 The grid holds words 0 to 511 in SG0 and 512 to 1,023 in SG1. In the first
 fill of a search each grid word is written with the dump word. In later fills
@@ -128,9 +134,11 @@ the grid reads the word, adds the dump word entry by entry with saturation at
 
 * G(phi) = min(65,535, sum over fills of v(phi)), applied fill by fill
 
-A read, add and write takes 5 cycles and is never split by a host read. The
-grid reports every written word on ``result_valid``, ``result_addr`` and
-``result_values``.
+A read, add and write takes 5 cycles from the cycle in which the grid takes
+the dump word, and is never split by a host read. ``dump_ready`` is high only
+while the grid is idle. The grid reports every written word on
+``result_valid``, ``result_addr`` and ``result_values`` in the cycle of the
+write, and holds the word and address on that port until the next write.
 
 Search sequence
 ---------------
@@ -160,7 +168,10 @@ Code fetches
 
 The generator holds the current code word, the next one and the previous one.
 It requests a word with ``code_req`` and ``code_addr`` held until
-``code_grant``, and takes ``code_rdata`` when ``code_rvalid`` pulses. The next
+``code_grant``, and takes ``code_rdata`` when ``code_rvalid`` pulses. It keeps
+one request outstanding at a time and accepts any grant delay and any read
+latency of at least one cycle. A request is never withdrawn, and the data of a
+request that an abort or clear has overtaken is dropped. The next
 word is requested as soon as the generator enters a word, which leaves at least
 240 samples for the fetch. At a pass boundary the step back of at most 95
 samples can cross into the previous word, which is held for that case, so a
@@ -180,8 +191,10 @@ dump word nor a host read.
 The host reads the grid as 32-bit words through ``mem_req`` and ``mem_addr``.
 Grid word ``mem_addr[10:1]`` is read, ``mem_addr[0]`` = 0 returns bits 31:0
 and 1 returns bits 63:32, and ``mem_rdata`` is valid in the cycle of the
-``mem_ack`` pulse. A dump word that is offered in the same cycle as a host
-read wins.
+``mem_ack`` pulse, 4 cycles after the grid takes the request. The requester
+drops ``mem_req`` after the acknowledge, and the grid takes no request in the
+cycle of an acknowledge. A dump word that is offered in the same cycle as a
+host read wins.
 
 Losses
 ------
