@@ -57,6 +57,7 @@ module message (
   logic [5:0]  filling;
   logic [5:0]  full_0;
   logic [5:0]  full_1;
+  logic        symbol_taken;
   logic        intake_busy;
   logic        residue_write;
   logic        residue_read;
@@ -94,6 +95,7 @@ module message (
     .filling             (filling),
     .full_0              (full_0),
     .full_1              (full_1),
+    .taken               (symbol_taken),
     .busy                (intake_busy),
     .bist_en             (bist_en),
     .bist_men            (bist_men),
@@ -255,6 +257,19 @@ module message (
     };
   end
 
-  assign busy = intake_busy | decoder_busy | page_busy | read_busy | ack_match;
+  // BUSY
+  // The clock gate takes busy from a register. A symbol taken now counts as
+  // work, so that the gate stays open for its DI write in the next cycle.
+  logic work;
+
+  assign work = symbol_taken | intake_busy | decoder_busy | page_busy | read_busy | ack_match;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= work;
+    end
+  end
 
 endmodule

@@ -33,6 +33,7 @@ module message_deinterleave (
   output logic [5:0]  filling,
   output logic [5:0]  full_0,
   output logic [5:0]  full_1,
+  output logic        taken,
   output logic        busy,
 
   input  logic        bist_en,
@@ -75,6 +76,7 @@ module message_deinterleave (
   assign target_full = fill_buffer[channel] ? full_1[channel] : full_0[channel];
   assign take = source_valid & ~decode_read & ~residue_write & ~residue_read & ~held & ~(store & target_full);
 
+  assign taken = take;
   assign symbol_ready = take & symbol_valid;
   assign test_symbol_ready = take & ~symbol_valid;
 

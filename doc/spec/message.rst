@@ -322,10 +322,13 @@ no rule depends on them before they are written.
 Status
 ------
 
-``busy`` is high while a symbol write is pending, a buffer is full, the
-decoder is not idle, an SF read is in progress or an event output is high.
-The regs unit adds ``symbol_valid`` and ``test_symbol_valid`` to keep the
-clock on for a symbol that has not been taken yet.
+``busy`` is a register, set in the cycle after a symbol is taken, a symbol
+write is pending, a buffer is full, the decoder or the page check is not
+idle, an SF read is in progress or an event output is high. It thus stays
+high for one cycle after the work ends. The register unit adds
+``symbol_valid`` and ``test_symbol_valid`` to keep the clock on for a symbol
+that has not been taken yet, and holds the clock for an SF read and for the
+clears.
 
 .. list-table::
    :header-rows: 1
