@@ -51,7 +51,7 @@ module track
   logic [32:0] fraction_sum;
   logic        take;
   logic        advance;
-  logic        half_end;
+  logic        quarter_end;
   logic        wrap;
   logic        epoch_pending;           // the next sample starts an epoch
   logic        first_epoch;
@@ -106,7 +106,7 @@ module track
              && ((state == RUN) || ((state == ARMED) && code_ready && live_epoch));
   assign fraction_sum = {1'b0, fraction} + {1'b0, code_step};
   assign advance = take && fraction_sum[32];
-  assign half_end = (chip[4:0] == 5'd31) || (chip == LAST_CHIP);
+  assign quarter_end = (chip[3:0] == 4'd15) || (chip == LAST_CHIP);
   assign wrap = advance && (chip == LAST_CHIP);
 
   always_ff @(posedge clk) begin
@@ -135,26 +135,26 @@ module track
 
   // CODE WORDS
   track_code u_code (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .clear        (clear),
-    .restart      (start),
-    .active       (state != IDLE),
-    .start_half   (code_phase_init[13:7]),
-    .start_offset (code_phase_init[6:2]),
-    .sat          (satellite),
-    .advance      (advance),
-    .half_end     (half_end),
-    .ready        (code_ready),
-    .late         (code_late),
-    .chip_now     (chip_now),
-    .chip_ahead   (chip_ahead),
-    .chip_behind  (chip_behind),
-    .code_req     (code_req),
-    .code_addr    (code_addr),
-    .code_grant   (code_grant),
-    .code_rvalid  (code_rvalid),
-    .code_rdata   (code_rdata)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .clear         (clear),
+    .restart       (start),
+    .active        (state != IDLE),
+    .start_quarter (code_phase_init[13:6]),
+    .start_offset  (code_phase_init[5:2]),
+    .sat           (satellite),
+    .advance       (advance),
+    .quarter_end   (quarter_end),
+    .ready         (code_ready),
+    .late          (code_late),
+    .chip_now      (chip_now),
+    .chip_ahead    (chip_ahead),
+    .chip_behind   (chip_behind),
+    .code_req      (code_req),
+    .code_addr     (code_addr),
+    .code_grant    (code_grant),
+    .code_rvalid   (code_rvalid),
+    .code_rdata    (code_rdata)
   );
 
   // REPLICAS

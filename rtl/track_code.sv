@@ -1,17 +1,17 @@
-// Code word store of a tracking channel, with prefetch of the next half words.
+// Code chip store of a tracking channel, with prefetch of the next quarter words.
 module track_code (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
   input  logic        restart,
   input  logic        active,         // channel started, fetches allowed
-  input  logic [6:0]  start_half,
-  input  logic [4:0]  start_offset,
+  input  logic [7:0]  start_quarter,
+  input  logic [3:0]  start_offset,
   input  logic [2:0]  sat,
   input  logic        advance,        // prompt moves to the next chip
-  input  logic        half_end,       // prompt is on the last chip of its half
+  input  logic        quarter_end,    // prompt is on the last chip of its quarter
   output logic        ready,
-  output logic        late,           // a half was taken into use before its fetch returned
+  output logic        late,           // a quarter was taken into use before its fetch returned
   output logic [1:0]  chip_now,       // E1-C, E1-B at the prompt chip
   output logic [1:0]  chip_ahead,     // at the chip after it
   output logic [1:0]  chip_behind,    // at the chip before it
@@ -38,42 +38,42 @@ module track_code (
   fetch_t      fetch_state;
   logic        fetch_code;          // 0 = E1-B, 1 = E1-C
   logic        discard;             // drop the response of a fetch issued before a restart
-  logic [6:0]  fetch_half;
-  logic [4:0]  align_left;
-  logic [31:0] current_b;
-  logic [31:0] current_c;
-  logic [31:0] next_b;
-  logic [31:0] next_c;
+  logic [7:0]  fetch_quarter;
+  logic [3:0]  align_left;
+  logic [15:0] current_b;
+  logic [15:0] current_c;
+  logic [15:0] next_b;
+  logic [15:0] next_c;
   logic        next_b_valid;
   logic        next_c_valid;
   logic        behind_b;
   logic        behind_c;
-  logic [31:0] fetched_half;
+  logic [15:0] fetched_quarter;
   logic        take_next;
   logic        shift_current;
 
   // SELECTION
-  assign fetched_half = fetch_half[0] ? code_rdata[63:32] : code_rdata[31:0];
+  assign fetched_quarter = code_rdata[16*fetch_quarter[1:0] +: 16];
   assign take_next = ((mode == FILL) && next_b_valid && next_c_valid)
-                   || ((mode == READY) && advance && half_end);
-  assign shift_current = ((mode == ALIGN) && (align_left != 5'd0))
-                       || ((mode == READY) && advance && !half_end);
+                   || ((mode == READY) && advance && quarter_end);
+  assign shift_current = ((mode == ALIGN) && (align_left != 4'd0))
+                       || ((mode == READY) && advance && !quarter_end);
 
   assign ready = (mode == READY);
-  assign late = (mode == READY) && advance && half_end && !(next_b_valid && next_c_valid);
+  assign late = (mode == READY) && advance && quarter_end && !(next_b_valid && next_c_valid);
 
   assign chip_now = {current_c[0], current_b[0]};
-  assign chip_ahead = half_end ? {next_c[0], next_b[0]} : {current_c[1], current_b[1]};
+  assign chip_ahead = quarter_end ? {next_c[0], next_b[0]} : {current_c[1], current_b[1]};
   assign chip_behind = {behind_c, behind_b};
 
   assign code_req = (fetch_state == FETCH_REQUEST);
-  assign code_addr = {sat, fetch_code, fetch_half[6:1]};
+  assign code_addr = {sat, fetch_code, fetch_quarter[7:2]};
 
   // MODE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode <= FILL;
-      align_left <= 5'd0;
+      align_left <= 4'd0;
     end else if (clear || restart) begin
       mode <= FILL;
       align_left <= start_offset;
@@ -85,8 +85,8 @@ module track_code (
           end
         end
         ALIGN: begin
-          if (align_left != 5'd0) begin
-            align_left <= align_left - 5'd1;
+          if (align_left != 4'd0) begin
+            align_left <= align_left - 4'd1;
           end else if (next_b_valid && next_c_valid) begin
             mode <= READY;
           end
@@ -103,8 +103,8 @@ module track_code (
       current_b <= next_b;
       current_c <= next_c;
     end else if (shift_current) begin
-      current_b <= {1'b0, current_b[31:1]};
-      current_c <= {1'b0, current_c[31:1]};
+      current_b <= {1'b0, current_b[15:1]};
+      current_c <= {1'b0, current_c[15:1]};
     end
 
     if (take_next || shift_current) begin
@@ -114,9 +114,9 @@ module track_code (
 
     if (code_rvalid && (fetch_state == FETCH_WAIT) && !discard) begin
       if (fetch_code) begin
-        next_c <= fetched_half;
+        next_c <= fetched_quarter;
       end else begin
-        next_b <= fetched_half;
+        next_b <= fetched_quarter;
       end
     end
   end
@@ -127,7 +127,7 @@ module track_code (
       fetch_state <= FETCH_IDLE;
       fetch_code <= 1'b0;
       discard <= 1'b0;
-      fetch_half <= 7'd0;
+      fetch_quarter <= 8'd0;
       next_b_valid <= 1'b0;
       next_c_valid <= 1'b0;
     end else begin
@@ -161,7 +161,7 @@ module track_code (
 
       // A request already raised is held to its grant, and its word is dropped.
       if (clear || restart) begin
-        fetch_half <= start_half;
+        fetch_quarter <= start_quarter;
         next_b_valid <= 1'b0;
         next_c_valid <= 1'b0;
         if ((fetch_state == FETCH_REQUEST) || ((fetch_state == FETCH_WAIT) && !code_rvalid)) begin
@@ -170,7 +170,7 @@ module track_code (
       end else if (take_next) begin
         next_b_valid <= 1'b0;
         next_c_valid <= 1'b0;
-        fetch_half <= (fetch_half == 7'd127) ? 7'd0 : fetch_half + 7'd1;
+        fetch_quarter <= fetch_quarter + 8'd1;
       end
     end
   end

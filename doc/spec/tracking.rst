@@ -128,20 +128,21 @@ to idle with ``dump_valid`` low and its status cleared. While ``clear`` is high
 Code fetch
 ~~~~~~~~~~
 
-The channel keeps 32 chips of each code in use and the next 32 of each in a
-prefetch register. A half word ``h`` holds chips 32h to 32h + 31, so chip
-``c`` lies in half ``c / 32`` and half 127 holds chips 4064 to 4091 (the four
-pad chips are never used). Half ``h`` is word ``h / 2``, bits [31:0] for even
-``h`` and [63:32] for odd ``h``. The address is
-``{sat, code, word}`` with code 0 for E1-B.
+The channel keeps 16 chips of each code in use and the next 16 of each in a
+prefetch register. A quarter word ``q`` holds chips 16q to 16q + 15, so chip
+``c`` lies in quarter ``c / 16``, and quarter 255 holds chips 4080 to 4091
+(the four pad chips are never used). Quarter ``q`` is bits
+``[16*(q % 4) +: 16]`` of word ``q / 4``. The address is ``{sat, code, word}``
+with code 0 for E1-B.
 
-After a half is taken into use, the channel fetches the next half (half 0
-follows half 127) of E1-B and then of E1-C. ``code_req`` is held with the
-address until ``code_grant``, and the data is taken from ``code_rdata`` in the
-cycle of ``code_rvalid``. A half lasts 128 samples (3,700 cycles nominal, 1,024
-at the fastest test rate), which is the slack that the arbiter has. If the
-code moves into a half before its fetch has returned, the code-late bit is set
-and the dumps are wrong until the next start.
+After a quarter is taken into use, the channel fetches the next quarter
+(quarter 0 follows quarter 255) of E1-B and then of E1-C. ``code_req`` is held
+with the address until ``code_grant``, and the data is taken from
+``code_rdata`` in the cycle of ``code_rvalid``. A quarter lasts 64 samples
+(1,840 cycles nominal, 512 at the fastest test rate), which is the slack that
+the arbiter has. If the code moves into a quarter before its fetch has
+returned, the code-late bit is set and the dumps are wrong until the next
+start.
 
 Channel status
 ~~~~~~~~~~~~~~
