@@ -55,8 +55,11 @@ module sample_buffer (
     end
   end
 
+  // The FIFO entry is taken only when the synchronised pointers show it valid.
   always_ff @(posedge clk) begin
-    popped_sample <= fifo_data;
+    if (fifo_valid) begin
+      popped_sample <= fifo_data;
+    end
   end
 
   assign stream_sample = popped_valid & stream_seen;
