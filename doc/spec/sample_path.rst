@@ -79,15 +79,14 @@ never sees entries that the writer has forgotten.
 A flag in the sample domain rises at the first ``sample_clk`` edge after the
 release, which is the domain's reset-done. It crosses to the core through a
 ``sync_2ff`` reset by ``core_read_rst_n``, and its output is ``stream_valid``.
-``stream_valid`` therefore falls as soon as either reset is asserted and
+``stream_valid`` therefore falls as soon as the resets are asserted and
 rises at least four core cycles after both are released, once the sample
 clock has run. It is high no later than the cycle in which the first sample
 of the new stream reaches ``fifo_valid``.
 
 Every flop of the sample path clears as soon as its reset is asserted, so the
 units need no reset longer than the cells' minimum pulse width. The minimum
-lengths of the chip's resets are set in the reset table above, and they cover
-these units.
+lengths in the chip's reset table (section Resets) cover these units.
 
 Sample count and live stream
 ----------------------------
@@ -98,7 +97,8 @@ it in that cycle. A sample popped with ``stream_valid`` high is a stream
 sample. The stream samples are numbered from 0 after every rise of
 ``stream_valid``, and ``sample_count`` (32 bits) is the number of stream
 samples processed so far, which is the number n of the next one. The count
-is held at 0 while ``stream_valid`` is low and wraps modulo 2^32.
+returns to 0 one cycle after ``stream_valid`` falls, stays there while it is
+low, and wraps modulo 2^32.
 
 An epoch phase counter runs beside the count. It is 0 for sample 0, steps by
 one per stream sample and wraps from 16,367 to 0, so it equals n mod 16,368
@@ -256,6 +256,18 @@ only. ``mem_req``, ``mem_write``, ``mem_addr`` and ``mem_wdata`` must be held
 until ``mem_ack``, and a new request is taken only after ``mem_req`` has been
 low for at least one cycle. A host write is therefore seen by every request
 granted after its ``mem_ack``.
+
+Timing at the macro pins
+------------------------
+
+The buffer drives its macros from ``replay_read`` and ``replay_addr``, from
+its own fill counters and from the host's ``mem_addr`` through one level of
+selection, without a register, because a replay read must reach the macro in
+its own cycle to return in three. The acquisition engine's replay registers
+therefore sit at the buffer's pin edge. The code memory registers every macro
+input except the host's write data and half select, which are held for the
+whole access. All read data is captured at the pin edge by the wrappers, and
+``replay_data`` and ``rdata`` leave through at most one 2:1 selection.
 
 Memory BIST
 -----------
