@@ -164,7 +164,7 @@ module sample_buffer (
       if (fill_state == FILL_WAIT_EPOCH) begin
         fill_begin = epoch_start;
       end else if (fill_state == FILL_WAIT_START) begin
-        fill_begin = (start_time[39:8] == sample_count);
+        fill_begin = (start_distance == 32'd0);
       end
     end
   end

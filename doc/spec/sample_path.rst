@@ -266,8 +266,9 @@ selection, without a register, because a replay read must reach the macro in
 its own cycle to return in three. The acquisition engine's replay registers
 therefore sit at the buffer's pin edge. The code memory registers every macro
 input except the host's write data and half select, which are held for the
-whole access. All read data is captured at the pin edge by the wrappers, and
-``replay_data`` and ``rdata`` leave through at most one 2:1 selection.
+whole access. All read data is captured at the pin edge by the wrappers.
+``replay_data`` is a register fed through one 2:1 selection, and ``rdata``
+leaves through one 2:1 selection.
 
 Memory BIST
 -----------
