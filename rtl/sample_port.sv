@@ -17,14 +17,15 @@ module sample_port (
   logic [1:0] input_q;
   logic       running;        // reset-done of the sample domain
 
+  always_ff @(posedge sample_clk) begin
+    input_i <= sample_i;
+    input_q <= sample_q;
+  end
+
   always_ff @(posedge sample_clk or negedge sample_rst_n) begin
     if (!sample_rst_n) begin
-      input_i <= 2'b00;
-      input_q <= 2'b00;
       running <= 1'b0;
     end else begin
-      input_i <= sample_i;
-      input_q <= sample_q;
       running <= 1'b1;
     end
   end
@@ -87,7 +88,7 @@ module sample_port (
   assign decimated[1] = sum_q[4] | ((sum_q == 5'sd0) & input_q[1]);
   assign decimated[0] = (sum_q >= 5'sd6) | (sum_q <= -5'sd6);
 
-  assign decimated_valid = running & (phase == 2'd3);
+  assign decimated_valid = (phase == 2'd3);
 
   // CROSSING
   sample_fifo u_fifo (
