@@ -363,6 +363,7 @@ module loop
   logic        emit;
   logic        first_symbol;
   logic        write_sync;
+  logic [7:0]  next_epochs;
 
   loop_sync u_sync (
     .phase_error        (phase_error),
@@ -400,6 +401,7 @@ module loop
   );
 
   assign write_sync = writable && (state == COMMIT);
+  assign next_epochs = epochs[current] + 8'd1;
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
     logic selected;
@@ -447,7 +449,7 @@ module loop
         if (wipe) begin
           epochs[channel] <= '0;
         end else begin
-          epochs[channel] <= epochs[channel] + 8'd1;
+          epochs[channel] <= next_epochs;
         end
       end else if (selected) begin
         if (write_carrier) begin
@@ -473,7 +475,7 @@ module loop
           page_polarity[channel] <= next_page_polarity;
           page_count[channel] <= next_page_count;
           page_miss[channel] <= next_page_miss;
-          epochs[channel] <= epochs[channel] + 8'd1;
+          epochs[channel] <= next_epochs;
         end
       end
     end

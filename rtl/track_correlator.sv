@@ -20,12 +20,15 @@ module track_correlator
 
   localparam int TAPS = 6;          // code x tap per component
 
+  logic [14:0]                  waiting;          // sample, octant, replica, fresh, dump
+  logic                         waiting_valid;
   logic [3:0]                   held_sample;
   logic [2:0]                   held_octant;
   logic [5:0]                   held_replica;
   logic                         held_fresh;
   logic                         held_dump;
-  logic [2:0]                   step;             // 0 idle, 1 to 6 accumulating
+  logic [2:0]                   phase;            // ring element at the head
+  logic                         active;           // a sample is being accumulated
   logic signed [2:0]            i_value;
   logic signed [2:0]            q_value;
   logic signed [2:0]            cos_value;
@@ -40,31 +43,44 @@ module track_correlator
   logic signed [CORR_WIDTH-1:0] ring_q [TAPS];
   logic signed [CORR_WIDTH-1:0] shadow_i [TAPS];
   logic signed [CORR_WIDTH-1:0] shadow_q [TAPS];
-  logic                         active;
+  logic                         begin_sample;
   logic                         load_shadow;
 
   // SAMPLE HOLD
+  // The rings turn every cycle, so a sample waits until element 0 comes to the head and then takes six steps.
+  assign begin_sample = waiting_valid && (phase == 3'd5);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step <= 3'd0;
+      phase <= 3'd0;
+      waiting_valid <= 1'b0;
+      active <= 1'b0;
     end else if (clear || restart) begin
-      step <= 3'd0;
-    end else if (take) begin
-      step <= 3'd1;
-    end else if (step == 3'd6) begin
-      step <= 3'd0;
-    end else if (active) begin
-      step <= step + 3'd1;
+      phase <= 3'd0;
+      waiting_valid <= 1'b0;
+      active <= 1'b0;
+    end else begin
+      phase <= (phase == 3'd5) ? 3'd0 : phase + 3'd1;
+
+      if (take) begin
+        waiting_valid <= 1'b1;
+      end else if (begin_sample) begin
+        waiting_valid <= 1'b0;
+      end
+
+      if (phase == 3'd5) begin
+        active <= waiting_valid;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      held_sample <= sample;
-      held_octant <= octant;
-      held_replica <= replica;
-      held_fresh <= fresh;
-      held_dump <= dump;
+      waiting <= {sample, octant, replica, fresh, dump};
+    end
+
+    if (begin_sample) begin
+      {held_sample, held_octant, held_replica, held_fresh, held_dump} <= waiting;
     end else if (active) begin
       held_replica <= {held_replica[0], held_replica[5:1]};
     end
@@ -115,22 +131,24 @@ module track_correlator
   assign q_wiped = 5'(q_value * cos_value) - 5'(i_value * sin_value);
 
   // ACCUMULATE
-  // The rings turn once per step, so after six steps every sum is back in its own place.
-  assign active = (step != 3'd0);
-  assign load_shadow = active && (step == 3'd1) && held_fresh && held_dump;
+  assign load_shadow = active && (phase == 3'd0) && held_fresh && held_dump;
   assign i_addend = held_replica[0] ? -i_wiped : i_wiped;
   assign q_addend = held_replica[0] ? -q_wiped : q_wiped;
   assign i_head = held_fresh ? '0 : ring_i[0];
   assign q_head = held_fresh ? '0 : ring_q[0];
 
   always_ff @(posedge clk) begin
+    for (int index = 0; index < TAPS - 1; index++) begin
+      ring_i[index] <= ring_i[index + 1];
+      ring_q[index] <= ring_q[index + 1];
+    end
+
     if (active) begin
-      for (int index = 0; index < TAPS - 1; index++) begin
-        ring_i[index] <= ring_i[index + 1];
-        ring_q[index] <= ring_q[index + 1];
-      end
       ring_i[TAPS - 1] <= i_head + CORR_WIDTH'(i_addend);
       ring_q[TAPS - 1] <= q_head + CORR_WIDTH'(q_addend);
+    end else begin
+      ring_i[TAPS - 1] <= ring_i[0];
+      ring_q[TAPS - 1] <= ring_q[0];
     end
   end
 
