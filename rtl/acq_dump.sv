@@ -91,7 +91,11 @@ module acq_dump #(
       if (next_word) begin
         word       <= word + 13'd1;
         words_left <= words_left - 4'd1;
-        state      <= (words_left == 4'd1) ? IDLE : SHIFT;
+        if (words_left == 4'd1) begin
+          state <= IDLE;
+        end else begin
+          state <= SHIFT;
+        end
       end
     end
   end
