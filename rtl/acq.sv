@@ -387,22 +387,23 @@ module acq #(
   acq_code_generator #(
     .COLUMNS (COLUMNS)
   ) u_code_generator (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .stop        (stop),
-    .sat         (sat),
-    .code_start  (code_start),
-    .first_pass  (first_pass),
-    .init        (fill_enter),
-    .ready       (generator_ready),
-    .step        ((state == PRIME_LINE) || sel_valid),
-    .jump        (sel_last),
-    .code_bit    (code_bit),
-    .code_req    (code_req),
-    .code_addr   (code_addr),
-    .code_grant  (code_grant),
-    .code_rvalid (code_rvalid),
-    .code_rdata  (code_rdata)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .stop         (stop),
+    .sat          (sat),
+    .code_start   (code_start),
+    .first_pass   (first_pass),
+    .init         (fill_enter),
+    .ready        (generator_ready),
+    .step         ((state == PRIME_LINE) || sel_valid),
+    .jump         (sel_last),
+    .window_start (sel_snapshot),
+    .code_bit     (code_bit),
+    .code_req     (code_req),
+    .code_addr    (code_addr),
+    .code_grant   (code_grant),
+    .code_rvalid  (code_rvalid),
+    .code_rdata   (code_rdata)
   );
 
   // PASS RESULTS

@@ -12,6 +12,7 @@ module acq_code_generator #(
   output logic        ready,
   input  logic        step,
   input  logic        jump,          // last sample of a pass
+  input  logic        window_start,  // first sample that the jump returns to
   output logic        code_bit,
   output logic        code_req,
   output logic [9:0]  code_addr,
@@ -37,7 +38,6 @@ module acq_code_generator #(
   logic [13:0]  index;           // sample of the code period
   logic [63:0]  current_word;
   logic [63:0]  next_word;
-  logic [63:0]  previous_word;
   logic         next_valid;
   logic         want;
   logic [5:0]   wanted;
@@ -54,6 +54,8 @@ module acq_code_generator #(
   logic [5:0]   ahead_word;
   logic         jump_back;
   logic         advance;
+  logic         in_window;
+  logic         swap;
   logic         fetch_start;
   logic         fetch_return;
 
@@ -152,8 +154,21 @@ module acq_code_generator #(
   end
 
   // CODE WORDS
-  // The step back at a pass boundary may re-enter the previous word, which is
-  // still held, so the boundary never waits for a fetch.
+  // Between the sample that the jump returns to and the jump itself, a word
+  // change swaps the current and next words instead of fetching ahead. The
+  // jump then swaps them back if it re-enters the earlier word, so a pass
+  // boundary never waits for a fetch.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_window <= 1'b0;
+    end else if (stop || (step && jump)) begin
+      in_window <= 1'b0;
+    end else if (window_start) begin
+      in_window <= 1'b1;
+    end
+  end
+
+  assign swap         = (advance && (window_start || in_window)) || (step && jump && jump_back);
   assign fetch_start  = want && !next_valid && !fetch_active;
   assign fetch_return = fetch_active && !code_req && code_rvalid;
 
@@ -176,12 +191,11 @@ module acq_code_generator #(
       end else if (state == FIRST && next_valid) begin
         wanted     <= wanted + 6'd1;
         next_valid <= 1'b0;
+      end else if (swap) begin
+        wanted     <= index[13:8];
       end else if (advance) begin
         wanted     <= index[13:8] + 6'd2;
         next_valid <= 1'b0;
-      end else if (step && jump && jump_back) begin
-        wanted     <= index[13:8];
-        next_valid <= 1'b1;
       end
     end
   end
@@ -192,12 +206,11 @@ module acq_code_generator #(
     end
     if (state == FIRST && next_valid) begin
       current_word <= next_word;
-    end else if (advance) begin
-      current_word  <= next_word;
-      previous_word <= current_word;
-    end else if (step && jump && jump_back) begin
-      current_word <= previous_word;
+    end else if (swap) begin
+      current_word <= next_word;
       next_word    <= current_word;
+    end else if (advance) begin
+      current_word <= next_word;
     end
   end
 
