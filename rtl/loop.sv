@@ -264,6 +264,12 @@ module loop
   logic signed [31:0] shifted;
   logic signed [31:0] addend_a;
   logic signed [31:0] addend_b;
+  logic signed [31:0] operand_a;
+  logic signed [31:0] operand_b;
+  logic               operand_narrow;
+  logic               operand_phase;      // operands are loaded in the first cycle of a step
+  logic               filter_state;
+  logic               filter_add;
   logic signed [32:0] total;
   logic               narrow;
   logic signed [31:0] clamped;
@@ -313,10 +319,34 @@ module loop
     endcase
   end
 
-  assign total = 33'(addend_a) + 33'(addend_b);
+  // Each step takes two cycles: the operands are selected, shifted and registered, then added.
+  assign filter_state = (state == CARRIER_INTEGRAL) || (state == CARRIER_FREQUENCY) || (state == CARRIER_OUTPUT)
+                     || (state == CODE_INTEGRAL) || (state == CODE_OUTPUT) || (state == CODE_AID_HIGH)
+                     || (state == CODE_AID_LOW);
+  assign filter_add = filter_state && !operand_phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_phase <= 1'b1;
+    end else if (clear || !filter_state) begin
+      operand_phase <= 1'b1;
+    end else begin
+      operand_phase <= !operand_phase;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (filter_state && operand_phase) begin
+      operand_a <= addend_a;
+      operand_b <= addend_b;
+      operand_narrow <= narrow;
+    end
+  end
+
+  assign total = 33'(operand_a) + 33'(operand_b);
 
   always_comb begin
-    if (narrow && (total[32:23] != {10{total[32]}})) begin
+    if (operand_narrow && (total[32:23] != {10{total[32]}})) begin
       clamped = total[32] ? -32'sd8388608 : 32'sd8388607;
     end else if (total[32] != total[31]) begin
       clamped = total[32] ? 32'sh80000000 : 32'sh7fffffff;
@@ -326,21 +356,17 @@ module loop
   end
 
   always_ff @(posedge clk) begin
-    case (state)
-      CARRIER_INTEGRAL, CARRIER_FREQUENCY, CARRIER_OUTPUT, CODE_INTEGRAL, CODE_OUTPUT, CODE_AID_HIGH, CODE_AID_LOW: begin
-        accumulator <= clamped;
-      end
-      default: begin
-      end
-    endcase
+    if (filter_add) begin
+      accumulator <= clamped;
+    end
 
-    if (state == CODE_INTEGRAL) begin
+    if ((state == CODE_INTEGRAL) && filter_add) begin
       carrier_output <= accumulator;
     end
   end
 
-  assign write_carrier = writable && (state == CARRIER_OUTPUT);
-  assign write_code = writable && (state == CODE_OUTPUT);
+  assign write_carrier = writable && (state == CARRIER_OUTPUT) && operand_phase;
+  assign write_code = writable && (state == CODE_OUTPUT) && operand_phase;
   assign nco_carrier_step = carrier_output;
   assign nco_code_step = accumulator;
 
@@ -541,13 +567,13 @@ module loop
             state <= closed[current] ? CARRIER_INTEGRAL : COMMIT;
           end
         end
-        CARRIER_INTEGRAL: state <= CARRIER_FREQUENCY;
-        CARRIER_FREQUENCY: state <= CARRIER_OUTPUT;
-        CARRIER_OUTPUT: state <= CODE_INTEGRAL;
-        CODE_INTEGRAL: state <= CODE_OUTPUT;
-        CODE_OUTPUT: state <= CODE_AID_HIGH;
-        CODE_AID_HIGH: state <= CODE_AID_LOW;
-        CODE_AID_LOW: state <= SEND;
+        CARRIER_INTEGRAL: state <= operand_phase ? CARRIER_INTEGRAL : CARRIER_FREQUENCY;
+        CARRIER_FREQUENCY: state <= operand_phase ? CARRIER_FREQUENCY : CARRIER_OUTPUT;
+        CARRIER_OUTPUT: state <= operand_phase ? CARRIER_OUTPUT : CODE_INTEGRAL;
+        CODE_INTEGRAL: state <= operand_phase ? CODE_INTEGRAL : CODE_OUTPUT;
+        CODE_OUTPUT: state <= operand_phase ? CODE_OUTPUT : CODE_AID_HIGH;
+        CODE_AID_HIGH: state <= operand_phase ? CODE_AID_HIGH : CODE_AID_LOW;
+        CODE_AID_LOW: state <= operand_phase ? CODE_AID_LOW : SEND;
         SEND: state <= COMMIT;
         COMMIT: state <= (emit && writable) ? SYMBOL : FINISH;
         SYMBOL: begin

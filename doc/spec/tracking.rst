@@ -186,7 +186,7 @@ test dump is served ahead of the same channel's own dump and is processed
 exactly like it. When the update has read the dump, the unit pulses
 ``dump_taken[n]`` or ``test_dump_taken[n]`` for one cycle, and the source must
 lower its valid in the next cycle. The pulse comes about 90 cycles after the
-valid is seen, 8 more on a closed channel, and a symbol follows it. The next
+valid is seen, 15 more on a closed channel, and a symbol follows it. The next
 update starts when the symbol has been accepted. ``busy`` is high while an
 update runs or a dump is pending.
 
