@@ -564,18 +564,70 @@ module loop
         START_SYMBOL: state <= WAIT_SYMBOL;
         WAIT_SYMBOL: begin
           if (!divide_busy) begin
-            state <= closed[current] ? CARRIER_INTEGRAL : COMMIT;
+            if (closed[current]) begin
+              state <= CARRIER_INTEGRAL;
+            end else begin
+              state <= COMMIT;
+            end
           end
         end
-        CARRIER_INTEGRAL: state <= operand_phase ? CARRIER_INTEGRAL : CARRIER_FREQUENCY;
-        CARRIER_FREQUENCY: state <= operand_phase ? CARRIER_FREQUENCY : CARRIER_OUTPUT;
-        CARRIER_OUTPUT: state <= operand_phase ? CARRIER_OUTPUT : CODE_INTEGRAL;
-        CODE_INTEGRAL: state <= operand_phase ? CODE_INTEGRAL : CODE_OUTPUT;
-        CODE_OUTPUT: state <= operand_phase ? CODE_OUTPUT : CODE_AID_HIGH;
-        CODE_AID_HIGH: state <= operand_phase ? CODE_AID_HIGH : CODE_AID_LOW;
-        CODE_AID_LOW: state <= operand_phase ? CODE_AID_LOW : SEND;
+        CARRIER_INTEGRAL: begin
+          if (operand_phase) begin
+            state <= CARRIER_INTEGRAL;
+          end else begin
+            state <= CARRIER_FREQUENCY;
+          end
+        end
+        CARRIER_FREQUENCY: begin
+          if (operand_phase) begin
+            state <= CARRIER_FREQUENCY;
+          end else begin
+            state <= CARRIER_OUTPUT;
+          end
+        end
+        CARRIER_OUTPUT: begin
+          if (operand_phase) begin
+            state <= CARRIER_OUTPUT;
+          end else begin
+            state <= CODE_INTEGRAL;
+          end
+        end
+        CODE_INTEGRAL: begin
+          if (operand_phase) begin
+            state <= CODE_INTEGRAL;
+          end else begin
+            state <= CODE_OUTPUT;
+          end
+        end
+        CODE_OUTPUT: begin
+          if (operand_phase) begin
+            state <= CODE_OUTPUT;
+          end else begin
+            state <= CODE_AID_HIGH;
+          end
+        end
+        CODE_AID_HIGH: begin
+          if (operand_phase) begin
+            state <= CODE_AID_HIGH;
+          end else begin
+            state <= CODE_AID_LOW;
+          end
+        end
+        CODE_AID_LOW: begin
+          if (operand_phase) begin
+            state <= CODE_AID_LOW;
+          end else begin
+            state <= SEND;
+          end
+        end
         SEND: state <= COMMIT;
-        COMMIT: state <= (emit && writable) ? SYMBOL : FINISH;
+        COMMIT: begin
+          if (emit && writable) begin
+            state <= SYMBOL;
+          end else begin
+            state <= FINISH;
+          end
+        end
         SYMBOL: begin
           if (symbol_ready || channel_clear[current]) begin
             state <= FINISH;

@@ -155,8 +155,10 @@ module track_correlator
   // DUMP
   always_ff @(posedge clk) begin
     if (load_shadow) begin
-      shadow_i <= ring_i;
-      shadow_q <= ring_q;
+      for (int index = 0; index < TAPS; index++) begin
+        shadow_i[index] <= ring_i[index];
+        shadow_q[index] <= ring_q[index];
+      end
     end
   end
 
