@@ -12,68 +12,42 @@ module acq_peak (
   output logic [11:0] peak_phase
 );
 
-  logic        pair_valid;
-  logic        best_valid;
-  logic [9:0]  pair_addr;
-  logic [15:0] low_value;
-  logic        low_index;
-  logic [15:0] high_value;
-  logic        high_index;
-  logic [15:0] best_value;
-  logic [11:0] best_phase;
+  logic        scanning;
+  logic [1:0]  entry;
+  logic [9:0]  word;
+  logic [15:0] candidate;
 
-  // VALID PIPELINE
+  // ENTRY SCAN
+  // The grid holds a written word on its result port until its next add, at
+  // least four cycles later, so the four entries are compared one per cycle
+  // straight from the port. Entries go in ascending phase order and replace
+  // the peak only when strictly greater, so ties keep the lower phase.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_valid <= 1'b0;
-      best_valid <= 1'b0;
+      scanning <= 1'b0;
+      entry    <= '0;
     end else if (clear) begin
-      pair_valid <= 1'b0;
-      best_valid <= 1'b0;
-    end else begin
-      pair_valid <= result_valid && enable;
-      best_valid <= pair_valid;
+      scanning <= 1'b0;
+      entry    <= '0;
+    end else if (result_valid && enable) begin
+      scanning <= 1'b1;
+      entry    <= '0;
+    end else if (scanning) begin
+      entry <= entry + 2'd1;
+      if (entry == 2'd3) begin
+        scanning <= 1'b0;
+      end
     end
   end
 
-  assign busy = pair_valid || best_valid;
-
-  // PAIRS
-  // The grid holds a written word on its result port for several cycles, so
-  // the pairs are compared straight from it. The higher entry of a pair wins
-  // only when strictly greater, so ties keep the lower phase.
   always_ff @(posedge clk) begin
     if (result_valid) begin
-      pair_addr <= result_addr;
-      if (result_values[31:16] > result_values[15:0]) begin
-        low_value <= result_values[31:16];
-        low_index <= 1'b1;
-      end else begin
-        low_value <= result_values[15:0];
-        low_index <= 1'b0;
-      end
-      if (result_values[63:48] > result_values[47:32]) begin
-        high_value <= result_values[63:48];
-        high_index <= 1'b1;
-      end else begin
-        high_value <= result_values[47:32];
-        high_index <= 1'b0;
-      end
+      word <= result_addr;
     end
   end
 
-  // WORD BEST
-  always_ff @(posedge clk) begin
-    if (pair_valid) begin
-      if (high_value > low_value) begin
-        best_value <= high_value;
-        best_phase <= {pair_addr, 1'b1, high_index};
-      end else begin
-        best_value <= low_value;
-        best_phase <= {pair_addr, 1'b0, low_index};
-      end
-    end
-  end
+  assign busy      = scanning;
+  assign candidate = result_values[16 * entry +: 16];
 
   // PEAK
   always_ff @(posedge clk or negedge rst_n) begin
@@ -83,9 +57,9 @@ module acq_peak (
     end else if (clear) begin
       peak_value <= '0;
       peak_phase <= '0;
-    end else if (best_valid && best_value > peak_value) begin
-      peak_value <= best_value;
-      peak_phase <= best_phase;
+    end else if (scanning && candidate > peak_value) begin
+      peak_value <= candidate;
+      peak_phase <= {word, entry};
     end
   end
 

@@ -138,7 +138,8 @@ A read, add and write takes 5 cycles from the cycle in which the grid takes
 the dump word, and is never split by a host read. ``dump_ready`` is high only
 while the grid is idle. The grid reports every written word on
 ``result_valid``, ``result_addr`` and ``result_values`` in the cycle of the
-write, and holds the word and address on that port until the next write.
+write. ``result_values`` then holds for at least four more cycles, until the
+grid's next add.
 
 Search sequence
 ---------------
@@ -152,9 +153,10 @@ runs the passes and the final dump, and waits until the grid has written the
 fill's last word before it requests the next fill. ``passes_done`` is cleared
 by ``start`` and counts every pass whose dump registers have been loaded.
 
-The peak detector looks at the words written in the last fill of the search.
-It is cleared to value 0 and phase 0 by ``start``, and an entry replaces the
-peak only when it is strictly greater. Words arrive in ascending phase order,
+The peak detector looks at the words written in the last fill of the search,
+one entry per cycle in the four cycles after ``result_valid``. It is cleared
+to value 0 and phase 0 by ``start``, and an entry replaces the peak only when
+it is strictly greater. Words arrive in ascending phase order,
 so the lowest phase wins a tie. ``done`` pulses for one cycle, and ``busy``
 falls in the same cycle, once the last word of the last fill is written and the
 peak holds its final value.
