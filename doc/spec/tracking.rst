@@ -192,7 +192,7 @@ update runs or a dump is pending.
 
 A channel whose ``channel_clear`` is high is not served. If ``channel_clear[n]``
 rises during an update of channel ``n``, the update writes no state and sends
-no NCO update and no symbol. ``clear`` returns the whole unit to idle with all
+no NCO update, no symbol and no taken pulse. ``clear`` returns the whole unit to idle with all
 channel state at zero, and no dump is taken while it is high.
 
 Per-channel state
@@ -231,8 +231,9 @@ Every field starts at zero after reset, ``clear`` or ``channel_clear[n]``.
 Discriminators
 ~~~~~~~~~~~~~~
 
-The unit reads six E1-C sums and one E1-B sum of the dump. ``|x|`` is the
-exact magnitude. The quotient ``div(a, b, s)`` is
+The unit reads six E1-C sums and one E1-B sum of the dump: ``CIE``, ``CIP``,
+``CIL``, ``CQE``, ``CQP`` and ``CQL`` are sums 6, 7, 8, 9, 10 and 11, and
+``BIP`` is sum 1. ``|x|`` is the exact magnitude. The quotient ``div(a, b, s)`` is
 ``min(2047, floor(a * 2^s / b))`` for ``b`` > 0 and 0 for ``b`` = 0.
 
 - Prompt power: ``N = |CIP| + |CQP|``.
@@ -399,6 +400,16 @@ rules above, but not on a clear.
      - ``page_count``
    * - 31:24
      - ``epochs``
+
+Resets
+~~~~~~
+
+``rst_n`` clears every control register of the channels and of the loop unit,
+including all per-channel loop state. The sums, shadows, NCO phases, steps and
+code chips have no reset, because a start rewrites them before they are used.
+``clear`` and ``channel_clear`` act on clock edges, so their minimum length is
+one edge of the unit's clock. The clock gates are held open while they are
+high. After a clear the first access can come in the next cycle.
 
 Test timing
 ~~~~~~~~~~~
