@@ -1,4 +1,4 @@
-// Loop unit shared by the six channels: discriminators, loop filters, lock, CS25 and page sync, soft symbols.
+// Loop unit that closes the carrier and code loops of the six channels and finds their sync.
 module loop
   import pipewort_pkg::*;
 (
@@ -54,7 +54,7 @@ module loop
     FINISH
   } state_t;
 
-  // Operand pairs (I and Q of one code and tap) by their dump index
+  // Operand pairs, each the I and Q sums of one code and tap
   localparam int PAIR_PROMPT = 0;
   localparam int PAIR_EARLY = 1;
   localparam int PAIR_LATE = 2;

@@ -1,4 +1,4 @@
-// Tracking channel: carrier and code NCOs, E1-B and E1-C replicas and twelve correlators.
+// Tracking channel with carrier and code NCOs, E1-B and E1-C replicas and twelve correlators.
 module track
   import pipewort_pkg::*;
 (
