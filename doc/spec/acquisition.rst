@@ -159,7 +159,9 @@ to value 0 and phase 0 by ``start``, and an entry replaces the peak only when
 it is strictly greater. Words arrive in ascending phase order,
 so the lowest phase wins a tie. ``done`` pulses for one cycle, and ``busy``
 falls in the same cycle, once the last word of the last fill is written and the
-peak holds its final value.
+peak holds its final value. The engine's root clock gate closes when ``busy``
+falls, so ``done`` can stay high until the clock runs again, and its rising
+edge is the event.
 
 The search parameters (``fills``, ``sat``, ``carrier_step``, ``code_start``,
 ``first_pass``, ``pass_count``, ``shift``) are read throughout the search and
