@@ -2,7 +2,7 @@
 module pipewort_core
   import pipewort_pkg::*;
 #(
-  parameter int COLUMNS = 32
+  parameter int COLUMNS = 24
 ) (
   input  logic       core_clk,
   input  logic       rst_n,
