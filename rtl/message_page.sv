@@ -82,6 +82,7 @@ module message_page (
   // PAIRING AND CHECK
   // An even part leaves its residue in DI. An odd part runs 114 more steps with
   // zero input and is compared with the residue read back from DI.
+  logic part_kept;
   logic checking;
   logic check_good;
   logic odd_alone;
@@ -89,9 +90,10 @@ module message_page (
   logic odd_paired;
   logic access_cleared;
 
-  assign odd_alone = part_done & trace_odd & ~even_pending[decode_channel];
-  assign even_again = part_done & ~trace_odd & even_pending[decode_channel];
-  assign odd_paired = part_done & trace_odd & even_pending[decode_channel];
+  assign part_kept = part_done & ~channel_clear[decode_channel];
+  assign odd_alone = part_kept & trace_odd & ~even_pending[decode_channel];
+  assign even_again = part_kept & ~trace_odd & even_pending[decode_channel];
+  assign odd_paired = part_kept & trace_odd & even_pending[decode_channel];
   assign checking = (state == CHECK) & ~access_cleared;
   assign check_good = crc == residue_rdata;
   assign access_cleared = channel_clear[residue_channel];
@@ -108,7 +110,7 @@ module message_page (
     end else begin
       case (state)
         IDLE: begin
-          if (part_done & ~trace_odd) begin
+          if (part_kept & ~trace_odd) begin
             residue_channel <= decode_channel;
             state <= STORE;
           end else if (odd_paired) begin
@@ -158,7 +160,7 @@ module message_page (
       event_good <= checking & check_good;
       if (checking) begin
         event_channel <= residue_channel;
-      end else if (part_done) begin
+      end else if (part_kept) begin
         event_channel <= decode_channel;
       end
     end
