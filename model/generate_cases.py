@@ -6,6 +6,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import numpy as np
+
 import pipewort_model as model
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
@@ -106,6 +108,102 @@ def search_case(codes):
     write_hex("search.hex", words + grids[0] + grids[1], 8)
 
 
+# MESSAGE RUN
+# Channel 0: a page that fails its CRC, then a short RLM for this beacon.
+# Channel 1: a short RLM for another beacon, one page ahead of channel 0.
+# Channel 2: half a half-page, a channel reset, then one good page.
+MESSAGE = {
+    "beacon_id": 0x9A3_5C71_E04B_D226 & ((1 << 60) - 1),
+    "other_id": 0x9A3_5C71_E04B_D227 & ((1 << 60) - 1),
+    "ack_code": 0xA,
+    "parameters": 0x1357,
+    "seed": 77,
+    "errors": (5, 61, 130, 197),
+}
+MESSAGE_HEADER = 64
+
+
+def page_bits(generator, sar, break_crc=False):
+    data = [int(bit) for bit in generator.integers(0, 2, size=128)]
+    osnma = [int(bit) for bit in generator.integers(0, 2, size=40)]
+    ssp = [int(bit) for bit in generator.integers(0, 2, size=8)]
+    even, odd = model.nominal_page(data[:112], data[112:], osnma, sar, [0, 0], ssp)
+    if break_crc:
+        odd[90] ^= 1
+    return even, odd, data
+
+
+def half_page_stream(bits, errors=()):
+    symbols = model.soft_symbols(model.interleave(model.conv_encode(bits)), magnitude=5)
+    for index in errors:
+        symbols[index] = -symbols[index] // 2
+    decoded = model.viterbi(model.deinterleave(symbols), 120)
+    assert decoded == bits, "test page does not decode to itself"
+    return [(1 << 8 if index == 0 else 0) | (value & 15) for index, value in enumerate(symbols)]
+
+
+def rlm_pages(generator, beacon_id, code, parameters):
+    parts = model.short_rlm_fields(beacon_id, code, parameters)
+    return [page_bits(generator, model.sar_field(int(index == 0), 0, part)) for index, part in enumerate(parts)]
+
+
+def message_case():
+    case = MESSAGE
+    generator = np.random.default_rng(case["seed"])
+    beacon_id = case["beacon_id"]
+    pages = {0: [], 1: [], 2: []}
+    first_part = model.short_rlm_fields(beacon_id, case["ack_code"], case["parameters"])[0]
+    pages[0].append(page_bits(generator, model.sar_field(1, 0, first_part), break_crc=True))
+    pages[0] += rlm_pages(generator, beacon_id, case["ack_code"], case["parameters"])
+    pages[1] += rlm_pages(generator, case["other_id"], case["ack_code"], case["parameters"])
+    pages[2].append(page_bits(generator, model.sar_field(0, 0, [0] * 20)))
+
+    streams = {}
+    expected = {}
+    for channel, channel_pages in pages.items():
+        state = model.MessageChannel()
+        stream = []
+        for number, (even, odd, _) in enumerate(channel_pages):
+            errors = case["errors"] if channel == 1 else ()
+            stream += half_page_stream(even, errors) + half_page_stream(odd)
+            state.half_page(even, beacon_id, case["ack_code"])
+            state.half_page(odd, beacon_id, case["ack_code"])
+        streams[channel] = stream
+        expected[channel] = state
+
+    # Channel 2 starts with 120 symbols of a half-page that its reset cuts.
+    reset_burst = 120
+    partial = half_page_stream(pages[1][0][0])[:reset_burst]
+    streams[2] = partial + streams[2]
+    length = max(len(stream) for stream in streams.values())
+    rows = []
+    for index in range(length):
+        row = 0
+        for channel in range(3):
+            stream = streams[channel]
+            value = stream[index] if index < len(stream) else 0
+            row |= value << (9 * channel)
+        rows.append(row)
+
+    assert expected[0].matches == 1 and expected[1].matches == 0
+    header = [0] * MESSAGE_HEADER
+    header[0] = beacon_id >> 32
+    header[1] = beacon_id & 0xFFFFFFFF
+    header[2] = case["ack_code"]
+    header[3] = length
+    header[4] = reset_burst
+    header[5] = len(streams[2])
+    header[6] = len(streams[1])
+    for channel in range(3):
+        header[8 + channel] = expected[channel].status()
+    for page in range(4):
+        data = pages[0][1 + page][2]
+        for half in range(4):
+            header[16 + 4 * page + half] = model.bits_int(data[32 * half:32 * half + 32])
+    write_hex("message.hex", header + rows, 8)
+    print(f"message: {length} bursts, status {[hex(expected[n].status()) for n in range(3)]}")
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
 
@@ -119,6 +217,7 @@ def main():
     write_hex("raw_carrier.hex", table, 4)
 
     search_case(codes)
+    message_case()
 
 
 if __name__ == "__main__":

@@ -448,3 +448,79 @@ def sar_field(start, long_rlm, rlm_part):
 def soft_symbols(code_symbols, magnitude=7):
     """4-bit soft values: positive for bit 0, negative for bit 1."""
     return [magnitude if bit == 0 else -magnitude for bit in code_symbols]
+
+
+class MessageChannel:
+    """Per-channel page and short-RLM state of the message unit, for expected status."""
+
+    def __init__(self):
+        self.good = 0
+        self.bad = 0
+        self.slot_page = 0
+        self.slot_buffer = 0
+        self.complete = 0
+        self.parts = 0
+        self.matched = 0
+        self.even = None
+        self.store = {}
+        self.matches = 0
+
+    def status(self):
+        return (self.good & 255) | (min(self.bad, 255) << 8) | (self.slot_page << 16) | \
+            (self.slot_buffer << 20) | (self.complete << 21) | (self.parts << 22) | (self.matched << 24)
+
+    def _write(self, bits, odd):
+        slot = self.store.setdefault((self.slot_buffer, self.slot_page), [0] * 128)
+        if odd:
+            slot[112:128] = bits[2:18]
+        else:
+            slot[0:112] = bits[2:114]
+
+    def _advance(self):
+        self.slot_page += 1
+        if self.slot_page == 15:
+            self.slot_page = 0
+            self.slot_buffer ^= 1
+            self.complete = 1
+
+    def _broken(self):
+        self.parts = 0
+
+    def half_page(self, bits, beacon_id, ack_code):
+        """Applies one decoded half-page; returns 'ok', 'crc', 'ack' or None."""
+        odd = bits[0]
+        self._write(bits, odd)
+        if not odd:
+            if self.even is not None:
+                self._broken()
+            self.even = bits
+            return None
+        if self.even is None:
+            self._broken()
+            return None
+        protected = self.even[:114] + bits[:82]
+        good = crc24q(protected) == bits[82:106]
+        self.even = None
+        if not good:
+            self.bad += 1
+            self.parts = 0
+            return "crc"
+        self.good += 1
+        self._advance()
+        start, long_rlm, data = bits[58], bits[59], bits_int(bits[60:80])
+        result = "ok"
+        if start and not long_rlm:
+            self.parts = 1
+            self.matched = int(data == (beacon_id >> 40) & 0xFFFFF)
+        elif start:
+            self.parts = 0
+        elif self.parts in (1, 2):
+            expected = (beacon_id >> 20) & 0xFFFFF if self.parts == 1 else beacon_id & 0xFFFFF
+            self.matched = int(self.matched and data == expected)
+            self.parts += 1
+        elif self.parts == 3:
+            self.parts = 0
+            if self.matched and (data >> 16) == ack_code:
+                self.matches += 1
+                result = "ack"
+        return result

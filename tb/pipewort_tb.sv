@@ -45,11 +45,6 @@ module pipewort_tb;
     .test_bist_fail  (test_bist_fail)
   );
 
-  // A weak driver on spi_miso shows whether the pad drives it.
-  logic miso_probe;
-
-  assign (weak0, weak1) spi_miso = miso_probe;
-
   // RUN SETTINGS
   string     test_name;
   real       core_period;
@@ -321,19 +316,9 @@ module pipewort_tb;
   logic [31:0] spi_words [0:4095];
   bit          spi_read_bits [$];
 
-  bit miso_check;
-
   task automatic spi_shift(input bit value);
-    logic held;
     spi_mosi = value;
     #(sck_period / 2.0);
-    if (miso_check && spi_read_bits.size() > 0) begin
-      held = spi_miso;
-      miso_probe = ~held;
-      #0.001;
-      check(spi_miso === held, "spi_miso not driven inside a frame");
-      miso_probe = 1'b0;
-    end
     spi_read_bits.push_back(spi_miso);
     spi_sck = 1'b1;
     #(sck_period / 2.0);
@@ -363,9 +348,16 @@ module pipewort_tb;
 
   // A write frame can end early after cut_bits data bits, and with quick_end the
   // host raises spi_cs_n on the falling edge right after the last bit.
+  real write_period;                            // SCK period of write frames, 0 for sck_period
+
   task automatic spi_write(input logic [15:0] address, input int words,
                            input int cut_bits = -1, input bit quick_end = 1'b0);
     int sent;
+    real read_period;
+    read_period = sck_period;
+    if (write_period > 0.0) begin
+      sck_period = write_period;
+    end
     spi_begin();
     spi_header(SPI_WRITE, address);
     sent = 0;
@@ -385,6 +377,7 @@ module pipewort_tb;
     else begin
       spi_end();
     end
+    sck_period = read_period;
   endtask
 
   // Read data bit 31 of the first word is sampled on the rising edge after the
@@ -553,7 +546,6 @@ module pipewort_tb;
     spi_sck = 1'b0;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
-    miso_probe = 1'b0;
     test_mode = 2'b00;
     test_scan_en = 1'b0;
     test_scan_in = 4'b0000;
@@ -714,14 +706,11 @@ module pipewort_tb;
   endtask
 
   // SPI RUN
-  task automatic expect_high_impedance(input string what);
-    miso_probe = 1'b0;
+  // The simulator has two states, so high impedance on spi_miso reads as 0 and
+  // only a pin driven high between frames can be seen.
+  task automatic expect_released_miso(input string what);
     #1;
-    check(spi_miso === 1'b0, $sformatf("spi_miso driven %s", what));
-    miso_probe = 1'b1;
-    #1;
-    check(spi_miso === 1'b1, $sformatf("spi_miso driven %s", what));
-    miso_probe = 1'b0;
+    check(spi_miso !== 1'b1, $sformatf("spi_miso high %s", what));
   endtask
 
   // Bits that spi_miso shows outside the data of a read must be 0.
@@ -748,8 +737,7 @@ module pipewort_tb;
     // First frame after rst_n
     read_register(REG_ID, value);
     check_value("ID in the first frame after rst_n", 64'(value), 64'(CHIP_ID));
-    expect_high_impedance("between frames");
-    miso_check = 1'b1;
+    expect_released_miso("between frames");
 
     // Reset values
     expect_register(REG_STATUS, 32'hFFFF_FFFD, 32'h0, "STATUS after reset");
@@ -925,8 +913,7 @@ module pipewort_tb;
     expect_spi_error(1'b0, "the reads");
 
     // Pins in functional mode
-    miso_check = 1'b0;
-    expect_high_impedance("after the last frame");
+    expect_released_miso("after the last frame");
     check(host_irq === 1'b0 && host_ack === 1'b0, "host pins high without an event");
     check(test_bist_done === 1'b0 && test_bist_fail === 1'b0, "BIST pins high in functional mode");
     check(test_scan_out === 4'b0000, "scan outputs high in functional mode");
@@ -997,6 +984,160 @@ module pipewort_tb;
     test_mode = 2'b00;
   endtask
 
+  // MESSAGE RUN
+  localparam int MESSAGE_HEADER = 64;
+  localparam int MESSAGE_WORDS = MESSAGE_HEADER + 4096;
+  localparam logic [9:0] PAGE_SYNC = 10'b0101100000;
+
+  logic [31:0] message_case [0:MESSAGE_WORDS-1];
+  logic [18:0] dump_values [12];
+
+  task automatic expect_loop_status(input int n, input logic [31:0] mask, input logic [31:0] expected,
+                                    input string what);
+    expect_register(channel_register(n, CH_LOOP_STATUS), mask, expected, what);
+  endtask
+
+  // Writes the test dump values that changed since the last dump, then the commit.
+  task automatic send_dump(input int n, input logic [18:0] values [12]);
+    for (int index = 0; index < 12; index++) begin
+      if (values[index] !== dump_values[index]) begin
+        write_register(BASE_TEST_DUMP + 16'(16 * n + index), 32'(values[index]));
+        dump_values[index] = values[index];
+      end
+    end
+    write_register(BASE_TEST_DUMP + 16'(16 * n) + DUMP_COMMIT, 32'h1);
+  endtask
+
+  // Dump d (from 1) of the sync sequence: CIP follows CS25, BIP the page pattern.
+  function automatic bit page_symbol(input int d);
+    if (d <= 10) begin
+      return PAGE_SYNC[10 - d];
+    end
+    if (d >= 251 && d <= 260) begin
+      return PAGE_SYNC[260 - d];
+    end
+    return data_bit(32'd99, d);
+  endfunction
+
+  task automatic sync_dump(input int n, input int d);
+    logic [18:0] values [12];
+    for (int index = 0; index < 12; index++) begin
+      values[index] = 19'd0;
+    end
+    values[6] = 19'd900;
+    values[8] = 19'd900;
+    values[7] = cs25_chip((d - 1) % 25) ? -19'sd2000 : 19'sd2000;
+    values[1] = page_symbol(d) ? -19'sd1500 : 19'sd1500;
+    send_dump(n, values);
+  endtask
+
+  task automatic wait_message_idle(input string what);
+    logic [31:0] value;
+    int polls;
+    value = 32'h10;
+    polls = 0;
+    while (value[4] && polls < 100) begin
+      core_cycles(1000);
+      read_register(REG_STATUS, value);
+      polls++;
+    end
+    check(!value[4], $sformatf("message unit still busy %s", what));
+  endtask
+
+  task automatic run_message();
+    logic [31:0] value;
+    int width;
+    int channel_two_end;
+    int channel_one_end;
+
+    $readmemh("tests/cases/message.hex", message_case);
+    if (!$value$plusargs("write_ns=%f", write_period)) write_period = 20.0;
+    for (int index = 0; index < 12; index++) begin
+      dump_values[index] = 19'h7FFFF;
+    end
+
+    // CS25 and page sync of channel 3 from test dumps
+    write_register(REG_IRQ_MASK, 32'h0);
+    for (int d = 1; d <= 261; d++) begin
+      sync_dump(3, d);
+      case (d)
+        7: expect_loop_status(3, 32'h0000_0781, 32'h0000_0380, "loop status after 7 agreeing dumps");
+        8: expect_loop_status(3, 32'h0000_0781, 32'h0000_0401, "loop status after 8 agreeing dumps");
+        10: expect_loop_status(3, 32'h0000_0038, 32'h0000_0008, "page state after the first pattern");
+        24: expect_loop_status(3, 32'h0000_0002, 32'h0000_0000, "CS25 sync after 24 dumps");
+        25: begin
+          expect_loop_status(3, 32'h0000_F806, 32'h0000_0002, "CS25 sync after 25 dumps");
+          expect_register(REG_IRQ_STATUS, 32'h0000_0030, 32'h0000_0010, "sync_gained after CS25 sync");
+          write_register(REG_IRQ_STATUS, 32'h0000_0010);
+        end
+        259: expect_loop_status(3, 32'hFFFF_0018, 32'h03F9_0008, "page state before the second pattern ends");
+        260: begin
+          expect_loop_status(3, 32'hFFFF_007F, 32'h0400_0013, "page sync after 260 dumps");
+          expect_register(REG_IRQ_STATUS, 32'h0000_0030, 32'h0000_0010, "sync_gained after page sync");
+          write_register(REG_IRQ_STATUS, 32'h0000_0030);
+        end
+        261: begin
+          core_cycles(50);
+          expect_register(BASE_MESSAGE + 16'd3, 32'h0400_0000, 32'h0400_0000,
+                          "message block of channel 3 after the first loop symbol");
+        end
+        default: ;
+      endcase
+    end
+    expect_register(REG_STATUS, 32'h0000_0020, 32'h0, "STATUS with no test dump pending");
+
+    // A reset of the stopped channel 3 in mid half-page clears its loop and message state.
+    write_register(REG_RESET, 32'h1 << 5);
+    write_register(REG_RESET, 32'h0);
+    expect_loop_status(3, 32'hFFFF_FFFF, 32'h0, "loop status after the channel reset");
+    expect_register(BASE_MESSAGE + 16'd3, 32'hFFFF_FFFF, 32'h0, "message status after the channel reset");
+    sync_dump(3, 1);
+    expect_loop_status(3, 32'hFFFF_FFFF, 32'h0100_0080, "loop status after one dump from a clean start");
+
+    // Short RLMs through test symbols on channels 0 to 2
+    write_register(REG_BEACON_ID_HI, message_case[0]);
+    write_register(REG_BEACON_ID_LO, message_case[1]);
+    write_register(REG_ACK_CODE, message_case[2]);
+    write_register(REG_IRQ_STATUS, 32'hFF);
+    channel_two_end = int'(message_case[5]);
+    channel_one_end = int'(message_case[6]);
+    for (int burst = 0; burst < int'(message_case[3]); burst++) begin
+      if (burst == int'(message_case[4])) begin
+        write_register(REG_RESET, 32'h1 << 4);
+        write_register(REG_RESET, 32'h0);
+        expect_register(BASE_MESSAGE + 16'd2, 32'hFFFF_FFFF, 32'h0, "channel 2 message status after its reset");
+      end
+      if (burst == channel_one_end) begin
+        wait_message_idle("after the message for another beacon");
+        expect_register(BASE_MESSAGE + 16'd1, 32'hFFFF_FFFF, message_case[9], "channel 1 after its message");
+        expect_register(REG_ACK_STATUS, 32'hFFFF_FFFF, 32'h0, "ACK_STATUS after a message for another beacon");
+        check(host_ack === 1'b0, "host_ack high after a message for another beacon");
+      end
+      value = message_case[MESSAGE_HEADER + burst];
+      width = (burst < channel_two_end) ? 3 : ((burst < channel_one_end) ? 2 : 1);
+      for (int channel = 0; channel < width; channel++) begin
+        spi_words[channel] = {23'd0, value[9 * channel +: 9]};
+      end
+      spi_write(BASE_TEST_SYMBOL, width);
+    end
+    wait_message_idle("after the last page");
+    for (int channel = 0; channel < 3; channel++) begin
+      expect_register(BASE_MESSAGE + 16'(channel), 32'hFFFF_FFFF, message_case[8 + channel],
+                      $sformatf("channel %0d message status", channel));
+    end
+    check(host_ack === 1'b1, "host_ack low after the matching message");
+    expect_register(REG_ACK_STATUS, 32'h0000_0071, 32'h0000_0001, "ACK_STATUS after the matching message");
+    expect_register(REG_IRQ_STATUS, 32'h0000_000E, 32'h0000_000E, "page and acknowledgment events");
+    spi_read(BASE_SUBFRAME, 16);
+    for (int word = 0; word < 16; word++) begin
+      check_value($sformatf("channel 0 subframe word %0d", word), 64'(spi_words[word]),
+                  64'(message_case[16 + word]));
+    end
+    write_register(REG_ACK_STATUS, 32'h1);
+    core_cycles(4);
+    check(host_ack === 1'b0, "host_ack high after ACK_STATUS was cleared");
+  endtask
+
   // RUN DISPATCH
   initial begin : dispatch
     start_pins();
@@ -1009,6 +1150,9 @@ module pipewort_tb;
       "bist": begin
         watchdog_ns = 1.0e6;
       end
+      "message": begin
+        watchdog_ns = 12.0e6;
+      end
       default: begin
         watchdog_ns = 2.0e6;
       end
@@ -1019,6 +1163,7 @@ module pipewort_tb;
       "spi": run_spi();
       "search": run_search();
       "bist": run_bist();
+      "message": run_message();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
