@@ -225,7 +225,7 @@ module regs
   assign refused  = ~mapped | (access_write & ~writable) | block_in_reset | (window_hit & window_in_reset);
 
   // ACCESS SEQUENCE
-  // A register access takes one cycle. A window access raises the unit's
+  // A register access takes two cycles. A window access raises the unit's
   // request and finishes on its acknowledge. A write into the test dump or
   // test symbol path waits while the earlier one is still pending.
   logic window_wait;
@@ -238,15 +238,41 @@ module regs
   logic [31:0] register_rdata;
   logic [31:0] window_rdata;
 
-  assign execute       = access_busy & ~window_wait;
-  assign test_wait     = access_write & ~refused & ((dump_hit & (|test_dump_valid)) | (symbol_hit & test_symbol_valid));
-  assign window_start  = execute & window_hit & ~refused;
+  // DECODE STAGE
+  // The decode is registered in the first cycle of an access, so the access
+  // executes from the second cycle on. This keeps the address compare and the
+  // refusal logic off the paths into the register write enables.
+  logic decoded;
+  logic refused_q;
+  logic window_hit_q;
+  logic dump_hit_q;
+  logic symbol_hit_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decoded      <= 1'b0;
+      refused_q    <= 1'b0;
+      window_hit_q <= 1'b0;
+      dump_hit_q   <= 1'b0;
+      symbol_hit_q <= 1'b0;
+    end else begin
+      decoded      <= access_busy & ~access_done;
+      refused_q    <= refused;
+      window_hit_q <= window_hit;
+      dump_hit_q   <= dump_hit;
+      symbol_hit_q <= symbol_hit;
+    end
+  end
+
+  assign execute       = access_busy & decoded & ~window_wait;
+  assign test_wait     = access_write & ~refused_q & ((dump_hit_q & (|test_dump_valid)) | (symbol_hit_q & test_symbol_valid));
+  assign window_start  = execute & window_hit_q & ~refused_q;
   assign register_done = execute & ~window_start & ~test_wait;
-  assign write_now     = register_done & access_write & ~refused;
+  assign write_now     = register_done & access_write & ~refused_q;
 
   assign window_finish = (sample_mem_req & sample_mem_ack) | (code_mem_req & code_mem_ack) | (grid_mem_req & grid_mem_ack) | (subframe_mem_req & subframe_mem_ack);
   assign access_done   = register_done | window_finish;
-  assign access_rdata  = window_wait ? window_rdata : (refused ? 32'd0 : register_rdata);
+  assign access_rdata  = window_wait ? window_rdata : (refused_q ? 32'd0 : register_rdata);
 
   always_comb begin
     window_rdata = 32'd0;
@@ -355,7 +381,7 @@ module regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spi_error <= 1'b0;
-    end else if (execute & refused & access_write) begin
+    end else if (execute & refused_q & access_write) begin
       spi_error <= 1'b1;
     end else if (write_global & (address == REG_STATUS) & wdata[0]) begin
       spi_error <= 1'b0;
