@@ -229,15 +229,16 @@ module pipewort_tb;
     return 2'b11;
   endfunction
 
+  // A cast from real rounds to the nearest integer, as the model's round() does.
   function automatic longint unsigned raw_code_step(input real doppler_hz);
-    return longint'(real'(64'd1 << 28) * (1.0 + doppler_hz / 1575.42e6) + 0.5);
+    return longint'(real'(64'd1 << 28) * (1.0 + doppler_hz / 1575.42e6));
   endfunction
 
   function automatic int unsigned raw_carrier_step(input real doppler_hz);
     longint step;
     real exact;
     exact = doppler_hz / 16.368e6 * 4294967296.0;
-    step = (exact >= 0.0) ? longint'(exact + 0.5) : -longint'(-exact + 0.5);
+    step = longint'(exact);
     return step[31:0];
   endfunction
 
@@ -1138,6 +1139,84 @@ module pipewort_tb;
     check(host_ack === 1'b0, "host_ack high after ACK_STATUS was cleared");
   endtask
 
+  // WORKLOAD RUN
+  // Every clock runs at its nominal period. Six channels track while two searches
+  // of one and five passes run, and the difference of their times gives the pass
+  // length with the fixed latency cancelled.
+  localparam int WORKLOAD_SAT = 1;
+  localparam real WORKLOAD_DOPPLER = 2250.0;
+  localparam logic [31:0] TYPICAL_GAINS = 32'h0006_2CA4;
+
+  // Restarts the stream under a waiting search, so the fill begins with its sample 0.
+  task automatic timed_search(input int passes, output real started, output real finished);
+    write_register(REG_ACQ_PASS_COUNT, 32'(passes));
+    write_register(REG_RESET, 32'h1);
+    write_register(REG_ACQ_CTRL, 32'h1);
+    // The release write starts at the same sample clock phase in every search, so
+    // the stream restarts at the same point after it.
+    @(posedge sample_clk);
+    #(5.0);
+    write_register(REG_RESET, 32'h0);
+    started = $realtime;
+    wait_irq(2 * 16 * SAMPLES_PER_FILL * 8, "a workload search");
+    finished = $realtime;
+    write_register(REG_IRQ_STATUS, 32'h1);
+  endtask
+
+  task automatic run_workload();
+    logic [31:0] value;
+    real started [2];
+    real finished [2];
+    real fill_ns;
+    longint unsigned code_step;
+    int pass_cycles;
+
+    load_code(WORKLOAD_SAT, 0);
+    load_code(WORKLOAD_SAT, 1);
+    read_columns();
+    write_register(REG_LOOP_GAINS, TYPICAL_GAINS);
+    code_step = longint'(real'(64'd1 << 30) * (1.0 + WORKLOAD_DOPPLER / 1575.42e6));
+    for (int n = 0; n < CHANNELS; n++) begin
+      write_register(channel_register(n, CH_CARRIER_INIT), 4 * raw_carrier_step(WORKLOAD_DOPPLER));
+      write_register(channel_register(n, CH_CODE_STEP_INIT), code_step[31:0]);
+      write_register(channel_register(n, CH_CODE_PHASE_INIT), 32'(2729 * n));
+      write_register(channel_register(n, CH_CTRL), 32'h101 | (WORKLOAD_SAT << 4));
+    end
+    write_register(REG_ACQ_SAT, WORKLOAD_SAT);
+    write_register(REG_ACQ_CARRIER, 4 * raw_carrier_step(WORKLOAD_DOPPLER));
+    write_register(REG_ACQ_CODE_START, 32'h0);
+    write_register(REG_ACQ_FIRST_PASS, 32'h0);
+    write_register(REG_ACQ_SHIFT, 32'h2);
+    write_register(REG_IRQ_MASK, 32'h1);
+
+    timed_search(1, started[0], finished[0]);
+    expect_register(REG_ACQ_STATUS, 32'hFFFF_0001, 32'h0001_0000, "ACQ_STATUS after one pass");
+    timed_search(5, started[1], finished[1]);
+    expect_register(REG_ACQ_STATUS, 32'hFFFF_0001, 32'h0005_0000, "ACQ_STATUS after five passes");
+    pass_cycles = int'(((finished[1] - started[1]) - (finished[0] - started[0])) / (4.0 * core_period));
+    $display("searches of 1 and 5 passes took %0.1f and %0.1f core cycles from the stream restart",
+             (finished[0] - started[0]) / core_period, (finished[1] - started[1]) / core_period);
+    $display("FIGURE acq_pass_cycles %0d", pass_cycles);
+    check(pass_cycles == SAMPLES_PER_FILL, $sformatf("a pass takes %0d cycles", pass_cycles));
+
+    // The window starts once the second fill is surely complete.
+    fill_ns = real'(SAMPLES_PER_FILL) * 4.0 * sample_period;
+    $display("FIGURE workload_from_ns %0d", longint'(started[1] + fill_ns + 2000.0));
+    $display("FIGURE workload_to_ns %0d", longint'(finished[1]));
+    for (int n = 0; n < CHANNELS; n++) begin
+      read_register(channel_register(n, CH_TRACK_STATUS), value);
+      check(value[15] === 1'b1, $sformatf("channel %0d not running during the workload", n));
+      write_register(channel_register(n, CH_CTRL), 32'h0);
+    end
+
+    // Idle: core clock and sample stream running, every engine stopped
+    core_cycles(200);
+    expect_register(REG_STATUS, 32'h0000_007C, 32'h0, "STATUS busy bits before the idle window");
+    $display("FIGURE idle_from_ns %0d", longint'($realtime));
+    core_cycles(4000);
+    $display("FIGURE idle_to_ns %0d", longint'($realtime));
+  endtask
+
   // RUN DISPATCH
   initial begin : dispatch
     start_pins();
@@ -1153,6 +1232,11 @@ module pipewort_tb;
       "message": begin
         watchdog_ns = 12.0e6;
       end
+      "workload": begin
+        sample_period = 61.09;
+        watchdog_ns = 20.0e6;
+        set_source(0, WORKLOAD_SAT, 2, 64'd1234 << 32, WORKLOAD_DOPPLER, 32'd5);
+      end
       default: begin
         watchdog_ns = 2.0e6;
       end
@@ -1164,6 +1248,7 @@ module pipewort_tb;
       "search": run_search();
       "bist": run_bist();
       "message": run_message();
+      "workload": run_workload();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
