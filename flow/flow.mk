@@ -1,0 +1,103 @@
+# PLACE AND ROUTE FLOW
+# Each stage writes a checkpoint under FLOW_BUILD. A stage reruns only when the
+# content of one of its inputs changes: every input is tracked by a stamp that
+# holds its hash, and a stamp is rewritten only when the hash differs.
+
+FLOW_BUILD ?= build/flow
+DESIGN_JSON ?= design.json
+OPENROAD ?= openroad -exit -no_init -threads 4
+YOSYS ?= yosys
+
+# FLOOR PLAN SETTINGS
+export CORE_UTILISATION ?= 53
+export CELL_GROWTH ?= 1.30
+export CORE_MIN_SIDE ?= 2030
+export MACRO_HALO ?= 20
+export MACRO_SPACING ?= 20
+export NORTH_BAND ?= 250
+export SOUTH_BAND ?= 400
+export SPI_REGION_WIDTH ?= 150
+export SIGNAL_LAYERS ?= Metal1-TopMetal1
+
+# PLACEMENT AND SCAN SETTINGS
+export PLACE_DENSITY ?= 0.55
+export SCAN_CHAINS ?= 4
+
+export FLOW_BUILD
+export DESIGN_JSON
+
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+FLOW_SETTINGS := CORE_UTILISATION CELL_GROWTH CORE_MIN_SIDE MACRO_HALO MACRO_SPACING \
+  NORTH_BAND SOUTH_BAND SPI_REGION_WIDTH SIGNAL_LAYERS PLACE_DENSITY SCAN_CHAINS
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
+
+# A stamp's file holds a hash of its inputs and changes only when they do.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_STAMPS)/rtl.hash: FORCE
+	@mkdir -p $(dir $@)
+	@cat $(DESIGN_JSON) $(RTL_FILES) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_STAMPS)/settings.hash: FORCE
+	@mkdir -p $(dir $@)
+	@echo "$(foreach name,$(FLOW_SETTINGS),$(name)=$($(name)))" | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_STAMPS)/constraints.hash: constraints/func.sdc FORCE
+	$(content_stamp)
+
+$(FLOW_STAMPS)/%.hash: flow/%.tcl flow/libraries.tcl FORCE
+	$(content_stamp)
+
+FORCE:
+
+# STAGES
+$(FLOW_BUILD)/synth.v: $(FLOW_STAMPS)/rtl.hash $(FLOW_STAMPS)/synth.hash
+	@mkdir -p $(FLOW_BUILD)/logs
+	TMPDIR=/tmp $(YOSYS) -c flow/synth.tcl > $(FLOW_BUILD)/logs/synth.log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/synth.log; exit 1)
+	@grep logic_cells $(FLOW_BUILD)/reports/synth_cells.txt
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.v $(FLOW_STAMPS)/floorplan.hash \
+    $(FLOW_STAMPS)/constraints.hash $(FLOW_STAMPS)/settings.hash
+	$(call run_stage,floorplan)
+
+$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_STAMPS)/scan.hash
+	$(call run_stage,scan)
+
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/scan.odb $(FLOW_STAMPS)/pdn.hash
+	$(call run_stage,pdn)
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/pdn.odb $(FLOW_STAMPS)/place.hash
+	$(call run_stage,place)
+
+# A stage fails on an error, and on a constraint whose object is not found.
+define run_stage
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(OPENROAD) flow/$(1).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1)
+	@! grep -h "Error\|\[ERROR\|\[WARNING STA.*not found" $(FLOW_BUILD)/logs/$(1).log
+endef
+
+# FLOOR PLAN CHECK
+# The bad case turns a macro and moves a cell into a halo; the check must
+# fail on both.
+check-floorplan: $(FLOW_BUILD)/place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-bad: $(FLOW_BUILD)/place.odb
+	@mkdir -p $(FLOW_BUILD)/logs
+	! CHECK_EDIT=tests/cases/floorplan_bad.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(FLOW_BUILD)/logs/check_floorplan_bad.log 2>&1
+	grep "FAIL .* has orientation R90" $(FLOW_BUILD)/logs/check_floorplan_bad.log
+	grep "FAIL .* stands within" $(FLOW_BUILD)/logs/check_floorplan_bad.log
+
+.PHONY: synth floorplan scan pdn place check-floorplan check-floorplan-bad FORCE
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/floorplan.odb
+scan: $(FLOW_BUILD)/scan.odb
+pdn: $(FLOW_BUILD)/pdn.odb
+place: $(FLOW_BUILD)/place.odb

@@ -1,0 +1,47 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set build $::env(FLOW_BUILD)
+file mkdir $build/reports
+
+set_thread_count 4
+
+# VIEWS
+# Cells and pads come from the flow's platform, which sign-off reads too. The
+# SRAMs come from the kit, because the platform's copies of their Liberty give
+# the data outputs a max_capacitance of 6.4e-14 pF, and it lacks the 512x32.
+set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set sram $kit/sg13g2_sram
+
+set lef_files [list \
+  $platform/lef/sg13g2_tech.lef \
+  $platform/lef/sg13g2_stdcell.lef \
+  $platform/lef/sg13g2_io.lef \
+  $platform/lef/bondpad_70x70.lef]
+foreach master $macro_masters {
+  lappend lef_files $sram/lef/$master.lef
+}
+
+set slow_libs [list \
+  $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+foreach master $macro_masters {
+  lappend slow_libs $sram/lib/${master}_slow_1p08V_125C.lib
+}
+
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+
+# Opens the checkpoint of an earlier stage with its functional constraints.
+proc open_checkpoint {name} {
+  read_db $::build/$name.odb
+  read_sdc constraints/func.sdc
+  # The scan enable stays free in the flow, so that its net is buffered and
+  # repair sees the shift paths too. It is bounded like an asynchronous input
+  # here, and its shift timing is judged in the shift mode.
+  unset_case_analysis [get_ports test_scan_en]
+  set_max_delay 8.5 -ignore_clock_latency -from [get_ports test_scan_en]
+  set_false_path -hold -from [get_ports test_scan_en]
+  source $::platform/setRC.tcl
+  set_routing_layers -signal $::env(SIGNAL_LAYERS)
+}
