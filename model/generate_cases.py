@@ -204,6 +204,93 @@ def message_case():
     print(f"message: {length} bursts, status {[hex(expected[n].status()) for n in range(3)]}")
 
 
+# TRACK RUN
+# Six satellites, each tracked by one channel that starts at stream sample 16,368
+# with the true code phase, code rate and carrier, while a search of four fills
+# (two epochs apart, drift 1.5 samples a fill) runs on satellite 5. That
+# satellite's code runs 0.75 samples an epoch slow, so its fills line up only
+# with the drift.
+TRACK = {
+    "sample_period_ps": 19600,
+    "edges_before_release": 26,
+    "start_sample": 16368,
+    "dopplers": (-3250.0, -1500.0, 500.0, 1750.0, 3000.0, 1000.0),
+    "amplitude": 2,
+    "epoch_offsets": (3000, 7000, 11000, 15000, 2000, 50),
+    "slow_samples": 0.75,
+    "search_phase": 100,
+    "fills": 4,
+    "interval": 2,
+    "drift": 384,
+    "shift": 3,
+    "noise_seed": 0x1357_9BDF,
+}
+TRACK_HEADER = 128
+
+
+def track_case(codes):
+    case = TRACK
+    raw0 = model.raw_first_input(case["edges_before_release"])
+    start = case["start_sample"]
+    sources = []
+    words = [0] * TRACK_HEADER
+    words[0] = case["edges_before_release"]
+    words[1] = case["sample_period_ps"]
+    words[2] = case["noise_seed"]
+    words[3] = case["interval"]
+    words[4] = case["drift"]
+    words[5] = case["shift"]
+    words[6] = case["fills"]
+    words[7] = start
+    for sat, doppler in enumerate(case["dopplers"]):
+        if sat == 5:
+            code_step = int(round(model.CODE_LENGTH_FIXED / (4 * (model.SAMPLES_PER_FILL + case["slow_samples"]))))
+            channel_code_step = int(round((1 << 30) * model.SAMPLES_PER_FILL /
+                                          (model.SAMPLES_PER_FILL + case["slow_samples"])))
+            boundary = start + 2 * case["search_phase"]
+        else:
+            code_step = model.raw_code_step(doppler)
+            channel_code_step = int(round((1 << 30) * (1.0 + doppler / 1575.42e6)))
+            boundary = start + case["epoch_offsets"][sat]
+        phase0, _ = place_source(raw0, boundary, code_step)
+        carrier_step = model.raw_carrier_step(doppler)
+        # Carrier phase 0 at the centre of the first decimated sample that the channel takes.
+        centre = raw0 + 4 * start
+        carrier0 = (-(centre * carrier_step) - (3 * carrier_step) // 2) & 0xFFFFFFFF
+        centre_phase = (phase0 + centre * code_step + (3 * code_step) // 2) % model.CODE_LENGTH_FIXED
+        code_phase_init = int(round(4 * centre_phase / 2.0 ** 32)) % model.SAMPLES_PER_FILL
+        source = model.Satellite(sat, case["amplitude"], phase0, doppler, data_seed=sat + 1, code_step=code_step)
+        source.carrier_phase = carrier0
+        sources.append(source)
+        base = 16 + 16 * sat
+        words[base + 0] = sat
+        words[base + 1] = case["amplitude"]
+        words[base + 2] = phase0 >> 32
+        words[base + 3] = phase0 & 0xFFFFFFFF
+        words[base + 4] = code_step >> 32
+        words[base + 5] = code_step & 0xFFFFFFFF
+        words[base + 6] = carrier0
+        words[base + 7] = carrier_step
+        words[base + 8] = sat + 1
+        words[base + 9] = (4 * carrier_step) & 0xFFFFFFFF
+        words[base + 10] = channel_code_step & 0xFFFFFFFF
+        words[base + 11] = code_phase_init
+
+    starts = model.fill_starts(start, case["fills"], case["interval"], case["drift"])
+    raw_count = raw0 + 4 * (starts[-1] + model.SAMPLES_PER_FILL) + 16
+    raw = model.raw_samples(codes, sources, raw_count, case["noise_seed"])
+    fills = [model.decimate(raw, raw0 + 4 * first, model.SAMPLES_PER_FILL) for first in starts]
+    chips = codes[5][1]
+    carrier = words[16 + 16 * 5 + 9]
+    for n, columns in enumerate(COLUMN_CHOICES):
+        first_pass = case["search_phase"] // columns
+        grid, _, peak_value, peak_phase, _ = model.search(fills, chips, carrier, 0, case["shift"], columns, first_pass, 1)
+        words[112 + n] = (peak_phase << 16) | peak_value
+    words[8] = starts[-1]
+    print(f"track: fills at {starts}, peak {words[112 + 2] & 0xFFFF} at {words[112 + 2] >> 16} (32 columns)")
+    write_hex("track.hex", words + list(grid) + [0] * 4, 8)
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
 
@@ -218,6 +305,7 @@ def main():
 
     search_case(codes)
     message_case()
+    track_case(codes)
 
 
 if __name__ == "__main__":

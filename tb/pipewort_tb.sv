@@ -1217,6 +1217,94 @@ module pipewort_tb;
     $display("FIGURE idle_to_ns %0d", longint'($realtime));
   endtask
 
+  // TRACK RUN
+  localparam int TRACK_HEADER = 128;
+  localparam int TRACK_WORDS = TRACK_HEADER + 4096;
+
+  logic [31:0] track_case [0:TRACK_WORDS-1];
+
+  task automatic configure_track_sources();
+    int base;
+    $readmemh("tests/cases/track.hex", track_case);
+    sample_period = real'(track_case[1]) / 1000.0;
+    noise_state = track_case[2];
+    for (int n = 0; n < CHANNELS; n++) begin
+      base = 16 + 16 * n;
+      set_source(n, int'(track_case[base]), int'(track_case[base + 1]), 0, 0.0, track_case[base + 8]);
+      source_code_phase[n] = {track_case[base + 2], track_case[base + 3]};
+      source_code_step[n] = {track_case[base + 4], track_case[base + 5]};
+      source_carrier_phase[n] = track_case[base + 6];
+      source_carrier_step[n] = track_case[base + 7];
+    end
+  endtask
+
+  task automatic run_track();
+    logic [31:0] value;
+    int base;
+    int first_pass;
+    longint lock_sample;
+
+    check_value("sample clock edges before rst_n rises", 64'(stream_raw_first - 1), 64'(track_case[0]));
+    write_period = 20.0;
+    for (int n = 0; n < CHANNELS; n++) begin
+      load_code(n, 0);
+      load_code(n, 1);
+    end
+    read_columns();
+    write_register(REG_LOOP_GAINS, TYPICAL_GAINS);
+
+    // Multi-fill search of satellite 5 with drift compensation
+    first_pass = 100 / columns;
+    write_register(REG_ACQ_SAT, 32'd5);
+    write_register(REG_ACQ_CARRIER, track_case[16 + 16 * 5 + 9]);
+    write_register(REG_ACQ_CODE_START, 32'h0);
+    write_register(REG_ACQ_FIRST_PASS, 32'(first_pass));
+    write_register(REG_ACQ_PASS_COUNT, 32'h1);
+    write_register(REG_ACQ_SHIFT, track_case[5]);
+    write_register(REG_FILL_INTERVAL, track_case[3]);
+    write_register(REG_FILL_DRIFT, track_case[4]);
+    write_register(REG_IRQ_MASK, 32'h1);
+
+    // Channels start at the next epoch sample with the true code phase and carrier.
+    for (int n = 0; n < CHANNELS; n++) begin
+      base = 16 + 16 * n;
+      write_register(channel_register(n, CH_CARRIER_INIT), track_case[base + 9]);
+      write_register(channel_register(n, CH_CODE_STEP_INIT), track_case[base + 10]);
+      write_register(channel_register(n, CH_CODE_PHASE_INIT), track_case[base + 11]);
+      write_register(channel_register(n, CH_CTRL), 32'h101 | (32'(n) << 4));
+    end
+    write_register(REG_ACQ_CTRL, 32'h1 | ((track_case[6] - 1) << 8));
+    wait_sample_count(0, SAMPLES_PER_FILL - 300);
+
+    wait_irq(12 * SAMPLES_PER_FILL * 10, "the multi-fill search");
+    write_register(REG_IRQ_STATUS, 32'h1);
+    expect_register(REG_ACQ_STATUS, 32'hFFFF_0001, 32'(track_case[6]) << 16, "ACQ_STATUS after four fills");
+    expect_register(REG_ACQ_PEAK, 32'h0FFF_FFFF, track_case[112 + (columns - 24) / 4],
+                    $sformatf("multi-fill ACQ_PEAK at %0d columns", columns));
+    spi_read(BASE_GRID + 16'(first_pass * columns / 2), columns / 2);
+    for (int word = 0; word < columns / 2; word++) begin
+      for (int half = 0; half < 2; half++) begin
+        check_value($sformatf("multi-fill grid phase %0d", first_pass * columns + 2 * word + half),
+                    64'(spi_words[word][16 * half +: 16]),
+                    64'(track_case[TRACK_HEADER + first_pass * columns + 2 * word + half][15:0]));
+      end
+    end
+    check_sample_window(0, 4, stream_raw_first, longint'(track_case[8]), "last fill of the multi-fill search");
+
+    // Lock on the eighth dump, which ends nine epochs after the start
+    lock_sample = longint'(track_case[7]) + 9 * SAMPLES_PER_FILL + 2000;
+    wait_sample_count(lock_sample, lock_sample + 4000);
+    for (int n = 0; n < CHANNELS; n++) begin
+      read_register(channel_register(n, CH_LOOP_STATUS), value);
+      $display("channel %0d loop status %h", n, value);
+      check(value[0] === 1'b1, $sformatf("channel %0d not locked after 8 dumps", n));
+      read_register(channel_register(n, CH_TRACK_STATUS), value);
+      check(value[15] === 1'b1 && value[19:17] === 3'b000,
+            $sformatf("channel %0d track status %h", n, value));
+    end
+    expect_register(REG_IRQ_STATUS, 32'h40, 32'h0, "IRQ_STATUS.fill_overrun");
+  endtask
+
   // RUN DISPATCH
   initial begin : dispatch
     start_pins();
@@ -1231,6 +1319,10 @@ module pipewort_tb;
       end
       "message": begin
         watchdog_ns = 12.0e6;
+      end
+      "track": begin
+        configure_track_sources();
+        watchdog_ns = 20.0e6;
       end
       "workload": begin
         sample_period = 61.09;
@@ -1249,6 +1341,7 @@ module pipewort_tb;
       "bist": run_bist();
       "message": run_message();
       "workload": run_workload();
+      "track": run_track();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
