@@ -73,9 +73,9 @@ the frame, the access is still completed, but ``ack`` is not raised and the
 bridge is armed again. A request of the next frame is then taken as soon as
 the current access is done.
 
-A register access raises ``ack`` on the fourth core clock edge after ``req``
-rises: two synchroniser edges, the copy, and the acknowledge register, with
-the decode and the register access in between. A window access adds the
+A register access raises ``ack`` on the fifth core clock edge after ``req``
+rises: two synchroniser edges, the copy, the registered decode and the
+acknowledge register, with the register access in the last cycle. A window access adds the
 request register and the owning unit's latency, two to three cycles for the
 grid, subframe and sample windows and the arbitration wait plus three cycles
 for the code window.
@@ -83,8 +83,10 @@ for the code window.
 Register unit
 -------------
 
-Every access is decoded in one cycle from the bridge's copy. The access is
-refused when the address is unmapped, when it writes a read-only register or
+Every access is decoded from the bridge's copy in its first cycle, and the
+hits and the refusal are registered, so the access executes from its second
+cycle. This keeps the address compare and the refusal logic off the paths into
+the register write enables. The access is refused when the address is unmapped, when it writes a read-only register or
 window, when the owning unit's ``RESET`` bit is set, or when it reaches a
 memory window in BIST mode. A refused write sets ``spi_error``. A refused read
 returns 0 without setting it, because the target always prefetches one word
