@@ -6,7 +6,7 @@ STDCELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
 IO_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 export TMPDIR := /tmp
 
-.PHONY: all models lint ci ci-signoff early signoff model-selftest
+.PHONY: all models lint ci ci-signoff early test-mbist-faults
 
 all: place
 
@@ -26,7 +26,7 @@ lint: models
 	verilator --lint-only -Wall -Wno-fatal --timing --timescale 1ns/1ps -f sim/kit_models.f $(RTL) --top-module $(TOP)
 
 # CONTINUOUS INTEGRATION
-ci: ci-signoff place early check-floorplan
+ci: ci-signoff place early check-floorplan check-floorplan-bad
 
 ci-signoff: models
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
@@ -35,3 +35,11 @@ early: place
 	signoff run $(CONFIG) --early build/flow/place.odb
 
 -include flow/flow.mk
+
+# DIRECTED TESTS
+# The BIST fault bench corrupts read data of chosen macros, which the top-level bench cannot reach.
+test-mbist-faults: models
+	mkdir -p build/tests/mbist_fault
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+	  -f sim/kit_models.f $(RTL) tests/mbist_fault_tb.sv --top-module mbist_fault_tb -Mdir build/tests/mbist_fault
+	build/tests/mbist_fault/Vmbist_fault_tb

@@ -78,6 +78,12 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
+      "+test=spi",
+      "+test=search",
+      "+test=track",
+      "+test=message",
+      "+test=resets",
+      "+test=bist",
       "+test=workload"
     ]
   },

@@ -16,3 +16,21 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - overflow
      - DRC
      - area (um2)
+   * - first placement
+     - bfb1a8b
+     - detailed placement
+     - -11.70
+     - -20,692
+     - not run
+     - not run
+     - not run
+     - 956,118
+   * - decode registered
+     - 4606f0f
+     - detailed placement
+     - -8.95
+     - -12,106
+     - not run
+     - not run
+     - not run
+     - 956,793

@@ -1,0 +1,71 @@
+=============================================
+Trial netlist: first synthesis and placement
+=============================================
+
+First synthesis
+===============
+
+The first synthesis of the full RTL at the planned 32 columns (flow/synth.tcl, slow-corner Liberty, ABC mapped for delay, buffers and ties left out of the count) gave::
+
+  logic_cells 62022
+  flops 11439
+  cell_area_um2 1023133.885200
+
+A column costs about 490 cells against the plan's 368, and every unit came out above its estimate (the tracking channels at about 3,000 cells each against 1,800, the loop unit at about 7,100 against 3,000). The sizing rule sets ``COLUMNS`` to the multiple of 4 from 24 to 48 that comes nearest 32,000, which is 24. At 24 columns the count is still far above the plan, so the specification's planned size is corrected to the measured count. Nothing was padded or cut. The locked ceiling of 64,000 cells, and the size check's 1.5 times that, hold.
+
+Synthesis at 24 columns, commit 4606f0f (run ``lead/flow``)::
+
+  logic_cells 57754
+  flops 10713
+  cell_area_um2 956793.033000
+
+Floor plan and placement
+========================
+
+The core side comes from the synthesised area times an allowance of 1.30 for scan, clock tree and repair, plus the macros, at 53% utilisation::
+
+  macro_area_um2 1223617
+  core_side_needed_um 2157.7
+  core_side_um 2147.04
+  die_side_um 2872.80
+  planned_utilisation_pct 53.5
+
+Placement (commit 4606f0f, ``flow/place.tcl`` with repair_design only) reported ``Design area 2472177 um^2 54% utilization``. Four scan chains of 2,674 to 2,682 flops were stitched by location with two lockup latches.
+
+Timing after placement
+======================
+
+The first placement (commit bfb1a8b) missed the core clock by 11.7 ns. The worst paths ran from the SPI bridge's address copy through the register unit's decode and refusal logic into every register's write enable::
+
+  Startpoint: u_core.u_regs.u_bridge.addr[0]_reg
+  Endpoint: u_core.u_regs.track_carrier_init[70]_reg
+  ...
+                                 -11.59   slack (VIOLATED)
+
+The decode is now registered in the first cycle of an access (commit 4606f0f), which costs one core cycle for every register access and nothing at SPI speed. Placement then gave::
+
+  wns_ns -8.948
+  tns_ns -12106.196
+
+The worst path is now the register read multiplexer, from the same address copy into the bridge's read-data register, through chains of ``sg13g2_buf_1`` fan-out buffers that repair_design put in (1 to 1.6 ns each). The loop unit (-8.0 ns) and channel 0 (-7.6 ns) follow. The place stage had no timing repair in this run, so the figures show the netlist's structure rather than a repaired placement. Timing repair after placement is being added to the place stage, and the 5% bar (WNS no worse than -0.43 ns) is not met yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - WNS (ns)
+     - TNS (ns)
+   * - placement, commit bfb1a8b
+     - first placement
+     - -11.70
+     - -20,692
+   * - placement, commit 4606f0f
+     - register decode registered
+     - -8.95
+     - -12,106
+
+Not run
+=======
+
+Clock tree, routing, extraction, hold, skew, IR drop, power, DRC and LVS are not run in this round.
