@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second round of cases was worked through the plan afterwards. Each finding below has its failing case, its severity, the fix and the test or run that covers it. A cover marked *planned* has not run yet.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second round of cases was worked through the plan afterwards. Each finding below has its failing case, its severity, the fix and the test or run that covers it. Where a cover has not run, the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -17,64 +17,64 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A real acknowledgment needs about 9 s of signal (1.06e9 core cycles), far beyond the bench's 40 s, so sync, decoding and ``host_ack`` would go untested.
      - high
      - SPI test access writes correlator dumps into the loop unit and soft symbols into the message unit, per channel.
-     - bench run ``test=message`` (planned); long real-signal regression (not written yet)
+     - bench run ``test=message`` (CS25 and page sync from test dumps, short RLMs through test symbols with a CRC failure, matching and non-matching identifiers); the long real-signal regression is not written yet
    * - R2
      - An SPI read with no turnaround returns stale data, since the fetch takes about 350 ns.
      - high
      - 8 dummy clocks after the address on reads, and burst reads prefetch the next word.
-     - bench run ``test=spi`` (planned)
+     - bench run ``test=spi`` (single and burst reads and writes of registers and code memory)
    * - R3
      - A synchronised release of the SPI reset eats the first two command bits.
      - high
      - ``u_spi`` is reset by ``spi_cs_n`` alone, timed as recovery, and placed at the east pads.
-     - bench runs ``test=spi`` and ``test=resets`` (planned); sign-off recovery slack on ``u_spi`` (planned)
+     - bench runs ``test=spi`` (first frame after ``rst_n``) and ``test=resets``; sign-off recovery slack on ``u_spi`` (not run, the flow ends at placement, where it is -1.4 ns with ideal clocks)
    * - R4
      - Resetting only the FIFO's write side makes the reader pop stale samples and shifts the stream by 2.75 chips.
      - medium
      - The sample-domain reset also resets the FIFO's read side and synchronisers, and the live stream is invalid until reset-done returns.
-     - bench run ``test=resets`` (planned)
+     - bench run ``test=resets`` (sample-domain reset, then a fill whose contents are read back)
    * - R5
      - A MISO enable taken straight from ``spi_cs_n`` misses its output budget by about 53 ns.
      - medium
      - The enable comes from a register set on the first rising edge and cleared asynchronously by ``spi_cs_n``.
-     - sign-off timing on ``spi_miso`` (planned); bench run ``test=spi`` checks high impedance outside frames (planned)
+     - sign-off timing on ``spi_miso`` (not run yet); bench run ``test=spi`` checks that ``spi_miso`` is not driven high outside frames, which is as far as a two-state simulator sees
    * - R6
      - In BIST mode five macros sit behind closed engine gates, so March C- writes nothing and good macros fail.
      - medium
      - Every root gate is forced on in BIST mode, ``A_BIST_CLK`` is tied to ``A_CLK`` and ``A_BIST_EN`` changes only with both enables low.
-     - bench run ``test=bist`` on RTL and on the final netlist (planned)
+     - bench run ``test=bist`` on RTL; the final netlist does not exist yet
    * - R7
      - The estimate was low, and at 24 columns 171 passes give 4,104 results, 8 past the grid.
      - medium
      - Estimates rebased, only phases 0 to 4,091 are written, ``COLUMNS`` is a multiple of 4.
-     - first-synthesis count in ``runs/``; bench run ``test=search`` checks the last pass and the grid's last entries (planned)
+     - first-synthesis count in the trial-netlist run record; bench run ``test=search`` runs the last two passes and checks the grid's last entries
    * - R8
      - Fills 24 ms apart drift 0.7 to 1 chip over 16 fills at 3 to 4 kHz, costing about 6 dB.
      - medium
      - A fill starts on the free-running sample count at a multiple of 16,368 samples plus the bin's code drift.
-     - bench run ``test=multifill`` (planned)
+     - bench run ``test=track`` (a four-fill search with code drift compensation, peak checked against the model)
    * - R9
      - Half-chip taps lose up to 12 dB for a BOC(1,1) peak midway between taps.
      - medium
      - The code start has one-sample resolution, so a second search can be shifted by a quarter chip.
-     - bench run ``test=search`` with a one-sample offset (planned)
+     - bench run ``test=search`` (signal epoch midway between two columns, then ``code_start`` one sample later)
    * - S1
      - The host raises ``spi_cs_n`` right after the last bit of a code write while acquisition and channels hold the code memory, and the reset of ``u_spi`` clears the request before the core has done the write.
      - high
      - The core side copies command, address and data into core registers as soon as it sees the synchronised request and finishes the access from that copy.
-     - bench run ``test=spi`` (planned)
+     - bench run ``test=search`` (code writes that end on the falling edge after the last bit, during passes with channels on the same code memory)
    * - S2
      - A channel reset in mid half-page leaves the deinterleaver block misaligned and old RLM parts stored, so that channel never decodes again.
      - medium
      - Symbols carry a half-page start flag that restarts the block, and a channel reset or loss of page sync clears that channel's state in the message unit.
-     - bench run ``test=message`` (planned)
+     - bench run ``test=message`` (reset of a stopped channel in mid half-page)
    * - S3
      - Two neighbouring macros in the BIST ring with the same stuck bit leave each macro with one failing comparator, and ``test_bist_fail`` stays low.
      - high
      - ``test_bist_fail`` is a sticky OR of every comparator, and the pair pattern only locates the macro.
-     - directed BIST fault test ``make test-mbist-faults`` (planned)
+     - directed BIST fault bench ``make test-mbist-faults`` (one faulty macro, two neighbours with the same stuck bit, a fault common to all seven)
    * - S4
      - A stopped channel's reset never reaches the loop unit because its gate is closed, so the channel restarts with old loop state.
      - medium
      - A unit's gate is held open while its own reset, or the reset of a channel whose state it keeps, is set.
-     - bench run ``test=message`` (planned)
+     - bench run ``test=message`` (the same stopped-channel reset, whose loop state must be clear afterwards)

@@ -23,6 +23,11 @@ Configuration, code loads and read-back go through an SPI target on its own cloc
 .. include:: spec/message.rst
 .. include:: spec/control.rst
 
+Size
+====
+
+The plan put the core at about 32,000 logic cells. The first synthesis counted 62,022 at 32 columns, and a column costs about 490 cells, so ``COLUMNS`` is set to 24, the allowed value nearest the plan. At 24 columns the synthesised netlist has 57,754 logic cells (buffers and ties aside) and 10,713 flops, and this measured count replaces the planned size. Nothing was added or removed to meet the old figure. The trial-netlist run record gives the breakdown and the commit.
+
 Main sizes and margins
 ======================
 
