@@ -292,10 +292,7 @@ module sample_buffer (
     end
   end
 
-  always_comb begin
-    write_mask = 64'd0;
-    write_mask[4*nibble +: 4] = 4'hF;
-  end
+  assign write_mask = 64'hF << {nibble, 2'b00};
 
   assign wen = fill_write & !replay_read;
   assign men[0] = (replay_read | fill_write | host_issue) & !bank;
