@@ -268,10 +268,44 @@ odb::dbBox_create $spi_region \
   [tcl::mathfunc::min {*}$spi_bottoms] \
   [$core xMax] \
   [expr {round(min([tcl::mathfunc::max {*}$spi_tops], $north_stack_bottom))}]
+
+# The region takes the u_spi flops and the gates between them and the SPI
+# pads, which synthesis names apart from their unit.
+proc core_cell {inst} {
+  return [expr {[[$inst getMaster] isCore] && [$inst findITerm CLK] eq "NULL"}]
+}
+set spi_cells {}
 foreach inst [$block getInsts] {
   if {[string match u_core.u_spi.* [$inst getName]]} {
-    $spi_region addInst $inst
+    dict set spi_cells [$inst getName] $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [[$iterm getMTerm] getName] ne "CLK"} {
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && [core_cell [$driver getInst]]} {
+            dict set spi_cells [[$driver getInst] getName] [$driver getInst]
+          }
+        }
+      }
+    }
   }
+  if {[string match u_pad_spi_* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach other [$net getITerms] {
+        if {[core_cell [$other getInst]]} {
+          dict set spi_cells [[$other getInst] getName] [$other getInst]
+        }
+      }
+    }
+  }
+}
+# The placer keeps a group's cells inside an exclusive region only.
+$spi_region setRegionType EXCLUSIVE
+set spi_group [odb::dbGroup_create $spi_region spi_target]
+dict for {name inst} $spi_cells {
+  $spi_group addInst $inst
 }
 
 # ROWS AND KEEP-OUTS

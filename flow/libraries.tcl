@@ -37,10 +37,10 @@ proc open_checkpoint {name} {
   read_db $::build/$name.odb
   read_sdc constraints/func.sdc
   # The scan enable stays free in the flow, so that its net is buffered and
-  # repair sees the shift paths too. It is bounded like an asynchronous input
-  # here, and its shift timing is judged in the shift mode.
+  # repair sees the shift paths too. It gets the shift mode's budget, a test_clk
+  # period less the tester's 12 ns and the setup uncertainty, as a bound.
   unset_case_analysis [get_ports test_scan_en]
-  set_max_delay 8.5 -ignore_clock_latency -from [get_ports test_scan_en]
+  set_max_delay 26.8 -ignore_clock_latency -from [get_ports test_scan_en]
   set_false_path -hold -from [get_ports test_scan_en]
   source $::platform/setRC.tcl
   set_routing_layers -signal $::env(SIGNAL_LAYERS)

@@ -223,8 +223,32 @@ puts $report "lockup_latches $lockups"
 close $report
 
 # REPAIR
+# repair_design buffers long and wide nets with small buffers. Sizing and
+# rebuffering along the failing paths follow, ahead of legalisation.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -skip_last_gasp
+
+# repair_timing can string dozens of small buffers in series on a side path
+# and then fail on it. Those chains are taken out, and a second pass only
+# resizes, swaps pins and removes buffers.
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  set net [[$inst findITerm A] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]] && [llength [$net getITerms]] == 2} {
+    lappend chained [$inst getName] [[$driver getInst] getName]
+  }
+}
+set chained [lsort -unique $chained]
+puts "Chained repair buffers removed: [llength $chained]"
+# remove_buffers with no names strips every buffer, so it runs only with some.
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+}
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap"
 
 # DETAILED PLACEMENT
 detailed_placement
