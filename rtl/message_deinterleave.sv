@@ -201,8 +201,7 @@ module message_deinterleave (
     if (write_valid) begin
       memory_address = write_address;
       memory_data = {8{write_value}};
-      write_mask = 32'd0;
-      write_mask[4 * write_nibble +: 4] = 4'hF;
+      write_mask = 32'hF << {write_nibble, 2'b00};
     end else if (decode_read) begin
       memory_address = {decode_channel, decode_buffer[decode_channel], decode_word};
     end

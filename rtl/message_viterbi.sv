@@ -303,8 +303,7 @@ module message_viterbi (
     memory_write = 1'b0;
     memory_address = {1'b0, read_step};
     memory_data = {8{low_metric}};
-    memory_mask = 64'd0;
-    memory_mask[8 * written_index +: 8] = 8'hFF;
+    memory_mask = 64'hFF << {written_index, 3'b000};
     if (state == TRACE) begin
       memory_access = issuing;
     end else if (write_low) begin
@@ -331,9 +330,7 @@ module message_viterbi (
           memory_write = 1'b1;
           memory_address = {1'b0, step};
           memory_data = {{4{high_decisions}}, {4{low_decisions}}};
-          memory_mask = 64'd0;
-          memory_mask[8 * group +: 8] = 8'hFF;
-          memory_mask[32 + 8 * group +: 8] = 8'hFF;
+          memory_mask = 64'h0000_00FF_0000_00FF << {group, 3'b000};
         end
         default: begin
           memory_access = 1'b0;

@@ -33,15 +33,26 @@ module regs_bridge (
   // frame) is still carried out but not acknowledged.
   logic armed;
   logic take;
+  logic [1:0] primed;    // the synchroniser shows the request line from the second edge
 
   assign take = req_sync & armed & ~busy & ~spi_ack;
+
+  // The synchroniser leaves reset at 0, which is not a sight of the request
+  // line, so arming waits until its two stages have been filled.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      primed <= 2'b00;
+    end else begin
+      primed <= {primed[0], 1'b1};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
     end else if (take) begin
       armed <= 1'b0;
-    end else if (~req_sync) begin
+    end else if (~req_sync & primed[1]) begin
       armed <= 1'b1;
     end
   end

@@ -248,6 +248,11 @@ module track
     end
   end
 
+  // The code position has no reset, so it reads as zero while the channel is idle.
+  logic [13:0] position;
+
+  assign position = (state == RUN || state == ARMED) ? {fraction[31:30], chip} : 14'd0;
+
   assign status = {dump_count,
                    4'd0,
                    sticky_dropped,
@@ -256,7 +261,6 @@ module track
                    dump_valid,
                    state == RUN,
                    state == ARMED,
-                   fraction[31:30],
-                   chip};
+                   position};
 
 endmodule

@@ -173,6 +173,8 @@ Channel status
    * - 31:24
      - dumps raised since the start, modulo 256
 
+Bits 13:0 read as zero while the channel is neither armed nor running, since the code position itself has no reset.
+
 Loop unit
 ---------
 
