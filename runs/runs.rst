@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run of the flow. WNS and TNS are setup slack at the slow corner in the functional mode, hold is the worst hold slack at the fast corner, overflow is global-route overflow and area is standard-cell area without fill.
+Each row is one run of the flow. WNS and TNS are setup slack at the slow corner in the functional mode, hold is the worst hold slack at the fast corner, overflow is global-route overflow and area is the synthesised standard-cell area in um2.
 
 .. list-table::
    :header-rows: 1
@@ -34,3 +34,12 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - not run
      - not run
      - 956,793
+   * - timing repair, CI rehearsal
+     - 339bb55
+     - detailed placement
+     - -1.00
+     - -47.9
+     - not run
+     - not run
+     - not run
+     - 956,096

@@ -64,6 +64,30 @@ The worst path is now the register read multiplexer, from the same address copy 
      - register decode registered
      - -8.95
      - -12,106
+   * - placement, commit 339bb55
+     - timing repair, buffer-chain removal, SPI fence
+     - -1.00
+     - -47.9
+
+Timing repair in the place stage
+================================
+
+The place stage now runs repair_timing after repair_design, removes the chains of small rebuffer cells that repair_timing strings along side paths and resizes once more, holds ``u_spi`` and its pad-side gates in a fence beside the SPI pads, and gives the free scan enable the shift budget. On a clean checkout of commit 339bb55 (the CI rehearsal, 9 min 27 s for the whole ``make ci``)::
+
+  logic_cells 57810
+  flops 10715
+  wns_ns -0.998
+  tns_ns -47.945
+  Design area 2483401 um^2 54% utilization.
+
+Four chains of 2,676 to 2,681 flops with two lockup latches. The worst core-clock path now runs in the loop unit, from the channel index through the 7-way dump selection, the pair selection and the 19-bit negation into the magnitude register::
+
+  u_core.u_loop.current[0]_reg/CLK (sg13g2_sdfrbpq_2)
+  ...
+  8.89 ^ u_core.u_loop.magnitude_i[18]_reg/D (sg13g2_sdfrbpq_1)
+                                 -1.00   slack (VIOLATED)
+
+The channels' code-chip selection follows (``u_track.u_code.current_b``, -0.77 ns), then the SPI inputs (``spi_cs_n`` recovery -0.03 ns with ideal clocks). The fix for the loop unit is to register the selected dump fields before the magnitude, which moves the loop's read sequence by one cycle. It is not made yet, so the 5% bar (-0.43 ns) is still missed by 0.57 ns.
 
 Not run
 =======

@@ -4,7 +4,7 @@ Pipewort-RLR is the Galileo E1 return-link acknowledgment receiver of a 406 MHz 
 
 ![Placed layout](runs/place.png)
 
-The picture is the placed database of the trial netlist (pad ring, macro rows, standard cells).
+The picture is the placed database of the trial netlist from the CI rehearsal of commit 339bb55 (pad ring, macro rows, standard cells).
 
 **The design is not signed off.** The flow runs through detailed placement; clock tree, routing and the GDS are not built yet, and the open items are listed in `signoff/pending`.
 
@@ -12,11 +12,14 @@ The picture is the placed database of the trial netlist (pad ring, macro rows, s
 
 | target | specification | measured | source |
 |---|---|---|---|
-| logic cells (synthesised, no buffers or ties) | planned 32,000, ceiling 64,000 | 57,754 at `COLUMNS` = 24 | synthesis of commit 4606f0f, `runs/trial_netlist.rst` |
-| acquisition pass length | at most 16,368 cycles | 16,368 cycles | bench run `test=workload` (`FIGURE acq_pass_cycles`) |
-| core clock | 8.51 ns at 1.08 V, 125 C | placed WNS -8.95 ns (no timing repair) | placement of commit 4606f0f, `runs/trial_netlist.rst` |
-| core utilisation | 53% | 54% after placement | placement of commit 4606f0f |
-| die | square | 2,872.8 um, core 2,147.0 um | floorplan of commit 4606f0f |
+| logic cells (synthesised, no buffers or ties) | planned 32,000 (corrected to the measured count), ceiling 64,000 | 57,810 at `COLUMNS` = 24 | CI rehearsal of commit 339bb55, `runs/trial_netlist.rst` |
+| acquisition pass length | at most 16,368 cycles | 16,368 cycles | bench run `test=workload` (`FIGURE acq_pass_cycles`), CI rehearsal of commit 339bb55 |
+| bench | every run passes | 6 of 7 runs pass; `test=resets` fails | CI rehearsal of commit 339bb55 |
+| mutants | 26 of 30 and 14 of 20 caught | not judged, because a bench run fails | |
+| core clock | 8.51 ns at 1.08 V, 125 C (trial bar: placed WNS no worse than -0.43 ns) | placed WNS -1.00 ns, TNS -47.9 ns, ideal clocks | CI rehearsal of commit 339bb55 |
+| core utilisation | 53% | 54% after placement | CI rehearsal of commit 339bb55 |
+| die | square | 2,872.8 um, core 2,147.0 um | CI rehearsal of commit 339bb55 |
+| scan | four chains | four chains of 2,676 to 2,681 flops, two lockup latches | CI rehearsal of commit 339bb55 |
 | hold at the fast corner | no violation | not run (no clock tree) | |
 | clock skew | 0.6 ns | not run (no clock tree) | |
 | static IR drop | 1.6% at full load | not run | |
