@@ -66,8 +66,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - S2
      - A channel reset in mid half-page leaves the deinterleaver block misaligned and old RLM parts stored, so that channel never decodes again.
      - medium
-     - Symbols carry a half-page start flag that restarts the block, and a channel reset or loss of page sync clears that channel's state in the message unit.
-     - bench run ``test=message`` (reset of a stopped channel in mid half-page)
+     - Symbols carry a half-page start flag that restarts the block, and a channel reset clears that channel's partial block, pending half-page and RLM parts in the message unit. Still open: a loss of page sync without a channel reset is not signalled to the message unit, so RLM parts counted before it survive until the next start page, bad page or broken page sequence.
+     - bench run ``test=message`` (reset of a stopped channel in mid half-page); no test of a loss of page sync yet
    * - S3
      - Two neighbouring macros in the BIST ring with the same stuck bit leave each macro with one failing comparator, and ``test_bist_fail`` stays low.
      - high
