@@ -76,7 +76,7 @@ module pipewort_tb;
   // CHECKS
   task automatic fail(input string message);
     errors++;
-    if (errors <= 20) begin
+    if (errors <= 50) begin
       $display("BENCH FAIL %0.1f ns: %s", $realtime, message);
     end
   endtask
@@ -552,6 +552,7 @@ module pipewort_tb;
     test_scan_in = 4'b0000;
     test_bist_start = 1'b0;
     sample_edges = 0;
+    noise_state = 32'h1234_5678 + 32'(seed);
     for (int n = 0; n < SOURCES; n++) begin
       source_active[n] = 1'b0;
     end
@@ -1305,6 +1306,225 @@ module pipewort_tb;
     expect_register(REG_IRQ_STATUS, 32'h40, 32'h0, "IRQ_STATUS.fill_overrun");
   endtask
 
+  // RESETS RUN
+  // Raw index of input sample 0 of the stream in the buffer, searched between lo and
+  // hi by matching the first 32 samples of the sample window; -1 when none matches.
+  function automatic longint find_stream_start(input logic [31:0] words [4], input longint lo,
+                                               input longint hi);
+    bit same;
+    for (longint candidate = lo; candidate <= hi; candidate++) begin
+      same = 1'b1;
+      for (int n = 0; n < 32 && same; n++) begin
+        same = (words[n / 8][4 * (n % 8) +: 4] === stream_value(candidate, n));
+      end
+      if (same) begin
+        return candidate;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic pulse_rst_n(input real low_ns);
+    rst_n = 1'b0;
+    #(low_ns);
+    stream_raw_first = sample_edges + 1;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic set_reset(input logic [31:0] bits);
+    write_register(REG_RESET, bits);
+    write_register(REG_RESET, 32'h0);
+  endtask
+
+  task automatic expect_reset_values(input string what);
+    expect_register(REG_ID, 32'hFFFF_FFFF, CHIP_ID, $sformatf("ID in the first frame %s", what));
+    spi_read(REG_BEACON_ID_LO, 3);
+    check_value($sformatf("BEACON_ID_LO %s", what), 64'(spi_words[0]), 64'd0);
+    check_value($sformatf("BEACON_ID_HI %s", what), 64'(spi_words[1]), 64'd0);
+    check_value($sformatf("ACK_CODE %s", what), 64'(spi_words[2]), 64'd1);
+  endtask
+
+  task automatic start_channels(input int count);
+    for (int n = 0; n < count; n++) begin
+      write_register(channel_register(n, CH_CODE_STEP_INIT), 32'h4000_0000);
+      write_register(channel_register(n, CH_CODE_PHASE_INIT), 32'(4000 * n));
+      write_register(channel_register(n, CH_CTRL), 32'h1);
+    end
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    logic [31:0] window [4];
+    longint release_edge;
+    longint found;
+    real position;
+
+    // rst_n of minimum length swept over the bridge handshake of a burst's first word.
+    // The frame goes on after the reset, and its later words must be dropped.
+    for (int step = 0; step < 24; step++) begin
+      spi_words[0] = 32'h1111_0000 + step;
+      spi_words[1] = 32'h0222_0000 + step;
+      spi_words[2] = 32'h0000_000C;
+      position = 24.0 * sck_period + 31.5 * sck_period + real'(step) * core_period;
+      fork
+        spi_write(REG_BEACON_ID_LO, 3);
+        begin
+          #(position);
+          pulse_rst_n(200.0);
+        end
+      join
+      // A reset that starts within two core cycles of the request is surely still
+      // seen as high when it ends, so the frame's later words must be lost. Later
+      // steps may find the handshake already done, and each word is then either
+      // written or lost.
+      if (step < 2) begin
+        expect_reset_values($sformatf("after rst_n at step %0d of a handshake", step));
+      end
+      else begin
+        expect_register(REG_ID, 32'hFFFF_FFFF, CHIP_ID, "ID in the first frame after rst_n");
+        spi_read(REG_BEACON_ID_LO, 3);
+        check_value($sformatf("BEACON_ID_LO after rst_n at step %0d", step), 64'(spi_words[0]), 64'd0);
+        check(spi_words[1] == 32'h0 || spi_words[1] == (32'h0222_0000 + step),
+              $sformatf("BEACON_ID_HI after rst_n at step %0d reads %h", step, spi_words[1]));
+        check(spi_words[2] == 32'h1 || spi_words[2] == 32'hC,
+              $sformatf("ACK_CODE after rst_n at step %0d reads %h", step, spi_words[2]));
+      end
+      write_register(REG_BEACON_ID_HI, 32'h0);
+      write_register(REG_ACK_CODE, 32'h1);
+    end
+
+    // spi_cs_n: a word cut one bit short is dropped, a word whose frame ends 30 to
+    // 50 ns after its last rising edge is written, and the next frame works at once.
+    write_period = 20.0;
+    for (int step = 0; step < 6; step++) begin
+      spi_words[0] = 32'h3333_0000 + step;
+      spi_write(REG_BEACON_ID_LO, 1, 31);
+      expect_register(REG_BEACON_ID_LO, 32'hFFFF_FFFF, 32'h0, "a word cut before its last bit");
+      spi_begin();
+      spi_header(SPI_WRITE, REG_BEACON_ID_LO);
+      for (int index = 31; index >= 1; index--) begin
+        spi_shift(spi_words[0][index]);
+      end
+      spi_mosi = spi_words[0][0];
+      #(write_period / 2.0);
+      spi_sck = 1'b1;
+      #(30.0 + 4.0 * step);
+      spi_cs_n = 1'b1;
+      spi_sck = 1'b0;
+      #(sck_period);
+      expect_register(REG_BEACON_ID_LO, 32'hFFFF_FFFF, spi_words[0],
+                      $sformatf("a word whose frame ends %0d ns after its last edge", 30 + 4 * step));
+      write_register(REG_BEACON_ID_LO, 32'h0);
+    end
+
+    // Traffic: two channels running, then an acquisition reset in mid-fill
+    load_code(0, 0);
+    load_code(0, 1);
+    start_channels(2);
+    write_register(REG_ACQ_SAT, 32'h0);
+    write_register(REG_ACQ_FIRST_PASS, 32'h0);
+    write_register(REG_ACQ_PASS_COUNT, 32'h1);
+    write_register(REG_IRQ_MASK, 32'h1);
+    write_register(REG_ACQ_CTRL, 32'h1);
+    wait_sample_count(SAMPLES_PER_FILL + 3000, 2 * SAMPLES_PER_FILL - 3000);
+    set_reset(32'h2);
+    expect_register(REG_ACQ_STATUS, 32'hFFFF_FFFF, 32'h0, "ACQ_STATUS in the first frame after its reset");
+    expect_register(REG_ACQ_PEAK, 32'hFFFF_FFFF, 32'h0, "ACQ_PEAK after the acquisition reset");
+    expect_spi_error(1'b0, "accesses after the acquisition reset");
+
+    // Sample-domain reset swept over the FIFO crossing, a quarter sample clock at a time
+    for (int step = 0; step < 16; step++) begin
+      write_register(REG_RESET, 32'h1);
+      @(posedge sample_clk);
+      #(sample_period * real'(step) / 4.0);
+      write_register(REG_RESET, 32'h0);
+      read_register(REG_STATUS, value);
+      read_register(REG_SAMPLE_COUNT, value);
+      check(value < 32'd2000, $sformatf("sample count %0d right after a sample-domain reset", value));
+    end
+
+    // Sample-domain reset in mid-fill and mid-tracking, then the fill is checked.
+    write_register(REG_RESET, 32'h1);
+    write_register(REG_ACQ_CTRL, 32'h1);
+    write_register(REG_RESET, 32'h0);
+    wait_sample_count(5000, 9000);
+    write_register(REG_RESET, 32'h1);
+    write_register(REG_RESET, 32'h0);
+    release_edge = sample_edges;
+    expect_register(REG_ACQ_STATUS, 32'h1, 32'h1, "search still waiting for its fill");
+    wait_irq(4 * 16 * SAMPLES_PER_FILL * 3, "the search after a sample-domain reset");
+    write_register(REG_IRQ_STATUS, 32'h1);
+    spi_read(BASE_SAMPLE, 4);
+    for (int word = 0; word < 4; word++) begin
+      window[word] = spi_words[word];
+    end
+    found = find_stream_start(window, release_edge - 8, release_edge + 40);
+    check(found >= 0, "fill after a sample-domain reset matches no stream start near the release");
+    if (found >= 0) begin
+      $display("stream restarted with raw sample %0d, %0d edges after the release write", found,
+               found - release_edge);
+      check_sample_window(2040, 6, found, 0, "fill after a sample-domain reset");
+    end
+    for (int n = 0; n < 2; n++) begin
+      read_register(channel_register(n, CH_TRACK_STATUS), value);
+      check(value[15] === 1'b1, $sformatf("channel %0d after a sample-domain reset: track status %h", n, value));
+    end
+
+    // Channel, loop and message resets, each alone
+    set_reset(32'h4);
+    expect_register(channel_register(0, CH_TRACK_STATUS), 32'h000F_C000, 32'h0, "channel 0 after its reset");
+    read_register(channel_register(1, CH_TRACK_STATUS), value);
+    check(value[15] === 1'b1, "channel 1 stopped by the reset of channel 0");
+    write_register(channel_register(0, CH_CTRL), 32'h1);
+    read_register(channel_register(0, CH_TRACK_STATUS), value);
+    check(value[15:14] != 2'b00, "channel 0 does not start after its reset");
+
+    sync_dump(4, 1);
+    sync_dump(4, 2);
+    expect_loop_status(4, 32'hFF00_0000, 32'h0200_0000, "loop epochs of channel 4 before the loop reset");
+    set_reset(32'h100);
+    expect_loop_status(4, 32'hFFFF_FFFF, 32'h0, "loop status after the loop reset");
+    read_register(channel_register(1, CH_TRACK_STATUS), value);
+    check(value[15] === 1'b1, "channel 1 stopped by the loop reset");
+
+    spi_words[0] = 32'h107;
+    spi_write(BASE_TEST_SYMBOL, 1);
+    for (int index = 0; index < 20; index++) begin
+      spi_words[0] = 32'h5;
+      spi_write(BASE_TEST_SYMBOL, 1);
+    end
+    expect_register(BASE_MESSAGE, 32'h0400_0000, 32'h0400_0000, "message block in progress");
+    set_reset(32'h200);
+    expect_register(BASE_MESSAGE, 32'hFFFF_FFFF, 32'h0, "message status after the message reset");
+    write_register(BASE_TEST_SYMBOL, 32'h107);
+    expect_spi_error(1'b0, "a test symbol right after the message reset");
+
+    // Every register reset together
+    write_register(REG_RESET, 32'h3FF);
+    write_register(REG_ACQ_CTRL, 32'h1);
+    expect_spi_error(1'b1, "a start with every unit in reset");
+    read_register(REG_STATUS, value);
+    check(value[1] === 1'b0, "live stream valid with the sample domain in reset");
+    write_register(REG_RESET, 32'h0);
+    write_register(channel_register(2, CH_CTRL), 32'h1);
+    write_register(BASE_TEST_SYMBOL + 16'd1, 32'h0);
+    expect_spi_error(1'b0, "accesses right after every reset ends");
+    wait_sample_count(100, 3000);
+    expect_register(REG_STATUS, 32'h2, 32'h2, "live stream after the resets");
+
+    // rst_n in mid-traffic, with channels and a search running
+    write_register(REG_ACQ_CTRL, 32'h1);
+    write_register(REG_BEACON_ID_LO, 32'h5555_AAAA);
+    core_cycles(3000);
+    pulse_rst_n(200.0);
+    expect_reset_values("after rst_n in mid-traffic");
+    expect_register(REG_ACQ_STATUS, 32'hFFFF_FFFF, 32'h0, "ACQ_STATUS after rst_n");
+    expect_register(channel_register(1, CH_CTRL), 32'hFFFF_FFFF, 32'h0, "CH_CTRL after rst_n");
+    expect_register(channel_register(1, CH_TRACK_STATUS), 32'hFFFF_FFFF, 32'h0, "channel status after rst_n");
+    expect_register(BASE_MESSAGE, 32'hFFFF_FFFF, 32'h0, "message status after rst_n");
+    wait_sample_count(100, 3000);
+  endtask
+
   // RUN DISPATCH
   initial begin : dispatch
     start_pins();
@@ -1318,6 +1538,10 @@ module pipewort_tb;
         watchdog_ns = 1.0e6;
       end
       "message": begin
+        watchdog_ns = 12.0e6;
+      end
+      "resets": begin
+        sample_period = 18.0;
         watchdog_ns = 12.0e6;
       end
       "track": begin
@@ -1342,6 +1566,7 @@ module pipewort_tb;
       "message": run_message();
       "workload": run_workload();
       "track": run_track();
+      "resets": run_resets();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
