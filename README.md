@@ -14,8 +14,8 @@ The picture is the placed database of the trial netlist from the CI rehearsal of
 |---|---|---|---|
 | logic cells (synthesised, no buffers or ties) | planned 32,000 (corrected to the measured count), ceiling 64,000 | 57,810 at `COLUMNS` = 24 | CI rehearsal of commit 339bb55, `runs/trial_netlist.rst` |
 | acquisition pass length | at most 16,368 cycles | 16,368 cycles | bench run `test=workload` (`FIGURE acq_pass_cycles`), CI rehearsal of commit 339bb55 |
-| bench | every run passes | 6 of 7 runs pass; `test=resets` fails | CI rehearsal of commit 339bb55 |
-| mutants | 26 of 30 and 14 of 20 caught | not judged, because a bench run fails | |
+| bench | every run passes | 7 of 7 runs pass | `signoff --only bench` at commit 8d0b67e |
+| mutants | 26 of 30 and 14 of 20 caught | 20 of 30 and 14 of 20 | `runs/mutants.rst`, commit 8d0b67e |
 | core clock | 8.51 ns at 1.08 V, 125 C (trial bar: placed WNS no worse than -0.43 ns) | placed WNS -1.00 ns, TNS -47.9 ns, ideal clocks | CI rehearsal of commit 339bb55 |
 | core utilisation | 53% | 54% after placement | CI rehearsal of commit 339bb55 |
 | die | square | 2,872.8 um, core 2,147.0 um | CI rehearsal of commit 339bb55 |
