@@ -47,25 +47,21 @@ module pipewort_tb;
 
   // RUN SETTINGS
   string     test_name;
-  real       core_period;
-  real       sample_period;
-  real       sck_period;
-  real       test_period;
-  real       watchdog_ns;
-  int        seed;
-  bit        settings_ready;
-  bit        sample_running;
-  bit        test_clock_running;
-  int        errors;
-  bit        finished;
+  // Gate-level runs fill every variable with random bits at the start, so the
+  // run's control state is set where it is declared.
+  real       core_period = 8.51;
+  real       sample_period = 20.0;
+  real       sck_period = 100.0;
+  real       test_period = 40.0;
+  real       watchdog_ns = 2.0e6;
+  int        seed = 1;
+  bit        settings_ready = 1'b0;
+  bit        sample_running = 1'b0;
+  bit        test_clock_running = 1'b0;
+  int        errors = 0;
+  bit        finished = 1'b0;
 
   initial begin
-    core_period = 8.51;
-    sample_period = 20.0;
-    sck_period = 100.0;
-    test_period = 40.0;
-    watchdog_ns = 2.0e6;
-    seed = 1;
     test_name = "spi";
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", core_period));
@@ -107,7 +103,7 @@ module pipewort_tb;
     end
   endtask
 
-  bit watchdog_armed;
+  bit watchdog_armed = 1'b0;
 
   initial begin : watchdog
     wait (watchdog_armed);
@@ -173,7 +169,7 @@ module pipewort_tb;
   int              source_epoch [SOURCES];
   int unsigned     source_data_seed [SOURCES];
   int unsigned     noise_state;
-  longint          raw_index;                   // raw samples driven so far
+  longint          raw_index = 0;               // raw samples driven so far
   logic [3:0]      raw_log [RAW_LOG_SIZE];      // {i_sign, i_mag, q_sign, q_mag}
 
   initial begin
@@ -349,7 +345,7 @@ module pipewort_tb;
 
   // A write frame can end early after cut_bits data bits, and with quick_end the
   // host raises spi_cs_n on the falling edge right after the last bit.
-  real write_period;                            // SCK period of write frames, 0 for sck_period
+  real write_period = 0.0;                      // SCK period of write frames, 0 for sck_period
 
   task automatic spi_write(input logic [15:0] address, input int words,
                            input int cut_bits = -1, input bit quick_end = 1'b0);
@@ -485,7 +481,7 @@ module pipewort_tb;
   endtask
 
   // SAMPLE STREAM CHECKS
-  longint sample_edges;
+  longint sample_edges = 0;
   longint stream_raw_first;                     // raw index of input sample 0
 
   always @(posedge sample_clk) begin
