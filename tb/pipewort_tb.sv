@@ -698,6 +698,23 @@ module pipewort_tb;
 
     start_search(1, search_case[2]);
     finish_search(1, search_case[2]);
+
+    // A start while busy is ignored, and an abort stops the search with no done.
+    write_register(REG_ACQ_FIRST_PASS, 32'h0);
+    write_register(REG_RESET, 32'h1);
+    write_register(REG_ACQ_CTRL, 32'h1);
+    write_register(REG_RESET, 32'h0);
+    wait_sample_count(SAMPLES_PER_FILL + 100, SAMPLES_PER_FILL + 3000);
+    core_cycles(2 * SAMPLES_PER_FILL + 2000);
+    write_register(REG_ACQ_CTRL, 32'h1);
+    read_register(REG_ACQ_STATUS, value);
+    check(value[0] === 1'b1 && value[31:16] >= 16'd2, $sformatf("ACQ_STATUS %h after a start while busy", value));
+    write_register(REG_ACQ_CTRL, 32'h2);
+    read_register(REG_ACQ_STATUS, value);
+    check(value[0] === 1'b0 && value[31:16] >= 16'd2, $sformatf("ACQ_STATUS %h after an abort", value));
+    core_cycles(2 * SAMPLES_PER_FILL);
+    expect_register(REG_ACQ_STATUS, 32'hFFFF_FFFF, value, "ACQ_STATUS a pass after the abort");
+    expect_register(REG_IRQ_STATUS, 32'h1, 32'h0, "IRQ_STATUS.acq_done after an abort");
     for (int n = 0; n < CHANNELS; n++) begin
       write_register(channel_register(n, CH_CTRL), 32'h0);
     end
@@ -1042,6 +1059,18 @@ module pipewort_tb;
     check(!value[4], $sformatf("message unit still busy %s", what));
   endtask
 
+  task automatic cs25_dump(input int n, input bit sign);
+    logic [18:0] values [12];
+    for (int index = 0; index < 12; index++) begin
+      values[index] = 19'd0;
+    end
+    values[6] = 19'd900;
+    values[8] = 19'd900;
+    values[1] = 19'sd1500;
+    values[7] = sign ? -19'sd2000 : 19'sd2000;
+    send_dump(n, values);
+  endtask
+
   task automatic run_message();
     logic [31:0] value;
     int width;
@@ -1091,6 +1120,19 @@ module pipewort_tb;
     expect_register(BASE_MESSAGE + 16'd3, 32'hFFFF_FFFF, 32'h0, "message status after the channel reset");
     sync_dump(3, 1);
     expect_loop_status(3, 32'hFFFF_FFFF, 32'h0100_0080, "loop status after one dump from a clean start");
+
+    // Inverted CS25 on channel 4 gains sync with polarity 1, and four mismatches lose it.
+    for (int d = 0; d < 25; d++) begin
+      cs25_dump(4, ~cs25_chip(d));
+    end
+    expect_loop_status(4, 32'h0000_0006, 32'h0000_0006, "inverted CS25 sync");
+    for (int d = 0; d < 3; d++) begin
+      cs25_dump(4, cs25_chip(d));
+    end
+    expect_loop_status(4, 32'h0000_0002, 32'h0000_0002, "CS25 sync after three mismatches");
+    cs25_dump(4, cs25_chip(3));
+    expect_loop_status(4, 32'h0000_0002, 32'h0000_0000, "CS25 sync after four mismatches");
+    expect_register(REG_IRQ_STATUS, 32'h0000_0030, 32'h0000_0030, "sync_gained and sync_lost on channel 4");
 
     // Short RLMs through test symbols on channels 0 to 2
     write_register(REG_BEACON_ID_HI, message_case[0]);

@@ -83,7 +83,7 @@ Runs
      - R2, R3, R5, S1
    * - ``search``
      - 10 ns, 40 and 100 ns
-     - two searches of the last two passes of the half bin, one with the signal's epoch midway between two columns and one with ``code_start`` one sample later, each checked against the model for every written grid entry, the peak, the pass count and the fill contents; grid word 1,023 unchanged; 16 code writes ending on the falling edge during the passes, with six channels fetching codes
+     - two searches of the last two passes of the half bin, one with the signal's epoch midway between two columns and one with ``code_start`` one sample later, each checked against the model for every written grid entry, the peak, the pass count and the fill contents; grid word 1,023 unchanged; 16 code writes ending on the falling edge during the passes, with six channels fetching codes; a start while busy ignored and an abort during the passes, with no ``acq_done`` and the pass count kept
      - R2, R7, R9, S1
    * - ``bist``
      - 20 ns, 100 ns, ``test_clk`` 40 ns
@@ -91,7 +91,7 @@ Runs
      - R6
    * - ``message``
      - 20 ns, 20 ns writes
-     - lock on the eighth agreeing test dump, CS25 sync on the 25th, page sync on the 260th, ``sync_gained``, the first loop symbol reaching the message unit; a stopped channel's reset in mid half-page clearing its loop and message state and a clean restart; short RLMs on three channels: a CRC failure followed by the matching message, a message for another beacon, a channel reset in mid half-page followed by a good page; ``host_ack`` low after the other beacon's message and high after the match; message status, events and subframe words against the model
+     - lock on the eighth agreeing test dump, CS25 sync on the 25th, page sync on the 260th, ``sync_gained``, inverted CS25 sync and its loss on the fourth mismatch with ``sync_lost``, the first loop symbol reaching the message unit; a stopped channel's reset in mid half-page clearing its loop and message state and a clean restart; short RLMs on three channels: a CRC failure followed by the matching message, a message for another beacon, a channel reset in mid half-page followed by a good page; ``host_ack`` low after the other beacon's message and high after the match; message status, events and subframe words against the model
      - R1, S2, S4
    * - ``track``
      - 19.6 ns, 20 ns writes
