@@ -60,7 +60,12 @@ close $budget
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+# TopMetal1 wires are 1.64 um wide with 1.64 um spacing, so its tracks stand
+# 3.28 um apart. The technology LEF's pitch of 2.28 um puts neighbouring
+# tracks too close for two wires, and global routing then counted half as much
+# capacity again as the layer has: the third route's markers over the search
+# grid macros included 259 TopMetal1 shorts and spacing errors.
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # PAD RING
@@ -316,6 +321,19 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # TIE CELLS
 repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+
+# MACRO METAL4
+# Over a macro, Metal4 carries the macro's supply bars and obstructions with
+# narrow gaps between them. Signals cross macros on Metal5 and TopMetal1 only,
+# so Metal4 is blocked over each macro outline. In the third route, wires in
+# those gaps over the search grid macros gave 624 of the 1,075 markers.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 

@@ -10,7 +10,11 @@ YOSYS ?= yosys
 
 # FLOOR PLAN SETTINGS
 export CORE_UTILISATION ?= 53
-export CELL_GROWTH ?= 1.30
+# Cell growth from the synthesised netlist: the run of this flow at a growth
+# of 1.63 grew the cells by 1.35 to placement and by 1.54 to the clock tree
+# stage, and read 48.0% at placement against 53% +/- 3. At 1.48 the core is
+# 2,237.76 um, which puts placement near 50.6% and the routed design near 54%.
+export CELL_GROWTH ?= 1.48
 export CORE_MIN_SIDE ?= 2030
 export MACRO_HALO ?= 20
 export MACRO_SPACING ?= 20
@@ -27,7 +31,9 @@ export SCAN_CHAINS ?= 4
 export CTS_BUFFER_DISTANCE ?= 250
 export HOLD_MARGIN ?= 0.08
 export ROUTE_THREADS ?= 8
-export ROUTE_END_ITERATION ?= 8
+# Passes with few markers are short, so the router may run on while it
+# converges; the third route stopped at the eighth with 1,079 markers.
+export ROUTE_END_ITERATION ?= 14
 
 export FLOW_BUILD
 export DESIGN_JSON

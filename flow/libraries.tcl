@@ -73,3 +73,37 @@ proc read_constraints {} {
   set_max_delay 26.8 -ignore_clock_latency -from [get_ports test_scan_en]
   set_false_path -hold -from [get_ports test_scan_en]
 }
+
+# Cells that a stage adds (repair and clock buffers, delay cells, lockup
+# latches, spares) belong to no group. Where one stands inside an exclusive
+# region, it joins that region's group before legalisation, which would
+# otherwise move it out of the region.
+proc adopt_region_cells {} {
+  set block [ord::get_db_block]
+  set regions {}
+  foreach region [$block getRegions] {
+    if {[$region getRegionType] ne "EXCLUSIVE"} continue
+    set groups [$region getGroups]
+    if {![llength $groups]} continue
+    foreach box [$region getBoundaries] {
+      lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+    }
+  }
+  set adopted 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore] || [$inst getGroup] ne "NULL"} continue
+    if {![$inst isPlaced]} continue
+    set bbox [$inst getBBox]
+    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    foreach r $regions {
+      lassign $r x0 y0 x1 y1 group
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr adopted
+        break
+      }
+    }
+  }
+  puts "Cells added to their region's group: $adopted"
+}

@@ -261,7 +261,11 @@ estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap"
 
 # DETAILED PLACEMENT
-detailed_placement
+adopt_region_cells
+if {[catch detailed_placement message]} {
+  write_db $build/place_failed.odb
+  error $message
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
