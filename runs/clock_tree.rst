@@ -60,3 +60,48 @@ The project's skew check on the clock tree database (``make check-skew LAYOUT_DA
      - 0.06
 
 The slow-corner skew still misses 0.6 ns by 0.06 ns, and 0.3 ns of it is the macros' deliberate lead, so a smaller lead is the next step. Setup got worse after hold repair (2,499 hold buffers at both corners, 1.5% of area), with the code NCO's ``fraction`` registers at -1.39 ns and many paths near -0.35 ns. The delay cells and hold buffers bring utilisation to 59%, above the 53% target.
+
+Balancing by branch
+===================
+
+The third route showed what the balancing cost: 7,197 delay cells on every leaf of the early branches, clocked in idle too (the clock network drew 19.3 of the 27.7 mW idle figure), 498 ps of clock-pin slew where a delay cell drove the sinks, and utilisation at 59.3% (``runs/signoff_full.rst``). The stage now walks each leaf net's branch up to the clock mux, through the root gates, and puts the delay that every leaf below a buffer needs once in front of that buffer, as high as it goes; a leaf takes only the rest. A delay chain in front of sinks ends in a ``sg13g2_buf_4``, and clock nets with more than eight loads are split under copies of their driver. The first version stopped its walk at the root gates, so delays above a gate also moved the gated branches late, and the target rose each round (5.04, 6.76 and 8.51 ns); the walk now passes through the gates.
+
+The same stage adds the scan-mode delays: chains in front of the sample and SPI clock muxes' test clock inputs (six cells each, for 3.4 ns), and ten delay cells after each of the ``rst_n``, ``test_bist_start``, scan and sample input pads.
+
+Figures from ``build/flow/reports/cts_balance.txt`` and ``cts_timing.txt`` (placement estimates, slow corner for setup, both corners for hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - core side (um)
+     - register leaves (ns)
+     - macro leaves (ns)
+     - delay cells
+     - hold buffers
+     - setup WNS (ns)
+     - hold WNS (ns)
+   * - leaf by leaf (commit 8648dac)
+     - 2,177.28
+     - latest 4.95
+     - aimed 0.15 ns early
+     - 7,199
+     - 2,499
+     - -1.39
+     - 0.06
+   * - by branch, cell growth 1.63
+     - 2,298.24
+     - 4.46 to 4.82
+     - 4.47 to 4.60
+     - 685
+     - 1,426
+     - -1.43
+     - 0.07
+   * - by branch, cell growth 1.48 (commit baa88f1)
+     - 2,237.76
+     - 4.25 to 4.62
+     - 4.24 to 4.34
+     - 633
+     - 1,463
+     - -1.15
+     - 0.08
