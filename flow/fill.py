@@ -16,9 +16,13 @@ SEAL_CLEARANCE = 45.0
 
 # FILL CELLS
 # Each cell is a footprint and its shapes. A cell is placed only where its
-# footprint lies wholly in the free area. Metal squares stand 0.45 um or more
-# inside their footprint, which covers the 0.42 um spacing to metal and to
-# other fill, and TopMetal squares 1.5 um of the 3 um.
+# footprint lies wholly in the free area. Metal fill stands at least 0.21 um
+# inside its footprint, so that two fills stand 0.42 um apart (MnFil.b), and
+# the free area keeps METAL_CLEARANCE more from drawn metal, so that fill and
+# wires, which share a mask, keep the 0.24 um spacing of wide lines (Mn.e).
+# TopMetal squares stand 1.5 um inside, of the 3 um.
+METAL_INSET = 0.21
+METAL_CLEARANCE = 0.04
 TOP_METAL_SPACING = 3.0
 TOP_METAL_INSET = 1.5
 DEVICE_SPACING = 1.1
@@ -28,23 +32,47 @@ CELLS = {
     # Activ 3.2 um square and a GatPoly bar 1.0 um wide beside it, apart
     "fill_active": ((5.0, 5.0), [((1, 22), (0.0, 0.0, 3.2, 3.2)), ((5, 22), (3.8, 0.0, 4.8, 5.0))]),
 }
+# Between routed wires the free gaps run along each layer's routing
+# direction, so a bar of the least fill width along that direction goes in
+# first: in a 1.9 um gap it covers 45% where a square covers 28%. The third
+# route's GDS, filled with squares alone, left Metal2 at 18.6 to 25.0% in
+# eight 800 um windows of the core against the 25% of M2Fil.h, and Metal3 to
+# Metal5 just under it in a few.
+# With squares alone and 0.45 um of inset, then with bars first, the core's
+# windows still read 19.2 to 24.8% on Metal2 (runs/signoff_full.rst), since
+# routed gaps of 1.9 um are rare there. Open areas take 2 um squares first,
+# at 44%, which keeps the global density under the 60% of Mn.k; bars and
+# small squares with the least inset then take the gaps down to 1.5 um.
+BAR = 6.0
+NARROW = 1.0 + 2 * METAL_INSET
+VERTICAL = {8: False, 10: True, 30: False, 50: True, 67: False}
 for number, layer in enumerate([8, 10, 30, 50, 67], start=1):
     CELLS[f"fill_metal{number}"] = ((3.0, 3.0), [((layer, 22), (0.5, 0.5, 2.5, 2.5))])
-    CELLS[f"fill_metal{number}_small"] = ((1.9, 1.9), [((layer, 22), (0.45, 0.45, 1.45, 1.45))])
+    if VERTICAL[layer]:
+        CELLS[f"fill_metal{number}_bar"] = ((NARROW, BAR), [((layer, 22), (METAL_INSET, METAL_INSET,
+                                                                         NARROW - METAL_INSET, BAR - METAL_INSET))])
+    else:
+        CELLS[f"fill_metal{number}_bar"] = ((BAR, NARROW), [((layer, 22), (METAL_INSET, METAL_INSET,
+                                                                         BAR - METAL_INSET, NARROW - METAL_INSET))])
+    CELLS[f"fill_metal{number}_small"] = ((NARROW, NARROW), [((layer, 22), (METAL_INSET, METAL_INSET,
+                                                                           NARROW - METAL_INSET, NARROW - METAL_INSET))])
 for number, layer in enumerate([126, 134], start=1):
     CELLS[f"fill_topmetal{number}"] = ((9.0, 9.0), [((layer, 22), (1.5, 1.5, 7.5, 7.5))])
 
 # Shapes that each fill must clear, and by how much more than its footprint
 DEVICE_LAYERS = [(1, 0), (1, 20), (5, 0), (6, 0), (7, 0), (7, 21), (14, 0), (26, 0), (28, 0),
                  (31, 0), (32, 0), (32, 21), (44, 0), (46, 21)]
+# Each entry: the cells in the order they are tried, the shapes to clear, and
+# the clearance beyond the cells' own inset.
 FILLS = []
-FILLS.append(("fill_active", None, DEVICE_LAYERS, DEVICE_SPACING))
+FILLS.append((["fill_active"], DEVICE_LAYERS, DEVICE_SPACING))
 for number, layer in enumerate([8, 10, 30, 50, 67], start=1):
     obstacles = [(layer, 0), (layer, 2), (layer, 22), (layer, 23), (layer, 24), (160, 0)]
-    FILLS.append((f"fill_metal{number}", f"fill_metal{number}_small", obstacles, 0.0))
+    FILLS.append(([f"fill_metal{number}", f"fill_metal{number}_bar", f"fill_metal{number}_small"],
+                  obstacles, METAL_CLEARANCE))
 for number, layer in enumerate([126, 134], start=1):
     obstacles = [(layer, 0), (layer, 2), (layer, 22), (layer, 23), (layer, 24)]
-    FILLS.append((f"fill_topmetal{number}", None, obstacles, TOP_METAL_SPACING - TOP_METAL_INSET))
+    FILLS.append(([f"fill_topmetal{number}"], obstacles, TOP_METAL_SPACING - TOP_METAL_INSET))
 
 
 def read_layout():
@@ -78,14 +106,13 @@ def tile_fill(tile):
     pads = layer_region(layout, top, [(41, 0)], window)
     trans = layer_region(layout, top, [(26, 0)], window)
 
-    for name, small, specs, clearance in FILLS:
+    for passes, specs, clearance in FILLS:
         free = inside - layer_region(layout, top, specs, window).sized(round(clearance / layout.dbu))
-        if name == "fill_active":
+        if passes[0] == "fill_active":
             free -= outlines.sized(round(DEVICE_SPACING / layout.dbu))
             free -= pads.sized(round(PAD_ACTIVE_SPACING / layout.dbu))
         else:
             free -= trans.sized(round(1.0 / layout.dbu))
-        passes = [name] + ([small] if small else [])
         for pattern in passes:
             (width, height), _ = CELLS[pattern]
             scratch = pattern_layout.create_cell("scratch")

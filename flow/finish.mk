@@ -103,6 +103,13 @@ finish-bad: $(FLOW_STAMPS)/finish_input.hash
 	  $(FLOW_BUILD)/logs/finish_bad.log
 	grep "filled with 2 I/O fillers" $(FLOW_BUILD)/logs/finish_bad.log
 
-.PHONY: finish gds handoff handoff-timing finish-bad
+.PHONY: finish gds handoff handoff-timing finish-bad picture
 finish: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
+
+# LAYOUT PICTURE
+# The README's picture of the finished DEF; generated, and committed with
+# this rule and flow/picture.py.
+picture: $(FLOW_BUILD)/final.def
+	$(KLAYOUT) -zz -r flow/picture.py -rd design=$(FLOW_BUILD)/final.def \
+	  -rd lefs="$(STREAM_LEFS)" -rd picture=runs/route.png

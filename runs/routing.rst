@@ -45,3 +45,28 @@ The second route ran on the database of the corrected power grid and the 0.15 ns
   [INFO DRT-0199]   Number of violations = 1145.
 
 The antenna check then found 71 nets. Diode repair stopped with ``[ERROR DPL-0036] Detailed placement failed``, because fill cells held every free site, and the stage ended before it wrote a database. The route stage now writes its database before antenna repair, and takes the fill out while diodes are placed (commit 4c961df). The third route runs with eight passes.
+
+Third route
+===========
+
+The third route (flow of commit 4c961df) stopped after eight passes with 1,079 markers. Its records are ``runs/signoff_first.rst`` and ``runs/signoff_full.rst``. Of the 1,075 markers that sign-off read, all but 9 stood over the two search grid macros (x 363 to 1,953 um, y 953 to 1,144 um): 624 on Metal4, 259 on TopMetal1, 143 on Metal5 and 36 on Via4. Two causes were found:
+
+- Over a macro, Metal4 holds the macro's supply bars (2.81 um wide) and obstructions with gaps of about 3.3 um between them. Global routing counted those gaps as capacity, and detailed routing then ran signal wires in them against the VDD and VSS bars and the macro grid's Via4 stacks.
+- The technology LEF gives TopMetal1 a pitch of 2.28 um, below its 1.64 um width plus 1.64 um spacing, and the floor plan made its tracks on that pitch. Neighbouring tracks could not both carry a wire, and global routing counted half as much capacity again as the layer has.
+
+The floor plan now blocks Metal4 over every macro outline, since the specification's floor plan lets signals cross macros on Metal5 and TopMetal1 only, and makes TopMetal1 tracks 3.28 um apart (commit baa88f1).
+
+Fourth route
+============
+
+A trial of the new floor plan, clock tree and scan-mode delays (flow of commit baa88f1, but with a cell growth of 1.63, which gives a core of 2,298.24 um and 48.0% utilisation at placement, below the floor plan check's 50%). Global routing left no overflow; TopMetal1 carried 0.42% of its capacity. Detailed routing on 8 threads, niced behind the fifth route for its later passes, reached no marker in seven passes::
+
+  [INFO DRT-0199]   Number of violations = 93002.
+  [INFO DRT-0199]   Number of violations = 24217.
+  [INFO DRT-0199]   Number of violations = 22340.
+  [INFO DRT-0199]   Number of violations = 891.
+  [INFO DRT-0199]   Number of violations = 2.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 0.
+
+It laid 6.26 m of wire and 606,935 vias (third pass). The antenna check then found 82 nets, and the stage went on to repair them.
