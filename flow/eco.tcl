@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+extract_wires eco_before
 set before [open $build/reports/eco_before.txt w]
 puts $before "wns_ns [sta::format_time [sta::worst_slack_cmd max] 3]"
 puts $before "hold_wns_ns [sta::format_time [sta::worst_slack_cmd min] 3]"
@@ -75,7 +75,7 @@ check_antennas -report_file $build/reports/eco_antennas.txt
 write_db $build/eco.odb
 
 # REPORTS
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+extract_wires eco
 set timing [open $build/reports/eco_timing.txt w]
 puts $timing "wns_ns [sta::format_time [sta::worst_slack_cmd max] 3]"
 puts $timing "tns_ns [sta::format_time [sta::total_negative_slack_cmd max] 3]"

@@ -107,3 +107,20 @@ proc adopt_region_cells {} {
   }
   puts "Cells added to their region's group: $adopted"
 }
+
+# Extracted wires for every loaded corner. With two corners loaded,
+# extract_parasitics annotated neither of them: the fifth route's stage report
+# read WNS +0.51 ns on pin loads alone, where sign-off read -7.19 ns. The
+# extraction is written as SPEF and read back once for each corner.
+proc extract_wires {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+  write_spef $::build/$name.spef
+  if {[info exists ::flow_corners]} {
+    foreach corner $::flow_corners {
+      read_spef -corner $corner $::build/$name.spef
+    }
+  } else {
+    read_spef $::build/$name.spef
+  }
+}

@@ -37,7 +37,7 @@ global_connect
 # REPORTS
 write_db $build/route.odb
 
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+extract_wires route
 set timing [open $build/reports/route_timing.txt w]
 puts $timing "wns_ns [sta::format_time [sta::worst_slack_cmd max] 3]"
 puts $timing "tns_ns [sta::format_time [sta::total_negative_slack_cmd max] 3]"

@@ -70,3 +70,20 @@ A trial of the new floor plan, clock tree and scan-mode delays (flow of commit b
   [INFO DRT-0199]   Number of violations = 0.
 
 It laid 6.26 m of wire and 606,935 vias (third pass). The antenna check then found 82 nets, and the stage went on to repair them.
+
+Fifth route
+===========
+
+The committed flow (commit baa88f1: cell growth 1.48, core 2,237.76 um, die 2,963.52 um; 50.6% at placement). The clock tree stage read WNS -1.15 ns and met hold by 0.077 ns on placement estimates, with 633 delay cells and 1,463 hold buffers. Global routing left no overflow (7.99 m); TopMetal1 carried 0.71% of its capacity. Detailed routing on 8 threads reached no marker in seven passes, with 6.09 m of wire and 608,165 vias::
+
+  [INFO DRT-0199]   Number of violations = 80291.
+  [INFO DRT-0199]   Number of violations = 16412.
+  [INFO DRT-0199]   Number of violations = 14809.
+  [INFO DRT-0199]   Number of violations = 384.
+  [INFO DRT-0199]   Number of violations = 3.
+  [INFO DRT-0199]   Number of violations = 3.
+  [INFO DRT-0199]   Number of violations = 0.
+
+The antenna check found 54 nets. The first repair round left 7, after a reroute that ended with no marker; the second round was still routing when the whole sign-off run started, so that run took the database written before antenna repair (``runs/signoff_fifth.rst``).
+
+Extracted wires then showed where the slack goes. Cells that work on the acquisition band's registers stand on both sides of the search grid row, and with Metal4 blocked over the macros their nets go round it: a ``sg13g2_nor2_1`` north of the row drives 484 fF into three loads 330 um south of it (4.45 ns at the slow corner), and the acquisition branch's root gate, placed at the centre of its sinks north of the row, drives 303 fF into a buffer south of it (1.90 ns). Global routing gave TopMetal1, which may cross the macros, less than 1% of its capacity. The next round needs the band's logic kept in the band without the legalisation losses of an exclusive region, or a channel through the search grid row, and the root gate of a band-wide branch placed at its trunk rather than at the centre of its sinks.

@@ -106,3 +106,21 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - 0
      - 1,079 router markers
      - 971,442
+   * - fourth route (core 2,298.24 um, a trial)
+     - baa88f1 with a cell growth of 1.63
+     - detailed route, pass 7, then stopped in antenna repair
+     - -1.43 (clock tree stage)
+     - -25.7
+     - 0.07 (clock tree stage)
+     - 0
+     - 0 router markers
+     - 971,535
+   * - fifth route
+     - baa88f1
+     - detailed route, pass 7, before antenna repair
+     - -7.19 (sign-off, slow)
+     - not read
+     - -1.38 (sign-off, fast)
+     - 0
+     - 0 router markers
+     - 971,535

@@ -4,9 +4,9 @@ Pipewort-RLR is the Galileo E1 return-link acknowledgment receiver of a 406 MHz 
 
 ![Layout](runs/route.png)
 
-The picture is the finished DEF of the third route (flow of commit 4c961df, before antenna repair): pad ring with fillers, the nine macros in four rows, standard cells and their wiring.
+The picture is the finished DEF of the fifth route (flow of commit baa88f1, its database taken before antenna repair, finished with the fill of commit 631028e): pad ring with fillers, the nine macros in four rows, standard cells and their wiring (`make picture`).
 
-**The design is not signed off.** The flow runs from RTL to a routed database, GDS and hand-off views (`make signoff`). A whole sign-off run has not been made yet. The checks run on the routed layout so far, and what failed, are in `runs/signoff_first.rst`, and every open item stands in `signoff/pending` with its figure.
+**The design is not signed off.** The flow runs from RTL to a routed database, GDS and hand-off views (`make signoff`). Two whole sign-off runs have been made: on the third route (`runs/signoff_full.rst`) and on the fifth, which is the committed flow's layout (`runs/signoff_fifth.rst`). Every open item stands in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit e1f565d. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
