@@ -16,13 +16,16 @@ SEAL_CLEARANCE = 45.0
 
 # FILL CELLS
 # Each cell is a footprint and its shapes. A cell is placed only where its
-# footprint lies wholly in the free area. Metal fill stands at least 0.21 um
-# inside its footprint, so that two fills stand 0.42 um apart (MnFil.b), and
-# the free area keeps METAL_CLEARANCE more from drawn metal, so that fill and
-# wires, which share a mask, keep the 0.24 um spacing of wide lines (Mn.e).
+# footprint lies wholly in the free area. Metal fill stands 0.21 um inside its
+# footprint, so that two fills stand 0.42 um apart (MnFil.b), and the free
+# area keeps METAL_CLEARANCE more from drawn metal, so that fill stands 0.43 um
+# from it (MnFil.c, 0.42 um). No fill is longer than 4.9 um (MnFil.a2, 5 um).
+# A first version kept 0.25 um from drawn metal and drew bars 5.58 um long: the
+# fifth route's sign-off DRC found 222,715 MnFil.c and 216,326 MnFil.a2
+# markers (runs/signoff_fifth.rst).
 # TopMetal squares stand 1.5 um inside, of the 3 um.
 METAL_INSET = 0.21
-METAL_CLEARANCE = 0.04
+METAL_CLEARANCE = 0.22
 TOP_METAL_SPACING = 3.0
 TOP_METAL_INSET = 1.5
 DEVICE_SPACING = 1.1
@@ -32,18 +35,12 @@ CELLS = {
     # Activ 3.2 um square and a GatPoly bar 1.0 um wide beside it, apart
     "fill_active": ((5.0, 5.0), [((1, 22), (0.0, 0.0, 3.2, 3.2)), ((5, 22), (3.8, 0.0, 4.8, 5.0))]),
 }
-# Between routed wires the free gaps run along each layer's routing
-# direction, so a bar of the least fill width along that direction goes in
-# first: in a 1.9 um gap it covers 45% where a square covers 28%. The third
-# route's GDS, filled with squares alone, left Metal2 at 18.6 to 25.0% in
-# eight 800 um windows of the core against the 25% of M2Fil.h, and Metal3 to
-# Metal5 just under it in a few.
-# With squares alone and 0.45 um of inset, then with bars first, the core's
-# windows still read 19.2 to 24.8% on Metal2 (runs/signoff_full.rst), since
-# routed gaps of 1.9 um are rare there. Open areas take 2 um squares first,
-# at 44%, which keeps the global density under the 60% of Mn.k; bars and
-# small squares with the least inset then take the gaps down to 1.5 um.
-BAR = 6.0
+# With squares alone, the third route's core windows read 18.6 to 25.0% on
+# Metal2 against 25% (runs/signoff_full.rst), since routed gaps wide enough
+# for a square are rare there. Open areas take 2 um squares first, at 44%,
+# which keeps the global density under the 60% of Mn.k; bars along each
+# layer's routing direction and small squares then take the narrower gaps.
+BAR = 4.9 + 2 * METAL_INSET
 NARROW = 1.0 + 2 * METAL_INSET
 VERTICAL = {8: False, 10: True, 30: False, 50: True, 67: False}
 for number, layer in enumerate([8, 10, 30, 50, 67], start=1):

@@ -20,21 +20,22 @@ The picture is the finished DEF of the fifth route (flow of commit baa88f1, its 
 | mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 16 of 20 | `runs/mutants.rst`, commit bfcd726 |
 | coverage | 90% of lines and branches | 97.8% of lines, 96.7% of branches | `signoff --only coverage` at commit 8873022 |
 | core clock, placed (trial bar) | placed WNS no worse than -0.43 ns at 1.08 V, 125 C | WNS -0.36 ns, TNS -28.3 ns, ideal clocks | placement at commit 625a2ed, `runs/trial_netlist.rst` |
-| core clock after the clock tree | 8.51 ns, no violation | WNS -1.39 ns, TNS -111.7 ns, estimated wires | clock tree stage at commit 8648dac, `runs/clock_tree.rst` |
-| hold at the fast corner | no violation | met by 0.06 ns, estimated wires | clock tree stage at commit 8648dac |
-| clock skew | 0.6 ns | 1.25 ns slow, 0.53 ns fast (registers and macro pins, extracted wires) | `make check-skew` on the third route, `runs/signoff_first.rst` |
-| core utilisation | 53% | 53% placed, 59.3% routed; 53% needs a core of 2,302.7 um | `make check-utilisation` on the third route |
-| die | square | 2,872.8 um, core 2,147.0 um | floor plan stage |
-| scan | four chains | four chains of 2,710 to 2,715 flops, two lockup latches; shift simulation passes | `make check-scan-shift` on the final netlist of the third route |
-| reset, four-state | no control output unknown after reset | passes on the synthesised and the final netlist | `make check-reset-x` on the third route |
-| spare cells | about 2%, every cell within 150 um | 132 groups, 2.3% of instances, farthest logic cell 129 um | `make check-spares` on a placed database with the spare script |
-| static IR drop, BIST mode | 2% | 14.2 mV VDD, 13.6 mV VSS on a copy of the clock tree database with the corrected grid (estimate) | `make check-bist-ir`, grid of commit 6796337 |
-| idle standard-cell power | at most 15% of full load | 19.0% (first clock tree, typical corner, estimate) | `make check-idle-power` |
-| core clock after routing | 8.51 ns, no violation | setup -7.26 ns at the slow corner, -0.48 ns at typical; hold -0.33 ns at the fast corner (extracted) | sign-off `slack` on the third route, `runs/signoff_first.rst` |
-| routing | no router marker | 1,079 markers after eight passes | third route, `runs/routing.rst` |
-| antenna | clean | 72 nets before antenna repair | sign-off `antenna` on the third route |
-| LVS | clean | 8 shorts, one VDD to VSS; 26 of 27 items pass | sign-off `lvs` on the third route |
-| DRC, density, static IR at full load | clean, 1.6% | not finished or not run on the routed layout | `runs/signoff_first.rst` |
+| core clock after the clock tree | 8.51 ns, no violation | WNS -1.15 ns, TNS -37.7 ns, estimated wires | clock tree stage at commit baa88f1, `runs/clock_tree.rst` |
+| hold at the fast corner | no violation | met by 0.08 ns, estimated wires | clock tree stage at commit baa88f1 |
+| clock skew | 0.6 ns | 1.41 ns slow, 0.61 ns fast (registers and macro pins, extracted wires) | `make check-skew` on the fifth route, `runs/signoff_fifth.rst` |
+| core utilisation | 53% +/- 2 | 50.6% placed, 54.3% routed (core 2,237.76 um) | floor plan check and `make check-utilisation` on the fifth route |
+| die | square | 2,963.52 um, core 2,237.76 um | floor plan stage, commit baa88f1 |
+| scan | four chains | four chains of 2,710 to 2,715 flops, two lockup latches; shift simulation passes | `make check-scan-shift` on the final netlist of the fifth route |
+| reset, four-state | no control output unknown after reset | passes on the synthesised and the final netlist | `make check-reset-x` on the fifth route |
+| spare cells | about 2%, every cell within 150 um | 146 groups, 2.01% of standard cells, farthest logic cell 130.2 um | `make check-spares` on the fifth route |
+| static IR drop, BIST mode | 2% (24 mV) | 14.9 mV VDD, 12.7 mV VSS | `make check-bist-ir` on the fifth route |
+| idle standard-cell power | at most 15% of full load | 19.95% (21.6 of 108.3 mW, typical corner) | `make check-idle-power` on the fifth route |
+| core clock after routing | 8.51 ns, no violation | setup -7.19 ns at the slow corner, -1.20 ns at typical; hold -2.06 ns slow, -1.38 ns fast (extracted) | sign-off `slack` on the fifth route, `runs/signoff_fifth.rst` |
+| routing | no router marker | none after seven passes; 28 port nets on TopMetal2 at their bond pads | fifth route, `runs/routing.rst`, sign-off `routing` |
+| antenna | clean | 54 nets before antenna repair; the route stage's repair left 1 | sign-off `antenna` on the fifth route |
+| LVS | clean | clean | sign-off `lvs` on the fifth route |
+| DRC, density | clean | fill-rule faults from the fill of commit 631028e (since corrected, not yet rerun); Metal2 under 25% in 2 windows | sign-off `drc` on the fifth route |
+| static IR at full load | 1.6% | 0.84% VDD, 0.71% VSS | sign-off `ir` on the fifth route |
 | memory BIST on the final netlist | passes | RTL: bench run `test=bist` passes | |
 
 Figures marked as estimates rest on placement wire estimates or on the SRAMs' Liberty views, not on an extracted layout.
