@@ -73,4 +73,4 @@ Against the third route
 - Clock-pin slew behind delay cells (641 pins at 498 ps) is gone; 15 capture registers of the search grid remain at 738 ps, behind long leaf wires.
 - Idle power went from 21.4% to 19.95%, BIST-mode IR on VSS from 26.4 to 12.7 mV, utilisation from 59.3% to 54.3%: 633 delay cells in place of 7,197.
 - Setup at the slow corner did not improve (-7.26 to -7.19 ns), and slew grew (599 to 1,322 pins). The extracted nets that limit it run between cells on both sides of the search grid row (``runs/routing.rst``, fifth route).
-- The fill's first correction for density broke two fill rules, and has been corrected again (commit after this record); no run has checked the corrected fill yet.
+- The fill's first correction for density broke two fill rules, and has been corrected again (commit 220d4e8). The kit's density deck, run on the fifth route's stream refilled that way, finds 10 windows under 25% (Metal2 20.9 to 24.9%, Metal3 22.4 to 24.4%, Metal4 24.3%), against 23 with squares alone on the third route. A sign-off DRC run of the corrected fill was started and had not ended when this record was written.
