@@ -72,4 +72,4 @@ It runs `signoff run signoff/pipewort.toml --only lock,design,bench,coverage,mut
 
 rebuilds the level from a clean checkout to the GDS and the hand-off views, runs `signoff run signoff/pipewort.toml`, and then every own check with its bad input. It takes hours.
 
-Other targets: `make models` (cell models for the project's own simulations), `make lint`, the stages `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `finish`, `gds`, `handoff`, the own checks `layout-checks`, `sim-checks` and their parts, and `make test-mbist-faults` (the directed BIST fault bench).
+Other targets: `make models` (cell models for the project's own simulations), `make lint`, `make picture` (the README's layout picture), the stages `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `finish`, `gds`, `handoff`, the own checks `layout-checks`, `sim-checks` and their parts, and `make test-mbist-faults` (the directed BIST fault bench).
