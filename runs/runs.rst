@@ -2,7 +2,7 @@
 Runs
 ====
 
-`runs/signoff.csv` holds the figures of the last sign-off run, written by `signoff run signoff/pipewort.toml --record`. Each row below is one run of the flow. WNS and TNS are setup slack at the slow corner in the functional mode, hold is the worst hold slack at the fast corner, overflow is global-route overflow and area is the synthesised standard-cell area in um2.
+``runs/signoff.csv`` holds the figures of the last sign-off run, written by ``signoff run signoff/pipewort.toml --record``. Each row below is one run of the flow. WNS and TNS are setup slack at the slow corner in the functional mode, hold is the worst hold slack at the fast corner, overflow is global-route overflow and area is the synthesised standard-cell area in um2.
 
 .. list-table::
    :header-rows: 1
