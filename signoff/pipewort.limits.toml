@@ -96,3 +96,9 @@ load_ff = 10000.0
 [[goal]]
 figure = "bench_acq_pass_cycles"
 max = 16368
+
+# Outline at RTL freeze: 1,586,622 um2 of cells and 1,223,617 um2 of macros
+# at 53% core utilisation give a core of 2,302.7 um and a die of 3,028.4 um.
+[[goal]]
+figure = "die_area_um2"
+max = 9171500
