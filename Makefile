@@ -45,7 +45,7 @@ signoff: models
 	$(MAKE) gds handoff
 	status=0; \
 	signoff run $(CONFIG) || status=1; \
-	$(MAKE) -k layout-checks layout-checks-bad sim-checks check-floorplan check-floorplan-bad || status=1; \
+	$(MAKE) -k layout-checks layout-checks-bad sim-checks test-mbist-faults-gl check-floorplan check-floorplan-bad || status=1; \
 	exit $$status
 
 -include flow/flow.mk
@@ -53,6 +53,7 @@ signoff: models
 -include scripts/sim_checks.mk
 -include scripts/layout_checks.mk
 -include scripts/regress.mk
+-include scripts/mbist_faults_gl.mk
 
 # DIRECTED TESTS
 # The BIST fault bench corrupts read data of chosen macros, which the top-level bench cannot reach.
