@@ -34,11 +34,19 @@ foreach inst [$block getInsts] {
   dict set before_repair [$inst getName] [cell_state $inst]
 }
 global_route -start_incremental
-repair_design
+# Margins: sign-off reads the layout after fill, whose coupling put 0.27 pF
+# of the sixth route's worst net at 0.30 pF and its slack from -2.22 to
+# -2.95 ns through a weak driver. Slew and capacitance keep 10% in hand and
+# setup ECO_SETUP_MARGIN ns.
+repair_design -slew_margin 10 -cap_margin 10
 # No buffer is removed on a routed database: remove_buffers there stopped the
 # global route stage in grt::GlobalRouter::removeNet (signal 11).
-repair_timing -setup -skip_last_gasp -skip_buffer_removal
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# SPARES
+source flow/spare_topup.tcl
+set spare_fixed [spare_topup]
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -54,58 +62,39 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# global_connect skips dont_touch cells, so the supplies are joined first.
+global_connect
+foreach inst $spare_fixed {
+  $inst setDoNotTouch 1
+}
 
-# The nets of new, resized, moved or swapped cells lose their wires and are
-# routed again. When only the first three were counted, the router stopped
-# with DRT-1010 (a non-orthogonal wire) after the repair had swapped the pins
-# of 29 cells.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_repair $name] || [dict get $before_repair $name] ne [cell_state $inst]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set changed [$net getName] $net
-      }
-    }
-    # A net that lost this cell's pin keeps a wire to it otherwise.
-    if {[dict exists $before_repair $name]} {
-      foreach net_name [lindex [dict get $before_repair $name] 3] {
-        set net [$block findNet $net_name]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          dict set changed $net_name $net
-        }
-      }
-    }
-  }
-}
-# The router reads some kept wires as non-orthogonal (DRT-1010) and stops.
-# Most stood at the macros' off-track pins (the north row's at y = 2439.67 um),
-# so every net that reaches a macro is routed again too. That was not enough:
-# the third attempt stopped on two nets near the south pads (y = 320 um), so
-# the stage does not yet finish.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-dict for {name net} $changed {
+global_route -end_incremental
+# EVERY WIRE IS ROUTED AGAIN
+# Kept wires stopped the router three times with DRT-1010 (a non-orthogonal
+# wire that the DEF does not show): on a net whose pins the repair had
+# swapped, at the north macro row's off-track pins, and at two nets near the
+# south pads. So every signal and clock wire is removed, and the router
+# starts again from the global route's guides, which the incremental global
+# route has brought up to date for the changed nets.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-puts "ECO nets rerouted: [dict size $changed]"
-global_route -end_incremental
+puts "ECO wires removed: $rerouted"
+write_db $build/eco_placed.odb
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 set_thread_count $::env(ROUTE_THREADS)
-set route_options [list -or_seed 42 -verbose 1 -output_drc $build/reports/eco_drc.rpt]
+set route_options [list \
+  -droute_end_iter $::env(ROUTE_END_ITERATION) \
+  -or_seed 42 \
+  -verbose 1 \
+  -output_drc $build/reports/eco_drc.rpt]
 detailed_route {*}$route_options
 
 # ANTENNAS
@@ -121,6 +110,31 @@ while {[check_antennas] && $antenna_rounds < 2} {
 }
 check_antennas -report_file $build/reports/eco_antennas.txt
 global_connect
+
+# REGION GROUPS
+# Cells join a region's group by their centre (adopt_region_cells), so three
+# locked diodes of the route stage that straddle the SPI region's edge joined
+# its group, and the finishing stage's placement check failed (DPL-0033).
+# Such a diode leaves the group again, since it may not move from its pin.
+proc release_stray_diodes {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set group [$inst getGroup]
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || $group eq "NULL"} continue
+    set box [$inst getBBox]
+    set inside 0
+    foreach boundary [[$group getRegion] getBoundaries] {
+      if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax]
+          && [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      $group removeInst $inst
+      puts "Diode [$inst getName] left group [$group getName]"
+    }
+  }
+}
+release_stray_diodes
 write_db $build/eco.odb
 
 # REPORTS

@@ -35,6 +35,8 @@ export ROUTE_THREADS ?= 8
 # Passes with few markers are short, so the router may run on while it
 # converges; the third route stopped at the eighth with 1,079 markers.
 export ROUTE_END_ITERATION ?= 14
+# Setup margin of the ECO stage's repair, against the coupling that fill adds
+export ECO_SETUP_MARGIN ?= 0.2
 
 export FLOW_BUILD
 export DESIGN_JSON
@@ -74,6 +76,14 @@ $(FLOW_STAMPS)/constraints.hash: constraints/func.sdc FORCE
 $(FLOW_STAMPS)/place.hash: flow/place.tcl flow/spares.tcl flow/libraries.tcl FORCE
 	$(content_stamp)
 
+$(FLOW_STAMPS)/eco.hash: flow/eco.tcl flow/spare_topup.tcl flow/libraries.tcl FORCE
+	$(content_stamp)
+
+$(FLOW_STAMPS)/eco_settings.hash: FORCE
+	@mkdir -p $(dir $@)
+	@echo "ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)" | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(FLOW_STAMPS)/%.hash: flow/%.tcl flow/libraries.tcl FORCE
 	$(content_stamp)
 
@@ -109,7 +119,7 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/groute.odb $(FLOW_STAMPS)/route.hash
 	$(call run_stage,route,$(ROUTE_THREADS))
 
 # The ECO stage repairs what extraction shows on the routed database.
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_STAMPS)/eco.hash
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/eco_settings.hash
 	$(call run_stage,eco,$(ROUTE_THREADS))
 
 # A stage fails on an error, and on a constraint whose object is not found.
