@@ -214,3 +214,12 @@ Runs
      - 0
      - not run
      - 1,015,413
+   * - flow_b with the ECO stage, every wire routed again from the guides (``runs/eco_sixth.rst``)
+     - flow_b and ECO stage of cf13618
+     - ECO detailed route with antenna repair, GDS
+     - -0.79 (extracted ECO stage)
+     - -6.72
+     - +0.03 (extracted ECO stage, slow)
+     - 0
+     - 0 router markers, 1 antenna net
+     - 1,015,413
