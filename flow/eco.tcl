@@ -9,7 +9,19 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock Metal3-Metal5
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # EXTRACTED TIMING
-extract_wires eco_before
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner and by
+# 0.88 at the fast one (the kit's max and min RC), and keeps the resistance.
+# Without it the stage read -0.83 ns on the path where sign-off read -1.35 ns.
+proc extract_corner_wires {name} {
+  extract_wires $name
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $::build/$name.spef > $::build/${name}_$corner.spef
+    # grep fails, and stops the stage, if the unit line was not found
+    exec grep -q "^\\*C_UNIT $scale PF\$" $::build/${name}_$corner.spef
+    read_spef -corner $corner $::build/${name}_$corner.spef
+  }
+}
+extract_corner_wires eco_before
 set before [open $build/reports/eco_before.txt w]
 puts $before "wns_ns [sta::format_time [sta::worst_slack_cmd max] 3]"
 puts $before "hold_wns_ns [sta::format_time [sta::worst_slack_cmd min] 3]"
@@ -138,7 +150,7 @@ release_stray_diodes
 write_db $build/eco.odb
 
 # REPORTS
-extract_wires eco
+extract_corner_wires eco
 set timing [open $build/reports/eco_timing.txt w]
 puts $timing "wns_ns [sta::format_time [sta::worst_slack_cmd max] 3]"
 puts $timing "tns_ns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
