@@ -142,11 +142,13 @@ foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 
-# The kit's extraction rules hold one model, and sign-off times every corner
-# on that one extraction, so each corner's file holds the same values.
+# The kit's extraction rules hold one model. Sign-off scales its capacitance
+# by 1.12 at the slow corner and by 0.88 at the fast one, and so do these
+# files; grep stops the stage if the unit line was not replaced.
 write_spef $handoff/pipewort_chip_typ.spef
-foreach corner {slow fast} {
-  file copy -force $handoff/pipewort_chip_typ.spef $handoff/pipewort_chip_$corner.spef
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $handoff/pipewort_chip_typ.spef > $handoff/pipewort_chip_$corner.spef
+  exec grep -q "^\\*C_UNIT $scale PF\$" $handoff/pipewort_chip_$corner.spef
 }
 foreach corner {slow typ fast} {
   if {![file size $handoff/pipewort_chip_$corner.spef]} {
