@@ -56,20 +56,30 @@ VERTICAL = {8: False, 10: True, 30: False, 50: True, 67: False}
 POLYGON_FILL_LAYERS = [10, 30]
 
 
-def metal_piece(layer, across, along):
-    width = across + 2 * METAL_INSET
-    height = along + 2 * METAL_INSET
+# The kit's deck wants every shape on the 5 nm grid, and the polygon passes
+# put pieces wherever a free polygon starts (1,072 Metal3 filler Offgrid items
+# on the sixth route). Their origins are rounded to the grid, which can move
+# two neighbours 4 nm closer, so these pieces stand 0.215 um inside their
+# footprint and the free area shrinks by one grid step first.
+GRID_STEP = 0.005
+POLYGON_INSET = 0.215
+
+
+def metal_piece(layer, across, along, inset=METAL_INSET):
+    width = across + 2 * inset
+    height = along + 2 * inset
     if not VERTICAL[layer]:
         width, height = height, width
-    return ((width, height), [((layer, 22), (METAL_INSET, METAL_INSET, width - METAL_INSET, height - METAL_INSET))])
+    return ((width, height), [((layer, 22), (inset, inset, width - inset, height - inset))])
 
 
 for number, layer in enumerate([8, 10, 30, 50, 67], start=1):
     CELLS[f"fill_metal{number}"] = ((3.0, 3.0), [((layer, 22), (0.25, 0.25, 2.75, 2.75))])
+    inset = POLYGON_INSET if layer in POLYGON_FILL_LAYERS else METAL_INSET
     if layer in POLYGON_FILL_LAYERS:
-        CELLS[f"fill_metal{number}_wide"] = metal_piece(layer, 2.0, 4.9)
-    CELLS[f"fill_metal{number}_bar"] = metal_piece(layer, 1.0, 4.9)
-    CELLS[f"fill_metal{number}_small"] = metal_piece(layer, 1.0, 1.0)
+        CELLS[f"fill_metal{number}_wide"] = metal_piece(layer, 2.0, 4.9, inset)
+    CELLS[f"fill_metal{number}_bar"] = metal_piece(layer, 1.0, 4.9, inset)
+    CELLS[f"fill_metal{number}_small"] = metal_piece(layer, 1.0, 1.0, inset)
 for number, layer in enumerate([126, 134], start=1):
     CELLS[f"fill_topmetal{number}"] = ((9.0, 9.0), [((layer, 22), (1.5, 1.5, 7.5, 7.5))])
 
@@ -169,7 +179,8 @@ def tile_fill(tile):
         # their own tile, and the inset keeps two tiles' pieces 0.42 um apart.
         if not polygon_passes:
             continue
-        free = (free + skipped) & db.Region(db.Box(x0, y0, x1, y1))
+        grid = round(GRID_STEP / layout.dbu)
+        free = ((free + skipped) & db.Region(db.Box(x0, y0, x1, y1))).sized(-grid)
         for pattern in polygon_passes:
             scratch = pattern_layout.create_cell("scratch")
             box = footprint(pattern, layout.dbu)
@@ -177,7 +188,7 @@ def tile_fill(tile):
             scratch.fill_region_multi(free, pattern_cells[pattern], box, db.Vector(box.width(), 0),
                                       db.Vector(0, box.height()), db.Vector(0, 0), remaining, db.Box())
             for x, y in placements(scratch):
-                origins.append((pattern, x, y))
+                origins.append((pattern, grid * round(x / grid), grid * round(y / grid)))
             scratch.delete()
             free = remaining
     return origins
