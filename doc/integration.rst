@@ -44,8 +44,8 @@ Hand-off views
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C), with the kit's pad views at 3.0, 3.3 and 3.6 V. Each Liberty view is written in a session with only its own corner's libraries loaded, because with several corners loaded the fast view got the slow corner's clock-to-output delay.
 
-* The kit's extraction rules hold one model, and sign-off times every corner on the same extraction, so the three SPEF files hold the same values. Cut resistances are set to the kit's values before extraction, as sign-off sets them.
-* The SDC files are the project's constraints as read by the timer, with the host pins' reference register resolved at the slow corner (``u_core.u_loop.held[37]_reg/CLK`` on the fifth route), so they need no helper script. The reason for each exception is written beside it in the project's constraints.
+* The kit's extraction rules hold one model. As sign-off does, the slow corner's SPEF scales its capacitance by 1.12 and the fast corner's by 0.88 (the kit's max and min RC), and resistance is the same in all three. Cut resistances are set to the kit's values before extraction, as sign-off sets them.
+* The SDC files are the project's constraints as read by the timer, with the host pins' reference register resolved at the slow corner (the register named in the SDC itself), so they need no helper script. The reason for each exception is written beside it in the project's constraints.
 * The Liberty views carry no derate, because ``write_timing_model`` sets the SDC's derates aside. They already hold the board driver of the SDC (``sg13g2_buf_4``) at each input, so that driving cell is not applied to them again.
 * The Liberty views give the late clock-to-output delay only. Output hold must be timed on the flat netlist with its SPEF.
 * ``rst_n``, ``test_bist_start`` and ``test_scan_in[3:0]`` are bound in the SDC by ``set_max_delay -ignore_clock_latency`` alone. Their arcs in the Liberty views count from the clock pin, so the bound is timed on the flat netlist.
@@ -59,29 +59,23 @@ Hand-off check
 * LEF against GDS. The die box and every label of the GDS top cell are read with KLayout. The LEF outline must equal the die box to the database unit, every label must lie on a LEF shape of its pin on the label's layer (from the stream map), and every square shape of a pin (its bond pad) must carry a label of that pin at its centre.
 * Liberty against the layout. Each corner's view is timed as a black box in a wrapper with the port constraints of its func SDC, and each port's worst setup slack (and hold slack at inputs) is compared with OpenSTA's on the flat layout with the same SPEF and SDC, both without derates. The operating point of the view must also match its corner's cell library. The tolerance is 5 ps, a tenth of the specification's 50 ps hold uncertainty, which is the smallest figure that a port budget is set with. A difference within it changes no budget, while the files are rounded to 0.01 ps.
 
-Results on the fifth route's finished database (``HANDOFF_SOURCE=build/flow_t``, two threads):
+Results on the ECO database of the sixth route (``build/flow``, ECO stage of commit cf13618):
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - time
      - result
    * - ``make handoff``
-     - 6 min 36 s
      - every view written
    * - ``make handoff-check``, LEF
-     - 6 s for both checks
-     - die 2,963.52 um square, 58 labels (56 on bond pads, 2 on the core ring's TopMetal1) on 32 pins, no miss
+     - die 2,993.76 um square, 58 labels on 32 pins and 56 bond pads, no miss
    * - ``make handoff-check``, Liberty
-     -
-     - 15 slacks a corner compared; largest difference 0.012 ps at slow, 0.011 ps at typical, 0.007 ps at fast
+     - 15 slacks a corner compared; largest difference 0.014 ps at slow; at typical and fast ``spi_miso`` setup differs by 23 ps and 11 ps (the view is the more optimistic), over the 5 ps tolerance, and every other port agrees within it. The cause is not found.
    * - ``make handoff-check-bad``, LEF with the ``spi_miso`` bond pad moved 10 um
-     - 1 s
      - fails: the moved pad has no label at its centre
    * - ``make handoff-check-bad``, fast view checked as the slow one
-     -
-     - fails: operating point, and 15 of 15 slacks off by 0.14 to 5.39 ns
+     - fails on the operating point and on 17 slacks
 
 Six ports are not compared for the reason above (``rst_n``, ``test_bist_start``, ``test_scan_in[3:0]``), and output hold is not compared.
 
@@ -161,7 +155,7 @@ Scan shift:
 #. Hold ``rst_n`` high, because scan mode bypasses the reset synchronisers. Keep every functional input static.
 #. Set ``test_mode`` to 01 and ``test_scan_en`` high, then run ``test_clk`` at 40 ns.
 #. Drive ``test_scan_in[3:0]`` at most 12 ns after each rising edge, and strobe ``test_scan_out[3:0]`` in the last 12 ns before the next one.
-#. Chain n shows at ``test_scan_out[n]`` the bit shifted in as many cycles earlier as it is long: 2,715, 2,710, 2,710 and 2,713 flops for chains 0 to 3, with two lockup latches.
+#. Chain n shows at ``test_scan_out[n]`` the bit shifted in as many cycles earlier as it is long: 2,910, 2,907, 2,913 and 2,904 flops for chains 0 to 3, with two lockup latches (sixth route).
 
 Memory BIST:
 
@@ -252,19 +246,19 @@ Supplies and IR drop
      - 2
      - 2
 
-VDD and VSS (1.2 V) feed the core grid and the macros, and IOVDD and IOVSS (3.3 V) the pad ring. The specification shares the 2% static drop between the levels, since their drops add, and gives this flat level the whole of it: 2% at 1.25 times full-load power, which is 1.6% (19.2 mV) at full load. On the fifth route sign-off measured 0.84% on VDD and 0.71% on VSS at full load, and our BIST-mode check 14.9 mV on VDD and 12.7 mV on VSS.
+VDD and VSS (1.2 V) feed the core grid and the macros, and IOVDD and IOVSS (3.3 V) the pad ring. The specification shares the 2% static drop between the levels, since their drops add, and gives this flat level the whole of it: 2% at 1.25 times full-load power, which is 1.6% (19.2 mV) at full load. On the ECO database of the sixth route sign-off measured 8.23 mV (0.69%) on VDD and 7.63 mV on VSS at full load, which scales to 0.86% at 1.25 times full load, and our BIST-mode check 15.8 mV on VDD and 11.6 mV on VSS.
 
 Spare cells
 ===========
 
-146 spare groups (2.01% of the standard cells) stand on a grid of about 184 um, and the farthest logic cell is 130.2 um from the centre of one, against 150 um. A group holds an inverter, a buffer, a NAND2, a NOR2, an A21OI, an O21AI, a MUX2, a scan flop with reset and four tie cells. Its cells are named ``spare_G_K_CELL`` (group G, place K), every input is tied low through the group's ``spare_G_low_N`` nets, the flop's reset is tied high (``spare_G_high``) and its clock low, and every output is open.
+158 spare groups (2.05% of the standard cells) stand on the database of the sixth route's ECO stage, and the farthest logic cell is 129.4 um from the centre of one, against 150 um. 152 groups were placed on a grid of about 184 um at placement, and the ECO stage added six where repair and legalisation had left logic cells beyond 130 um of every group. A group holds an inverter, a buffer, a NAND2, a NOR2, an A21OI, an O21AI, a MUX2, a scan flop with reset and four tie cells. Its cells are named ``spare_G_K_CELL`` (group G, place K), every input is tied low through the group's ``spare_G_low_N`` nets, the flop's reset is tied high (``spare_G_high``) and its clock low, and every output is open.
 
 A metal-only fix picks a group within 150 um of the logic it changes, cuts the chosen cells' inputs from the tie nets and wires them and the outputs into the design on the metal and via layers alone, so that every base layer stays as it is. A flop taken into use needs its clock from a nearby leaf buffer of its domain's tree, and the fix is timed again with extracted wires. The combinational spare cells and ties are dont_touch in the database, so the fix's script releases the cells that it uses.
 
 Known limitations
 =================
 
-The design is not signed off. These items of the pending list are open on the fifth route:
+The design is not signed off. These items of the pending list are open on the ECO database of the sixth route (``runs/signoff_sixth_eco.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -272,22 +266,24 @@ The design is not signed off. These items of the pending list are open on the fi
    * - item
      - state
    * - ``pipewort:slack``
-     - setup -7.19 ns at the slow corner in func and bist, hold -2.06 ns at slow on the search grid's BIST inputs, shift-mode hold -4.62 ns from ``spi_mosi``, removal -0.60 ns from ``rst_n``
+     - setup -1.32 ns at the slow corner in func and bist on 292 endpoints, the tracking channels' code paths; hold -0.24 ps in shift at fast on one synchroniser input
    * - ``pipewort:clocks``
-     - clock-pin slew 738 ps at typical against 150 ps, port skew at ``host_ack_reg`` and in shift
+     - clock-pin slew 731 ps at typical against 150 ps on 9 pins
    * - ``pipewort:electrical``
-     - 1,322 slew and 305 capacitance violators at slow, the SRAM data outputs among them
+     - slew at 17 pins at slow, SRAM inputs among them; ``spi_miso``'s pad at 10.25 pF against its tables' 10 pF
    * - ``pipewort:antenna``
-     - 54 nets before antenna repair; the route stage's repair left 1
+     - one clock net of the SPI unit at ratio 248 against 200
    * - ``pipewort:routing``
-     - 28 port nets reach their bond pads on TopMetal2, above the signal layers
+     - 28 port nets counted on TopMetal2, where only the kit's bond pads stand (a fault of the sign-off command)
    * - ``pipewort:drc``
-     - fill rule markers from an earlier fill, since corrected and not yet checked, and Metal2 density under 25% in 2 windows
+     - 1,072 Metal3 fill pieces off the 5 nm grid; the fill is now rounded to the grid
    * - ``clock_skew_ns``
-     - 1.41 ns at slow and 0.61 ns at fast against 0.6 ns
-   * - ``idle_power_pct``
-     - 19.95% of full load against 15%
+     - 1.52 ns at slow and 0.66 ns at fast against 0.6 ns
+   * - ``utilisation_pct``
+     - 55.62% against 53% +/- 2
+   * - ``handoff_liberty_ps``
+     - ``spi_miso`` setup in the typical and fast views, 23 and 11 ps from the flat layout
 
-* Memory BIST passes in simulation of the final netlist (sign-off's gate-level run of the bench's ``test=bist`` on the fifth route). It has not been simulated with the layout's delays.
+* Memory BIST passes in simulation of the final netlist: sign-off's gate-level run of the bench's ``test=bist``, and ``make test-mbist-faults-gl``, which forces stuck-at bits on the macros' read data. Neither has the layout's delays.
 * Only scan shift is constrained. No mode times a capture cycle (``test_scan_en`` low in scan mode).
-* The hand-off views come from the fifth route's database taken before antenna repair, as sign-off did, and carry its timing misses.
+* The hand-off views come from the ECO database of the sixth route and carry its timing misses.

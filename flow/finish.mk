@@ -197,6 +197,17 @@ congestion-map: $(CONGESTION_DATABASE)
 
 .PHONY: congestion-map
 
+# IR DROP MAP
+# Drawn from the per-pin voltages of the last sign-off run's ir group.
+DROP_MAP_SOURCE ?= build/signoff/pipewort/ir
+DROP_MAP ?= runs/ir_drop.png
+
+drop-map:
+	$(PYTHON_EXE) scripts/drop_map.py $(DROP_MAP_SOURCE)/VDD.voltage.csv $(DROP_MAP_SOURCE)/VSS.voltage.csv \
+	  $$(awk '/^DIEAREA/ { print $$7 / 1000 }' $(FLOW_BUILD)/final.def) 1.2 $(DROP_MAP)
+
+.PHONY: drop-map
+
 # WIRE CORRELATION
 # The flow's placement and global-route wire estimates against extraction, for
 # the nets of the worst 200 core clock endpoints of a routed layout.

@@ -4,9 +4,9 @@ Pipewort-RLR is the Galileo E1 return-link acknowledgment receiver of a 406 MHz 
 
 ![Layout](runs/route.png)
 
-The picture is the finished database of the sixth route (run flow_b, flow of commit d573797), with the cells coloured by unit (`make picture`). The congestion map of its global route is in `runs/congestion.png` (`make congestion-map`).
+The picture is the finished database of the sixth route (run flow_b, flow of commit d573797) before its ECO stage, with the cells coloured by unit (`make picture`). The congestion map of its global route is in `runs/congestion.png` (`make congestion-map`).
 
-**The design is not signed off.** The flow runs from RTL to a routed database, GDS and hand-off views (`make signoff`). The current RTL and floor plan were routed for the first time in the sixth route (run flow_b), with no router marker and no antenna violation, and a whole sign-off run was made on it (`runs/signoff_sixth.rst`). Setup misses by 2.95 ns at the slow corner on 621 endpoints, where single nets detour round the macro strips, and hold by at most 0.19 ns on a few search grid inputs. The ECO stage repairs both on its own estimate but its detailed route stops on wires that the router misreads (DRT-1010), so it is not yet part of the flow's result. Clock skew, utilisation, spare-cell reach and idle power miss their targets too. Every open item stands in `signoff/pending` with its figure. One of them is a fault of the sign-off command rather than of the design (a `tool:` row): the port nets counted on TopMetal2, where only the kit's bond pads stand (`runs/routing.rst`).
+**The design is not signed off.** The flow runs from RTL through routing, an ECO stage on the routed database, GDS and hand-off views (`make signoff`). The last whole sign-off run (`runs/signoff_sixth_eco.rst`, recorded in `runs/signoff.csv`) is on the sixth route (run flow_b) after the ECO stage of commit cf13618, and ends in SIGNOFF FAIL: setup misses by 1.32 ns at the slow corner on 292 endpoints (tracking channels' code paths), one clock net breaks the antenna rule, 1,072 Metal3 fill pieces lie off the 5 nm grid, and clock-pin slew and a few slews at SRAM inputs exceed their limits. LVS, power, IR drop, gate-level simulation, mutants and equivalence pass, and hold passes but for 0.24 ps in shift mode. The fill is now on the grid (commit 011926b), but sign-off's DRC on the new fill had not ended when this was written. Clock skew and utilisation miss their targets. Every open item stands in `signoff/pending` with its figure. One of them is a fault of the sign-off command rather than of the design (a `tool:` row): the port nets counted on TopMetal2, where only the kit's bond pads stand (`runs/routing.rst`).
 
 **RTL freeze** is declared at commit e1f565d. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
@@ -16,30 +16,30 @@ The picture is the finished database of the sixth route (run flow_b, flow of com
 |---|---|---|---|
 | logic cells (synthesised, no buffers or ties) | planned 32,000 (corrected to the measured count), ceiling 64,000 | 60,397 at `COLUMNS` = 24, 11,634 flops | synthesis at commit d1c3ea4 (run flow_b) |
 | acquisition pass length | at most 16,368 cycles | 16,368 cycles | bench run `test=workload` (`FIGURE acq_pass_cycles`) at commit 33c1815 |
-| bench | every run passes, under 40 s | 7 of 7 runs pass (13 of 13 items); the runs take 49 to 56 s, over the 40 s note | `signoff --only lock,design,bench` in the CI rehearsal at commit 5587fe1, and the sign-off run of `runs/signoff_sixth.rst` |
-| mutants | 85% of 30 over all modules and 70% of 20 in control logic | 26 of 30 and 16 of 20, passes | `signoff --only mutants` in the CI rehearsal at commit 5587fe1 |
-| coverage | 90% of lines and branches | passes (3 of 3 items) | CI rehearsal at commit 5587fe1 and `runs/signoff_sixth.rst` |
+| bench | every run passes, under 40 s | 7 of 7 runs pass (13 of 13 items); the runs took 42 s in all, over the 40 s note | sign-off `bench`, `runs/signoff_sixth_eco.rst` |
+| mutants | 85% of 30 over all modules and 70% of 20 in control logic | 26 of 30 and 16 of 20, passes | sign-off `mutants`, `runs/signoff_sixth_eco.rst` |
+| coverage | 90% of lines and branches | passes (3 of 3 items) | sign-off `coverage`, `runs/signoff_sixth_eco.rst` |
 | real-signal regression | acknowledgment from samples to `host_ack` | passes: 11.1 s of signal, 1.31e9 core cycles in 2,322 s; the wrong identifier fails as it must | `make regress`, `runs/regress.rst` |
 | core clock, placed | 8.51 ns, correlated wire estimates | WNS -0.50 ns, TNS -16.8 ns | placement of flow_b (commit d1c3ea4), `runs/global_route_layers.rst` |
 | core clock after the clock tree | 8.51 ns | WNS -0.18 ns, TNS -0.37 ns, hold +0.07 ns (estimated wires) | clock tree stage of flow_b |
 | core clock at global route | no worse than about -0.3 ns before detailed routing | WNS -1.48 ns, TNS -26.2 ns, hold -0.33 ns after repair (-5.24 ns before it, from detoured nets); no overflow | global route stage of flow_b, `runs/global_route_layers.rst` |
-| clock skew | 0.6 ns | 1.52 ns slow, 0.66 ns fast | `make check-skew` on the sixth route (flow_b) |
-| core utilisation | 53% +/- 2 | 51% placed, 55.46% routed (miss) | `make check-utilisation` on the sixth route |
-| die | square, at most 9,171,500 um2 | 2,993.76 um a side (8,962,600 um2) | floor plan check at commit 33d90fb |
+| clock skew | 0.6 ns | 1.52 ns slow, 0.66 ns fast (miss) | `make check-skew` on the ECO database of the sixth route |
+| core utilisation | 53% +/- 2 | 55.62% routed (miss); run flow_d, with the largest core that the die goal allows, is not yet finished | `make check-utilisation` on the ECO database of the sixth route |
+| die | square, at most 9,171,500 um2 | 2,993.76 um a side (8,962,600 um2) | sign-off `goals`, `runs/signoff_sixth_eco.rst` |
 | scan | four chains | four chains of 2,904 to 2,913 flops; shift simulation passes | `make check-scan-shift` on the sixth route |
 | reset, four-state | no control output unknown after reset | passes on the synthesised and the final netlist in functional, BIST and scan mode | `make check-reset-x` on the sixth route |
-| spare cells | about 2%, every cell within 150 um | 152 groups, 1.98% of standard cells; 255 logic cells beyond 150 um, farthest 252.2 um (miss) | `make check-spares` on the sixth route |
-| static IR drop, BIST mode | 2% (24 mV) | 15.8 mV VDD, 11.6 mV VSS | `make check-bist-ir` on the sixth route |
-| idle standard-cell power | at most 15% of full load | not measured on the sixth route (the idle window run stopped at the bench's finish); 19.95% on the fifth route | `make check-idle-power` |
-| core clock after routing | 8.51 ns, no violation | setup -2.95 ns slow (621 endpoints); hold -0.19 ns slow, -0.08 ns fast (extracted) | sign-off `slack`, `runs/signoff_sixth.rst` |
-| shift mode | test_clk 40 ns, no violation | hold -0.19 ns at slow, at the same search grid inputs as in func; test_clk port skew passes | sign-off `slack` and `clocks` on the sixth route |
-| routing | no router marker | none on the sixth route after 14 passes and two antenna rounds; the 28 port nets on TopMetal2 are the kit's bond pads (`tool:` row, from the fifth route) | route stage of flow_b, `runs/routing.rst` |
-| antenna | clean | clean | sign-off `antenna` on the sixth route |
-| LVS | clean | clean on the fifth route; the sixth route's run had not reached LVS when the session stopped | sign-off `lvs`, `runs/signoff_fifth.rst` |
-| DRC, density | clean | on the sixth route the density deck and three extra decks ended with no item; the main deck had not ended | sign-off `drc`, `runs/signoff_sixth.rst` |
-| static IR at full load | 1.6% | 0.84% VDD, 0.71% VSS on the fifth route; not reached on the sixth | sign-off `ir`, `runs/signoff_fifth.rst` |
-| memory BIST on the final netlist | passes | passes on the fifth route's final netlist; on the sixth, every `bist` run that had ended passed (gate-level simulation without delays) | sign-off `gatesim`, `runs/signoff_sixth.rst` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from the fifth route, not yet from the sixth; the LEF matched the GDS and the Liberty's port slack was within 0.012 ps of OpenSTA's | `make handoff handoff-check`, `doc/pinout.rst` |
+| spare cells | about 2%, every cell within 150 um | 158 groups; farthest logic cell 129.4 um from a group | `make check-spares` on the ECO database of the sixth route |
+| static IR drop, BIST mode | 2% (24 mV) | 15.8 mV VDD, 11.6 mV VSS | `make check-bist-ir` on the ECO database of the sixth route |
+| idle standard-cell power | at most 15% of full load | 11.08% (passes) | `make check-idle-power` on the ECO database of the sixth route |
+| core clock after routing | 8.51 ns, no violation | setup -1.321 ns slow (292 endpoints, 50.8 ns); hold passes at every corner in func and bist, -0.24 ps in shift at fast (extracted) | sign-off `slack`, `runs/signoff_sixth_eco.rst` (ECO stage of commit cf13618) |
+| shift mode | test_clk 40 ns, no violation | hold -0.24 ps at fast on one sample FIFO synchroniser input; setup passes; test_clk port skew passes | sign-off `slack` and `clocks`, `runs/signoff_sixth_eco.rst` |
+| routing | no router marker | none after the ECO stage's full reroute and two antenna rounds; the 28 port nets on TopMetal2 are the kit's bond pads (`tool:` row, tried again with signoff 1.6d) | ECO stage, `runs/eco_sixth.rst`, `runs/routing.rst` |
+| antenna | clean | one clock net of the SPI unit at ratio 248 against 200 on Metal2 (fail) | sign-off `antenna`, `runs/signoff_sixth_eco.rst` |
+| LVS | clean | clean | sign-off `lvs`, `runs/signoff_sixth_eco.rst` |
+| DRC, density | clean | 1,072 Metal3 fill pieces off the 5 nm grid, otherwise clean, density within limits; the fill is now rounded to the grid and its sign-off DRC is in `runs/signoff_sixth_eco.rst` | sign-off `drc` |
+| static IR at full load | 1.6% | 0.69% VDD (8.23 mV), 7.63 mV VSS; 0.86% scaled to 1.25 times full load; map in `runs/ir_drop.png` | sign-off `ir`, `runs/signoff_sixth_eco.rst` |
+| memory BIST on the final netlist | passes | sign-off's gate-level `test=bist` passes, and the directed fault bench detects every one of its seven stuck-at cases (simulation without delays) | sign-off `gatesim` and `make test-mbist-faults-gl`, `runs/signoff_sixth_eco.rst` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from the ECO database of the sixth route; the LEF matches the GDS; the Liberty's port slack agrees within 5 ps at slow, and misses by 23 ps at typical and 11 ps at fast on `spi_miso` | `make handoff handoff-check`, `doc/pinout.rst` |
 
 Figures marked as estimates rest on placement wire estimates or on the SRAMs' Liberty views, not on an extracted layout.
 
@@ -76,4 +76,4 @@ It runs `signoff run signoff/pipewort.toml --only lock,design,bench,coverage,mut
 
 rebuilds the level from a clean checkout to the GDS and the hand-off views, runs `signoff run signoff/pipewort.toml`, and then every own check with its bad input. It takes hours.
 
-Other targets: `make models` (cell models for the project's own simulations), `make lint`, `make picture` and `make congestion-map` (the layout picture and the global route's congestion map), the stages `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `finish`, `gds`, `handoff` with `handoff-check` and `pinout`, the own checks `layout-checks`, `sim-checks` and their parts, `make wire-correlation` (wire estimates against extraction on a routed layout), `make test-mbist-faults` (the directed BIST fault bench), `make proof-regs-window` (a SymbiYosys proof) and `make regress` (the real-signal regression, about 40 minutes, outside CI).
+Other targets: `make models` (cell models for the project's own simulations), `make lint`, `make picture`, `make congestion-map` and `make drop-map` (the layout picture, the global route's congestion map and the IR drop map), the stages `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `finish`, `gds`, `handoff` with `handoff-check` and `pinout`, the own checks `layout-checks`, `sim-checks` and their parts, `make wire-correlation` (wire estimates against extraction on a routed layout), `make test-mbist-faults` and `make test-mbist-faults-gl` (the directed BIST fault bench on the RTL and on the final netlist), `make proof-regs-window` (a SymbiYosys proof) and `make regress` (the real-signal regression, about 40 minutes, outside CI).
