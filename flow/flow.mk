@@ -10,11 +10,12 @@ YOSYS ?= yosys
 
 # FLOOR PLAN SETTINGS
 export CORE_UTILISATION ?= 53
-# Cell growth from the synthesised netlist: the run of this flow at a growth
-# of 1.63 grew the cells by 1.35 to placement and by 1.54 to the clock tree
-# stage, and read 48.0% at placement against 53% +/- 3. At 1.48 the core is
-# 2,237.76 um, which puts placement near 50.6% and the routed design near 54%.
-export CELL_GROWTH ?= 1.48
+# Cell growth from the synthesised netlist: the sixth route's cells grew 1.60
+# times from synthesis to its ECO stage, and at a growth of 1.48 the core of
+# 2,268 um read 55.62%. The die goal of 3,028.4 um allows a core of
+# 2,298.24 um at most (76 steps), which a growth of 1.53 gives; there run
+# flow_d read 54.05% after its ECO stage.
+export CELL_GROWTH ?= 1.53
 export CORE_MIN_SIDE ?= 2030
 export MACRO_HALO ?= 20
 export MACRO_SPACING ?= 20

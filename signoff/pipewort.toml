@@ -2,10 +2,13 @@ include = "signoff/pipewort.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+flow = "build/flow"                # another run's folder: signoff run ... -D flow=build/flow_d
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[corner]]
 name = "slow_1p08V_125C"
