@@ -10,12 +10,14 @@ YOSYS ?= yosys
 
 # FLOOR PLAN SETTINGS
 export CORE_UTILISATION ?= 53
-# Cell growth from the synthesised netlist: the sixth route's cells grew 1.60
-# times from synthesis to its ECO stage, and at a growth of 1.48 the core of
-# 2,268 um read 55.62%. The die goal of 3,028.4 um allows a core of
-# 2,298.24 um at most (76 steps), which a growth of 1.53 gives; there run
-# flow_d read 54.05% after its ECO stage.
-export CELL_GROWTH ?= 1.53
+# Cell growth from the synthesised netlist: the run of this flow at a growth
+# of 1.63 grew the cells by 1.35 to placement and by 1.54 to the clock tree
+# stage, and read 48.0% at placement against 53% +/- 3. At 1.48 the core is
+# 2,268 um, which put the sixth route at 51% placed and 55.62% routed. The next
+# step of the core grid, 2,298.24 um (CELL_GROWTH=1.53, run flow_d), reads
+# 54.05% routed but 49.5% placed, below the floor-plan check's 50%, so no
+# core size meets both checks.
+export CELL_GROWTH ?= 1.48
 export CORE_MIN_SIDE ?= 2030
 export MACRO_HALO ?= 20
 export MACRO_SPACING ?= 20
