@@ -223,3 +223,12 @@ Runs
      - 0
      - 0 router markers, 1 antenna net
      - 1,015,413
+   * - flow_d, core of 2,298.24 um (``CELL_GROWTH=1.53``), ECO stage with sign-off's capacitance scaling (``runs/flow_d.rst``)
+     - flow of 52d46c6, fill of 011926b
+     - ECO detailed route with antenna repair, GDS
+     - -0.753 (sign-off and ECO stage agree)
+     - -14.0
+     - +0.001 (sign-off, every item passes)
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 1,015,413

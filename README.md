@@ -6,7 +6,7 @@ Pipewort-RLR is the Galileo E1 return-link acknowledgment receiver of a 406 MHz 
 
 The picture is the finished database of the sixth route (run flow_b, flow of commit d573797) before its ECO stage, with the cells coloured by unit (`make picture`). The congestion map of its global route is in `runs/congestion.png` (`make congestion-map`).
 
-**The design is not signed off.** The flow runs from RTL through routing, an ECO stage on the routed database, GDS and hand-off views (`make signoff`). The last whole sign-off run (`runs/signoff_sixth_eco.rst`, recorded in `runs/signoff.csv`) is on the sixth route (run flow_b) after the ECO stage of commit cf13618, and ends in SIGNOFF FAIL: setup misses by 1.32 ns at the slow corner on 292 endpoints (tracking channels' code paths), one clock net breaks the antenna rule, 1,072 Metal3 fill pieces lie off the 5 nm grid, and clock-pin slew and a few slews at SRAM inputs exceed their limits. LVS, power, IR drop, gate-level simulation, mutants and equivalence pass, and hold passes but for 0.24 ps in shift mode. The fill is now on the grid (commit 011926b), but sign-off's DRC on the new fill had not ended when this was written. Clock skew and utilisation miss their targets. Every open item stands in `signoff/pending` with its figure. One of them is a fault of the sign-off command rather than of the design (a `tool:` row): the port nets counted on TopMetal2, where only the kit's bond pads stand (`runs/routing.rst`).
+**The design is not signed off.** The flow runs from RTL through routing, an ECO stage on the routed database, GDS and hand-off views (`make signoff`). The last whole sign-off run (`runs/signoff_sixth_eco.rst`, recorded in `runs/signoff.csv`) is on the sixth route (run flow_b) after the ECO stage of commit cf13618, and ends in SIGNOFF FAIL: setup misses by 1.32 ns at the slow corner on 292 endpoints (tracking channels' code paths), one clock net breaks the antenna rule, 1,072 Metal3 fill pieces lie off the 5 nm grid, and clock-pin slew and a few slews at SRAM inputs exceed their limits. LVS, power, IR drop, gate-level simulation, mutants and equivalence pass, and hold passes but for 0.24 ps in shift mode. The fill is now on the grid (commit 011926b), but sign-off's DRC on the new fill had not ended when this was written. Clock skew and utilisation miss their targets. Run flow_d, with the largest core that the die goal allows and the ECO stage's new capacitance scaling, reads setup -0.75 ns with hold, antenna and utilisation met on sign-off's timing groups (`runs/flow_d.rst`), but its placed utilisation fails the floor-plan check and its whole sign-off was not run. Every open item stands in `signoff/pending` with its figure. One of them is a fault of the sign-off command rather than of the design (a `tool:` row): the port nets counted on TopMetal2, where only the kit's bond pads stand (`runs/routing.rst`).
 
 **RTL freeze** is declared at commit e1f565d. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
@@ -24,7 +24,7 @@ The picture is the finished database of the sixth route (run flow_b, flow of com
 | core clock after the clock tree | 8.51 ns | WNS -0.18 ns, TNS -0.37 ns, hold +0.07 ns (estimated wires) | clock tree stage of flow_b |
 | core clock at global route | no worse than about -0.3 ns before detailed routing | WNS -1.48 ns, TNS -26.2 ns, hold -0.33 ns after repair (-5.24 ns before it, from detoured nets); no overflow | global route stage of flow_b, `runs/global_route_layers.rst` |
 | clock skew | 0.6 ns | 1.52 ns slow, 0.66 ns fast (miss) | `make check-skew` on the ECO database of the sixth route |
-| core utilisation | 53% +/- 2 | 55.62% routed (miss); run flow_d, with the largest core that the die goal allows, is not yet finished | `make check-utilisation` on the ECO database of the sixth route |
+| core utilisation | 53% +/- 2 | 55.62% routed (miss); run flow_d, with the largest core that the die goal allows, reads 54.05% routed but 49.5% placed, below the floor-plan check | `make check-utilisation` on the ECO database of the sixth route, `runs/flow_d.rst` |
 | die | square, at most 9,171,500 um2 | 2,993.76 um a side (8,962,600 um2) | sign-off `goals`, `runs/signoff_sixth_eco.rst` |
 | scan | four chains | four chains of 2,904 to 2,913 flops; shift simulation passes | `make check-scan-shift` on the sixth route |
 | reset, four-state | no control output unknown after reset | passes on the synthesised and the final netlist in functional, BIST and scan mode | `make check-reset-x` on the sixth route |
