@@ -124,7 +124,7 @@ DRC after the fill fix
 
 Every one of the 1,072 items lies on a piece of the fill's per-polygon passes, placed wherever a free polygon starts. ``flow/fill.py`` now rounds those origins to the 5 nm grid, with 0.215 um insets so that rounding keeps the 0.42 um fill spacing. A scratch KLayout run (grid, fill spacing and fill-to-metal spacing, width on Metal2 and Metal3 fill) found the same 1,072 items on this run's GDS and none on the new fill of the same stream. ``signoff run --only drc`` on the new GDS was started and is recorded below if it ended.
 
-The run had not ended when this record was written.
+``signoff run signoff/pipewort.toml --only drc -j 6 --out build/signoff/drc_fill`` on the new GDS had not ended when this record was written, since one of the extra decks was still running. Every other deck had ended. The main deck's only markers are the 825 Pad.fR ones inside the kit's pad cells, which sign-off does not count (as in the whole run), and it found no off-grid item. The front-end, well, density and five extra decks found nothing. Density is unchanged to within 0.05 points (Metal2 49.64%, Metal3 55.23%).
 
 Own checks on the same database
 ===============================

@@ -6,7 +6,7 @@ Pipewort-RLR is the Galileo E1 return-link acknowledgment receiver of a 406 MHz 
 
 The picture is the finished database of the sixth route (run flow_b, flow of commit d573797) before its ECO stage, with the cells coloured by unit (`make picture`). The congestion map of its global route is in `runs/congestion.png` (`make congestion-map`).
 
-**The design is not signed off.** The flow runs from RTL through routing, an ECO stage on the routed database, GDS and hand-off views (`make signoff`). The last whole sign-off run (`runs/signoff_sixth_eco.rst`, recorded in `runs/signoff.csv`) is on the sixth route (run flow_b) after the ECO stage of commit cf13618, and ends in SIGNOFF FAIL: setup misses by 1.32 ns at the slow corner on 292 endpoints (tracking channels' code paths), one clock net breaks the antenna rule, 1,072 Metal3 fill pieces lie off the 5 nm grid, and clock-pin slew and a few slews at SRAM inputs exceed their limits. LVS, power, IR drop, gate-level simulation, mutants and equivalence pass, and hold passes but for 0.24 ps in shift mode. The fill is now on the grid (commit 011926b), but sign-off's DRC on the new fill had not ended when this was written. Clock skew and utilisation miss their targets. Run flow_d, with the largest core that the die goal allows and the ECO stage's new capacitance scaling, reads setup -0.75 ns with hold, antenna and utilisation met on sign-off's timing groups (`runs/flow_d.rst`), but its placed utilisation fails the floor-plan check and its whole sign-off was not run. Every open item stands in `signoff/pending` with its figure. One of them is a fault of the sign-off command rather than of the design (a `tool:` row): the port nets counted on TopMetal2, where only the kit's bond pads stand (`runs/routing.rst`).
+**The design is not signed off.** The flow runs from RTL through routing, an ECO stage on the routed database, GDS and hand-off views (`make signoff`). The last whole sign-off run (`runs/signoff_sixth_eco.rst`, recorded in `runs/signoff.csv`) is on the sixth route (run flow_b) after the ECO stage of commit cf13618, and ends in SIGNOFF FAIL: setup misses by 1.32 ns at the slow corner on 292 endpoints (tracking channels' code paths), one clock net breaks the antenna rule, 1,072 Metal3 fill pieces lie off the 5 nm grid, and clock-pin slew and a few slews at SRAM inputs exceed their limits. LVS, power, IR drop, gate-level simulation, mutants and equivalence pass, and hold passes but for 0.24 ps in shift mode. The fill is now on the grid (commit 011926b). Sign-off's DRC on the new fill found no item in every deck that had ended, and one deck was still running when this was written. Clock skew and utilisation miss their targets. Run flow_d, with the largest core that the die goal allows and the ECO stage's new capacitance scaling, reads setup -0.75 ns with hold, antenna and utilisation met on sign-off's timing groups (`runs/flow_d.rst`), but its placed utilisation fails the floor-plan check and its whole sign-off was not run. Every open item stands in `signoff/pending` with its figure. One of them is a fault of the sign-off command rather than of the design (a `tool:` row): the port nets counted on TopMetal2, where only the kit's bond pads stand (`runs/routing.rst`).
 
 **RTL freeze** is declared at commit e1f565d. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
