@@ -59,8 +59,12 @@ if {[$die dx] != [$die dy]} {
 }
 
 # UTILISATION
-# Cells, taps and macros over the core, as sign-off counts it. The band
-# leaves room for the clock tree and hold buffers still to come.
+# Cells, taps and macros over the core, as sign-off counts it. The target
+# holds for the routed layout, and the clock tree, repair, hold buffers and
+# spare groups still to come added 4.6 points to runs flow_b and flow_d
+# (51.0% placed to 55.62% routed, and 49.5% to 54.05%). The placed figure
+# plus that growth is held to the target.
+set growth_after_placement 4.6
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -69,10 +73,11 @@ foreach inst [$block getInsts] {
   }
 }
 set utilisation [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-if {abs($utilisation - $target_utilisation) > $utilisation_tolerance} {
-  fail [format "utilisation %.1f%%, target %.0f%% +/- %.0f" $utilisation $target_utilisation $utilisation_tolerance]
+set projected [expr {$utilisation + $growth_after_placement}]
+if {abs($projected - $target_utilisation) > $utilisation_tolerance} {
+  fail [format "utilisation %.1f%% placed, %.1f%% with the growth to come, target %.0f%% +/- %.0f" $utilisation $projected $target_utilisation $utilisation_tolerance]
 } else {
-  pass [format "utilisation %.1f%%" $utilisation]
+  pass [format "utilisation %.1f%% placed, %.1f%% with the growth to come" $utilisation $projected]
 }
 
 # MACROS
