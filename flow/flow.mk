@@ -85,6 +85,9 @@ $(FLOW_STAMPS)/eco_settings.hash: FORCE
 	@echo "ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)" | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+$(FLOW_STAMPS)/eco_second.hash: flow/eco_second.tcl flow/spare_topup.tcl flow/libraries.tcl FORCE
+	$(content_stamp)
+
 $(FLOW_STAMPS)/%.hash: flow/%.tcl flow/libraries.tcl FORCE
 	$(content_stamp)
 
@@ -123,6 +126,11 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/groute.odb $(FLOW_STAMPS)/route.hash
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/eco_settings.hash
 	$(call run_stage,eco,$(ROUTE_THREADS))
 
+# The second round sizes what the first round's buffers drive once their
+# wires are extracted, and mends clock-pin, macro-input and fanout limits.
+$(FLOW_BUILD)/eco2.odb: $(FLOW_BUILD)/eco.odb $(FLOW_STAMPS)/eco_second.hash $(FLOW_STAMPS)/eco_settings.hash
+	$(call run_stage,eco_second,$(ROUTE_THREADS))
+
 # A stage fails on an error, and on a constraint whose object is not found.
 define run_stage
 	@mkdir -p $(FLOW_BUILD)/logs
@@ -144,7 +152,7 @@ check-floorplan-bad: $(FLOW_BUILD)/place.odb
 	grep "FAIL .* stands within" $(FLOW_BUILD)/logs/check_floorplan_bad.log
 	grep "FAIL utilisation" $(FLOW_BUILD)/logs/check_floorplan_bad.log
 
-.PHONY: synth floorplan scan pdn place cts groute route eco check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan scan pdn place cts groute route eco eco2 check-floorplan check-floorplan-bad FORCE
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 scan: $(FLOW_BUILD)/scan.odb
@@ -154,3 +162,4 @@ cts: $(FLOW_BUILD)/cts.odb
 groute: $(FLOW_BUILD)/groute.odb
 route: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/eco.odb
+eco2: $(FLOW_BUILD)/eco2.odb
