@@ -88,6 +88,9 @@ $(FLOW_STAMPS)/eco_settings.hash: FORCE
 $(FLOW_STAMPS)/eco_second.hash: flow/eco_second.tcl flow/spare_topup.tcl flow/libraries.tcl FORCE
 	$(content_stamp)
 
+$(FLOW_STAMPS)/eco_round.hash: flow/eco_round.tcl flow/spare_topup.tcl flow/libraries.tcl FORCE
+	$(content_stamp)
+
 $(FLOW_STAMPS)/%.hash: flow/%.tcl flow/libraries.tcl FORCE
 	$(content_stamp)
 
@@ -131,6 +134,12 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_STAMPS)/eco.hash $(FLOW_ST
 $(FLOW_BUILD)/eco2.odb: $(FLOW_BUILD)/eco.odb $(FLOW_STAMPS)/eco_second.hash $(FLOW_STAMPS)/eco_settings.hash
 	$(call run_stage,eco_second,$(ROUTE_THREADS))
 
+# A third round repairs what the second round's reroute left.
+$(FLOW_BUILD)/eco3.odb: export ECO_INPUT = eco2
+$(FLOW_BUILD)/eco3.odb: export ECO_OUTPUT = eco3
+$(FLOW_BUILD)/eco3.odb: $(FLOW_BUILD)/eco2.odb $(FLOW_STAMPS)/eco_round.hash $(FLOW_STAMPS)/eco_settings.hash
+	$(call run_stage,eco_round,$(ROUTE_THREADS))
+
 # A stage fails on an error, and on a constraint whose object is not found.
 define run_stage
 	@mkdir -p $(FLOW_BUILD)/logs
@@ -152,7 +161,7 @@ check-floorplan-bad: $(FLOW_BUILD)/place.odb
 	grep "FAIL .* stands within" $(FLOW_BUILD)/logs/check_floorplan_bad.log
 	grep "FAIL utilisation" $(FLOW_BUILD)/logs/check_floorplan_bad.log
 
-.PHONY: synth floorplan scan pdn place cts groute route eco eco2 check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan scan pdn place cts groute route eco eco2 eco3 check-floorplan check-floorplan-bad FORCE
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 scan: $(FLOW_BUILD)/scan.odb
@@ -163,3 +172,4 @@ groute: $(FLOW_BUILD)/groute.odb
 route: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/eco.odb
 eco2: $(FLOW_BUILD)/eco2.odb
+eco3: $(FLOW_BUILD)/eco3.odb

@@ -1,0 +1,299 @@
+set flow_corners {slow fast}
+source flow/libraries.tcl
+# Each round reads the checkpoint of the round before it.
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+open_checkpoint $eco_input
+set ::clock_tree_built 1
+read_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock Metal3-Metal5
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# EXTRACTED TIMING
+# The same scaling as sign-off and the first ECO stage: capacitance times
+# 1.12 at the slow corner and 0.88 at the fast one.
+proc extract_corner_wires {name} {
+  extract_wires $name
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $::build/$name.spef > $::build/${name}_$corner.spef
+    exec grep -q "^\\*C_UNIT $scale PF\$" $::build/${name}_$corner.spef
+    read_spef -corner $corner $::build/${name}_$corner.spef
+  }
+}
+extract_corner_wires ${eco_output}_before
+set before [open $build/reports/${eco_output}_before.txt w]
+puts $before "wns_ns [sta::format_time [sta::worst_slack_cmd max] 3]"
+puts $before "tns_ns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
+puts $before "hold_wns_ns [sta::format_time [sta::worst_slack_cmd min] 3]"
+close $before
+
+remove_fillers
+proc cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] $nets]
+}
+set before_repair {}
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] [cell_state $inst]
+}
+global_route -start_incremental
+
+# Location in microns of the cell behind a pin
+proc pin_point {pin} {
+  set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# Centre in microns of a list of pins
+proc pins_centre {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [pin_point $pin] px py
+    set x [expr {$x + $px / [llength $pins]}]
+    set y [expr {$y + $py / [llength $pins]}]
+  }
+  return [list $x $y]
+}
+
+# CLOCK PINS
+# Sign-off holds register clock pins to 150 ps at the typical corner, about
+# 0.19 ns at the slow corner on this layout. The pins over it hang on tree
+# nets that run 200 to 510 um to a few far registers. On such a net, the
+# registers beyond clock_reach of the driver are taken in groups, from the
+# farthest, and each group gets a sg13g2_buf_8 at its centre. A weaker
+# driver of such a net, a delay buffer of the tree, becomes a sg13g2_buf_16,
+# since it still drives the wire to the new buffers.
+set clock_pin_slew 0.19
+set clock_reach 60.0
+set register_clock_pins {}
+set slow_nets {}
+foreach pin [all_registers -clock_pins] {
+  dict set register_clock_pins [get_full_name $pin] 1
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $clock_pin_slew} {
+    dict set slow_nets [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set clock_buffers 0
+dict for {net_name pin} $slow_nets {
+  set net [get_nets -of_objects $pin]
+  lassign [pin_point [get_pins -of_objects $net -filter "direction == output"]] driver_x driver_y
+  set far {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    if {![dict exists $register_clock_pins [get_full_name $load]]} continue
+    lassign [pin_point $load] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $clock_reach} {
+      lappend far [list $distance $x $y $load]
+    }
+  }
+  set far [lsort -real -decreasing -index 0 $far]
+  while {[llength $far]} {
+    lassign [lindex $far 0] distance x0 y0
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry distance x y load
+      if {abs($x - $x0) + abs($y - $y0) <= $clock_reach} {
+        lappend group $load
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    lassign [pins_centre $group] x y
+    puts [format "Clock net %s: %d registers moved to a buffer at %.1f %.1f, %.0f um from the driver" \
+      $net_name [llength $group] $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $group \
+      -location [list $x $y] -buffer_name ${eco_output}_clock_$clock_buffers -net_name ${eco_output}_clock_net_$clock_buffers
+    incr clock_buffers
+  }
+  set driver [[sta::sta_to_db_pin [get_pins -of_objects $net -filter "direction == output"]] getInst]
+  if {[[$driver getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}} {
+    puts "Clock net $net_name: driver [$driver getName] from [[$driver getMaster] getName] to sg13g2_buf_16"
+    replace_cell [get_cells [$driver getName]] sg13g2_buf_16
+  }
+}
+puts "ECO clock buffers: $clock_buffers"
+
+# SETUP BY SIZING
+# Buffers of the round before got no parasitics while it placed them, and
+# some that the first stage left at sg13g2_buf_1 drove 0.24 pF of routed wire
+# (1.15 ns on the worst path of run flow_d). Now that every wire is
+# extracted, setup is repaired by sizing and pin swaps only, which add no net
+# without parasitics apart from the few clock buffers above.
+repair_timing -setup -sequence "sizeup,swap" -skip_last_gasp -setup_margin $::env(ECO_SETUP_MARGIN)
+
+# SLEW AT MACRO INPUTS
+# The SRAMs allow 0.595 ns at the slow corner, well under the 0.85 ns that
+# the flow holds other pins to. A macro input within 15% of that is driven
+# through a sg13g2_buf_4 placed just outside the macro's halo in front of the
+# pin, so that the long wire ends at a standard cell. At 10% one pin that the
+# second stage passed over read 0.5997 ns after its reroute.
+set macro_slew [expr {0.85 * 0.5952}]
+set macro_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro_box [$inst getBBox]
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    if {[get_property $pin is_clock] || ![llength [get_nets -quiet -of_objects $pin]]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $macro_slew} continue
+    set pin_box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+      set y [expr {[$macro_box yMin] / double($dbu) - $::env(MACRO_HALO) - 5.0}]
+    } else {
+      set y [expr {[$macro_box yMax] / double($dbu) + $::env(MACRO_HALO) + 5.0}]
+    }
+    puts [format "Macro pin %s: slew %.3f ns, buffer at %.1f %.1f" [get_full_name $pin] $slew $x $y]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list $x $y] -buffer_name ${eco_output}_macro_$macro_buffers -net_name ${eco_output}_macro_net_$macro_buffers
+    incr macro_buffers
+  }
+}
+puts "ECO macro input buffers: $macro_buffers"
+
+# FANOUT
+# Some repair buffers drive up to 16 loads against the limit of 8. The
+# western loads move to as few new buffers as keep the driver and every new
+# buffer within the limit, each buffer at the centre of its loads.
+set fanout_limit 8
+set fanout_buffers 0
+foreach db_net [$block getNets] {
+  if {[$db_net getSigType] ne "SIGNAL"} continue
+  set inputs 0
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    }
+  }
+  if {$inputs <= $fanout_limit || [$db_net getFirstOutput] eq "NULL"} continue
+  set net [get_nets [$db_net getName]]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set count [llength $loads]
+  set groups 1
+  while {($count - ($fanout_limit - $groups) + $groups - 1) / $groups > $fanout_limit} {
+    incr groups
+  }
+  set moved_count [expr {$count - ($fanout_limit - $groups)}]
+  set ordered [lsort -real -index 0 [lmap load $loads {list {*}[pin_point $load] $load}]]
+  set moved [lmap entry [lrange $ordered 0 [expr {$moved_count - 1}]] {lindex $entry 2}]
+  set size [expr {($moved_count + $groups - 1) / $groups}]
+  for {set first 0} {$first < $moved_count} {incr first $size} {
+    set group [lrange $moved $first [expr {$first + $size - 1}]]
+    lassign [pins_centre $group] x y
+    puts [format "Fanout of %s: %d loads, %d moved to a buffer at %.1f %.1f" [$db_net getName] $count [llength $group] $x $y]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $group \
+      -location [list $x $y] -buffer_name ${eco_output}_fanout_$fanout_buffers -net_name ${eco_output}_fanout_net_$fanout_buffers
+    incr fanout_buffers
+  }
+}
+puts "ECO fanout buffers: $fanout_buffers"
+
+# HOLD
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# SPARES
+source flow/spare_topup.tcl
+set spare_fixed [spare_topup]
+
+# LEGALISATION
+# Only new and resized cells move, as in the first ECO stage.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_repair $name] && [lindex [dict get $before_repair $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+adopt_region_cells
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+foreach inst $spare_fixed {
+  $inst setDoNotTouch 1
+}
+global_route -end_incremental
+
+# EVERY WIRE IS ROUTED AGAIN
+# Kept wires stopped the router with DRT-1010 in the first ECO stage, so the
+# router starts again from the updated guides here too.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "ECO wires removed: $rerouted"
+write_db $build/${eco_output}_placed.odb
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+set_thread_count $::env(ROUTE_THREADS)
+set route_options [list \
+  -droute_end_iter $::env(ROUTE_END_ITERATION) \
+  -or_seed 42 \
+  -verbose 1 \
+  -output_drc $build/reports/${eco_output}_drc.rpt]
+detailed_route {*}$route_options
+
+# ANTENNAS
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 2} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -ratio_margin 30
+  filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route {*}$route_options
+  incr antenna_rounds
+}
+check_antennas -report_file $build/reports/${eco_output}_antennas.txt
+global_connect
+
+# REGION GROUPS
+# A locked diode that straddles a region's edge leaves the region's group,
+# as in the first ECO stage.
+foreach inst [$block getInsts] {
+  set group [$inst getGroup]
+  if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || $group eq "NULL"} continue
+  set box [$inst getBBox]
+  set inside 0
+  foreach boundary [[$group getRegion] getBoundaries] {
+    if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax]
+        && [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    $group removeInst $inst
+    puts "Diode [$inst getName] left group [$group getName]"
+  }
+}
+write_db $build/$eco_output.odb
+
+# REPORTS
+extract_corner_wires $eco_output
+set timing [open $build/reports/${eco_output}_timing.txt w]
+puts $timing "wns_ns [sta::format_time [sta::worst_slack_cmd max] 3]"
+puts $timing "tns_ns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
+puts $timing "hold_wns_ns [sta::format_time [sta::worst_slack_cmd min] 3]"
+puts $timing "hold_tns_ns [sta::format_time [sta::total_negative_slack_cmd min] 3]"
+close $timing
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/reports/${eco_output}_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build/reports/${eco_output}_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${eco_output}_electrical.txt
