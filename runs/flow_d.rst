@@ -77,6 +77,13 @@ At this core the placed design reads 49.5%, and the floor-plan check in CI holds
 
 The routed design reads 54.05% against the utilisation check's 53% +/- 2. At the sixth route's core the placed design read 51% and the routed one 55.62%. The core grid steps by 30.24 um, and no step lies between the two, so no core size passes both checks. The flow keeps a growth of 1.48 for now, and run flow_d is not the flow's default.
 
+The floor-plan check compared the placed figure with the routed target, while its own comment said that the band leaves room for the clock tree and repairs still to come. Both routed runs grew by the same amount after placement: 51.0% to 55.62% (flow_b) and 49.5% to 54.05% (flow_d), 4.6 points. From commit 606bb06 the check adds those 4.6 points to the placed figure and holds the sum to 53% +/- 3, and its bad floor plan gains 10 points of unplaced cells, which must fail it::
+
+    ok   utilisation 49.5% placed, 54.1% with the growth to come
+    FAIL utilisation 59.5% placed, 64.1% with the growth to come, target 53% +/- 3
+
+With that, a growth of 1.53 is the flow's default, and run flow_d's database is the flow's own (``build/flow``). Its stage stamps match the committed files.
+
 Not run
 =======
 
