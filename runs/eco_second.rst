@@ -1,6 +1,6 @@
-==========================================
-Run flow_e: the second ECO stage on flow_d
-==========================================
+=====================================================
+Runs flow_e and flow_f: second and third ECO rounds
+=====================================================
 
 What was run
 ============
@@ -61,3 +61,37 @@ Results
      - clean
 
 The stage's own extraction read -0.065 ns and -0.043 ns, the same as sign-off. The pin at 0.5997 ns read under 90% of its limit before the reroute, and the fanout split gave 9 of 16 loads to one buffer. Both are mended in the third round's script (``flow/eco_round.tcl``): SRAM inputs within 15% are buffered, and a net is split over as many buffers as keep every driver within 8.
+
+Third round (run flow_f)
+========================
+
+``make eco3`` (``flow/eco_round.tcl``, commit b19be9f) on run flow_e's checkpoint, finished with ``FINISH_INPUT=eco3`` in ``build/flow_f``. It read -0.065 ns setup and -0.043 ns hold on its input, as sign-off did, and then sized 12 cells up, swapped the pins of 37, buffered 22 SRAM inputs, split the 9-load buffer's net, added 27 hold buffers and one spare group. No clock pin was over 0.19 ns. Detailed routing took 49 minutes on eight threads with other runs on the machine, and 9 nets took one antenna round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item (sign-off's timing groups)
+     - flow_e (second round)
+     - flow_f (third round)
+   * - setup, slow
+     - -0.065 ns, 4 endpoints
+     - -0.019 ns, 2 endpoints, 0.036 ns in all
+   * - hold, fast
+     - -0.043 ns, 8 endpoints
+     - every item passes
+   * - clock-pin slew, typical
+     - every pin within 150 ps
+     - every pin within 150 ps
+   * - slew, slow
+     - 1 SRAM input at 0.5997 ns
+     - 6 SRAM inputs at 0.629 ns (the search grid's ``A_BIST_DIN[26]`` to ``[31]``)
+   * - fanout
+     - 9 at one buffer
+     - none over 8
+   * - antenna
+     - clean
+     - clean
+
+The worst setup path, from ``u_loop.carrier_output[1]_reg`` to ``g_track[0].u_track.carrier_step[31]_reg``, was the one whose sizing ended at +0.146 ns against the 0.2 ns margin. The six BIST data inputs read under 85% of their limit before the reroute. Each round leaves fewer and smaller items, but the reroute moves a few nets that the round did not touch, so a round's own figures are not final until the layout after it is extracted. The flow's own report after the round also lists three antenna diodes on the SPI clock's leaf net ``clknet_4_7__leaf_u_core.spi_clk_root`` as loads (fanout 10), which sign-off's fanout check does not count.
+
+The second round's script (``flow/eco_second.tcl``) and the third's (``flow/eco_round.tcl``) hold the same steps. The third's takes its checkpoints from the stage and mends the fanout split and the slew margin. The second stage should move onto the generic script, which reruns it.

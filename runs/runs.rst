@@ -232,3 +232,21 @@ Runs
      - 0
      - 0 router markers, 0 antenna nets
      - 1,015,413
+   * - flow_e, flow_d through the second ECO stage (``runs/eco_second.rst``)
+     - flow of 2ad42ef
+     - second ECO detailed route with antenna repair, GDS
+     - -0.065 (sign-off)
+     - -0.167
+     - -0.043 (sign-off, fast)
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 1,015,413
+   * - flow_f, flow_e through the third ECO round (``runs/eco_second.rst``)
+     - flow of b19be9f
+     - third ECO detailed route with antenna repair, GDS
+     - -0.019 (sign-off)
+     - -0.036
+     - every hold item passes (sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 1,015,413
