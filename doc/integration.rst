@@ -59,7 +59,7 @@ Hand-off check
 * LEF against GDS. The die box and every label of the GDS top cell are read with KLayout. The LEF outline must equal the die box to the database unit, every label must lie on a LEF shape of its pin on the label's layer (from the stream map), and every square shape of a pin (its bond pad) must carry a label of that pin at its centre.
 * Liberty against the layout. Each corner's view is timed as a black box in a wrapper with the port constraints of its func SDC, and each port's worst setup slack (and hold slack at inputs) is compared with OpenSTA's on the flat layout with the same SPEF and SDC, both without derates. The operating point of the view must also match its corner's cell library. The tolerance is 5 ps, a tenth of the specification's 50 ps hold uncertainty, which is the smallest figure that a port budget is set with. A difference within it changes no budget, while the files are rounded to 0.01 ps.
 
-Results on the ECO database of the sixth route (``build/flow``, ECO stage of commit cf13618):
+Results on run flow_f (run flow_d's route after three ECO rounds, commit b19be9f):
 
 .. list-table::
    :header-rows: 1
@@ -69,9 +69,9 @@ Results on the ECO database of the sixth route (``build/flow``, ECO stage of com
    * - ``make handoff``
      - every view written
    * - ``make handoff-check``, LEF
-     - die 2,993.76 um square, 58 labels on 32 pins and 56 bond pads, no miss
+     - die 3,024 um square, 58 labels on 32 pins and 56 bond pads, no miss
    * - ``make handoff-check``, Liberty
-     - 15 slacks a corner compared; largest difference 0.014 ps at slow; at typical and fast ``spi_miso`` setup differs by 23 ps and 11 ps (the view is the more optimistic), over the 5 ps tolerance, and every other port agrees within it. The cause is not found.
+     - 15 slacks a corner compared; largest difference 0.014 ps at slow; at typical and fast ``spi_miso`` setup differs by 46 ps and 26 ps (the view is the more optimistic), over the 5 ps tolerance, and every other port agrees within it. On the flat layout the worst ``spi_miso`` path at typical runs from ``miso_oe_reg`` through the tri-state pad's enable pin, and the view written by ``write_timing_model`` holds only the data arc through ``c2p``, so the view lacks the enable arc.
    * - ``make handoff-check-bad``, LEF with the ``spi_miso`` bond pad moved 10 um
      - fails: the moved pad has no label at its centre
    * - ``make handoff-check-bad``, fast view checked as the slow one
@@ -155,7 +155,7 @@ Scan shift:
 #. Hold ``rst_n`` high, because scan mode bypasses the reset synchronisers. Keep every functional input static.
 #. Set ``test_mode`` to 01 and ``test_scan_en`` high, then run ``test_clk`` at 40 ns.
 #. Drive ``test_scan_in[3:0]`` at most 12 ns after each rising edge, and strobe ``test_scan_out[3:0]`` in the last 12 ns before the next one.
-#. Chain n shows at ``test_scan_out[n]`` the bit shifted in as many cycles earlier as it is long: 2,910, 2,907, 2,913 and 2,904 flops for chains 0 to 3, with two lockup latches (sixth route).
+#. Chain n shows at ``test_scan_out[n]`` the bit shifted in as many cycles earlier as it is long: 2,911, 2,906, 2,912 and 2,905 cycles for chains 0 to 3 (run flow_f).
 
 Memory BIST:
 
@@ -246,19 +246,19 @@ Supplies and IR drop
      - 2
      - 2
 
-VDD and VSS (1.2 V) feed the core grid and the macros, and IOVDD and IOVSS (3.3 V) the pad ring. The specification shares the 2% static drop between the levels, since their drops add, and gives this flat level the whole of it: 2% at 1.25 times full-load power, which is 1.6% (19.2 mV) at full load. On the ECO database of the sixth route sign-off measured 8.23 mV (0.69%) on VDD and 7.63 mV on VSS at full load, which scales to 0.86% at 1.25 times full load, and our BIST-mode check 15.8 mV on VDD and 11.6 mV on VSS.
+VDD and VSS (1.2 V) feed the core grid and the macros, and IOVDD and IOVSS (3.3 V) the pad ring. The specification shares the 2% static drop between the levels, since their drops add, and gives this flat level the whole of it: 2% at 1.25 times full-load power, which is 1.6% (19.2 mV) at full load. On run flow_f sign-off measured 8.84 mV (0.74%) on VDD and 9.23 mV (0.77%) on VSS at full load, which scales to 0.96% at 1.25 times full load, and our BIST-mode check 18.37 mV on VDD and 13.24 mV on VSS.
 
 Spare cells
 ===========
 
-158 spare groups (2.05% of the standard cells) stand on the database of the sixth route's ECO stage, and the farthest logic cell is 129.4 um from the centre of one, against 150 um. 152 groups were placed on a grid of about 184 um at placement, and the ECO stage added six where repair and legalisation had left logic cells beyond 130 um of every group. A group holds an inverter, a buffer, a NAND2, a NOR2, an A21OI, an O21AI, a MUX2, a scan flop with reset and four tie cells. Its cells are named ``spare_G_K_CELL`` (group G, place K), every input is tied low through the group's ``spare_G_low_N`` nets, the flop's reset is tied high (``spare_G_high``) and its clock low, and every output is open.
+167 spare groups (2.17% of the standard cells) stand on run flow_f, and the farthest logic cell is 129.8 um from the centre of one, against 150 um. Most groups were placed on a grid of about 184 um at placement, and the ECO rounds added eight where repair and legalisation had left logic cells beyond 130 um of every group. A group holds an inverter, a buffer, a NAND2, a NOR2, an A21OI, an O21AI, a MUX2, a scan flop with reset and four tie cells. Its cells are named ``spare_G_K_CELL`` (group G, place K), every input is tied low through the group's ``spare_G_low_N`` nets, the flop's reset is tied high (``spare_G_high``) and its clock low, and every output is open.
 
 A metal-only fix picks a group within 150 um of the logic it changes, cuts the chosen cells' inputs from the tie nets and wires them and the outputs into the design on the metal and via layers alone, so that every base layer stays as it is. A flop taken into use needs its clock from a nearby leaf buffer of its domain's tree, and the fix is timed again with extracted wires. The combinational spare cells and ties are dont_touch in the database, so the fix's script releases the cells that it uses.
 
 Known limitations
 =================
 
-The design is not signed off. These items of the pending list are open on the ECO database of the sixth route (``runs/signoff_sixth_eco.rst``):
+The design is not signed off. These items of the pending list are open on run flow_f (``runs/signoff_flow_f.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -266,24 +266,16 @@ The design is not signed off. These items of the pending list are open on the EC
    * - item
      - state
    * - ``pipewort:slack``
-     - setup -1.32 ns at the slow corner in func and bist on 292 endpoints, the tracking channels' code paths; hold -0.24 ps in shift at fast on one synchroniser input
-   * - ``pipewort:clocks``
-     - clock-pin slew 731 ps at typical against 150 ps on 9 pins
+     - setup -0.019 ns at the slow corner in func and bist on 2 endpoints, from the loop unit's carrier output to a tracking channel's carrier step
    * - ``pipewort:electrical``
-     - slew at 17 pins at slow, SRAM inputs among them; ``spi_miso``'s pad at 10.25 pF against its tables' 10 pF
-   * - ``pipewort:antenna``
-     - one clock net of the SPI unit at ratio 248 against 200
+     - slew 0.629 ns against 0.595 ns at six BIST data inputs of the search grid's first SRAM; ``spi_miso``'s pad at 10.25 pF against its tables' 10 pF
    * - ``pipewort:routing``
      - 28 port nets counted on TopMetal2, where only the kit's bond pads stand (a fault of the sign-off command)
-   * - ``pipewort:drc``
-     - 1,072 Metal3 fill pieces off the 5 nm grid; the fill is now rounded to the grid
    * - ``clock_skew_ns``
-     - 1.52 ns at slow and 0.66 ns at fast against 0.6 ns
-   * - ``utilisation_pct``
-     - 55.62% against 53% +/- 2
+     - 1.491 ns at slow and 0.649 ns at fast against 0.6 ns
    * - ``handoff_liberty_ps``
-     - ``spi_miso`` setup in the typical and fast views, 23 and 11 ps from the flat layout
+     - ``spi_miso`` setup in the typical and fast views, 46 and 26 ps from the flat layout, since the view lacks the pad's enable arc
 
 * Memory BIST passes in simulation of the final netlist: sign-off's gate-level run of the bench's ``test=bist``, and ``make test-mbist-faults-gl``, which forces stuck-at bits on the macros' read data. Neither has the layout's delays.
 * Only scan shift is constrained. No mode times a capture cycle (``test_scan_en`` low in scan mode).
-* The hand-off views come from the ECO database of the sixth route and carry its timing misses.
+* The hand-off views come from run flow_f and carry its timing misses.

@@ -1,7 +1,7 @@
 # MEMORY BIST FAULTS ON THE NETLIST
 # The bench forces stuck-at bits on the macros' read data nets of the netlist
 # that sim_checks.mk simulates, and is built the same way.
-MBIST_GL_WORK = build/tests/mbist_fault_gl
+MBIST_GL_WORK = $(SIM_CHECKS)/mbist_fault_gl
 
 .PHONY: test-mbist-faults-gl
 

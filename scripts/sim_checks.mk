@@ -1,12 +1,12 @@
 # GATE-LEVEL SIMULATION CHECKS
 # Each -bad target feeds a faulty copy of the good input, and its check must fail.
 
-SIM_NETLIST ?= build/flow/final.v
-SIM_SYNTH_NETLIST ?= build/flow/synth.v
-SCAN_REPORT ?= build/flow/reports/scan_chains.txt
-POWER_DB ?= build/flow/final.odb
+SIM_NETLIST ?= $(FLOW_BUILD)/final.v
+SIM_SYNTH_NETLIST ?= $(FLOW_BUILD)/synth.v
+SCAN_REPORT ?= $(FLOW_BUILD)/reports/scan_chains.txt
+POWER_DB ?= $(FLOW_BUILD)/final.odb
 POWER_CORNER ?= typ
-SIM_CHECKS ?= build/simchecks
+SIM_CHECKS ?= $(FLOW_BUILD)/simchecks
 
 SIM_NAME = $(basename $(notdir $(SIM_NETLIST)))
 SIM_WORK = $(SIM_CHECKS)/$(SIM_NAME)
