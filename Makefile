@@ -29,7 +29,7 @@ lint: models
 	verilator --lint-only -Wall -Wno-fatal --timing --timescale 1ns/1ps -f sim/kit_models.f $(RTL) --top-module $(TOP)
 
 # CONTINUOUS INTEGRATION
-ci: ci-signoff place early check-floorplan check-floorplan-bad
+ci: ci-signoff place early check-floorplan check-floorplan-bad check-pad-load check-pad-load-bad
 
 ci-signoff: models
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci

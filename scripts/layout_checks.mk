@@ -32,6 +32,12 @@ check-skew:
 check-bist-ir:
 	$(call layout_check,bist_ir)
 
+# The pad load check reads the constraints, the chip top and the IO Liberty,
+# not the database.
+check-pad-load:
+	@mkdir -p $(LAYOUT_CHECKS)
+	set -o pipefail; python3 scripts/check_pad_load.py 2>&1 | tee $(LAYOUT_CHECKS)/check_pad_load.log
+
 # BAD INPUTS
 # Spares: the groups in the west half of the core are deleted.
 check-spares-bad:
@@ -70,7 +76,15 @@ check-bist-ir-bad:
 	grep "VDD feed points 1," $(LAYOUT_CHECKS)/bist_ir_bad.log
 	grep "FAIL VDD drop" $(LAYOUT_CHECKS)/bist_ir_bad.log
 
+# Pad load: spi_miso carries 12 pF, over the 10 pF tables of its tri-state pad.
+check-pad-load-bad:
+	@mkdir -p $(LAYOUT_CHECKS)
+	! python3 scripts/check_pad_load.py --sdc tests/cases/pad_load_bad.sdc \
+	  > $(LAYOUT_CHECKS)/check_pad_load_bad.log 2>&1
+	grep -E "^spi_miso .* FAIL$$" $(LAYOUT_CHECKS)/check_pad_load_bad.log
+	grep "^PAD LOAD CHECK FAIL$$" $(LAYOUT_CHECKS)/check_pad_load_bad.log
+
 .PHONY: layout-checks layout-checks-bad check-spares check-utilisation check-skew check-bist-ir \
-  check-spares-bad check-utilisation-bad check-skew-bad check-bist-ir-bad
-layout-checks: check-spares check-utilisation check-skew check-bist-ir
-layout-checks-bad: check-spares-bad check-utilisation-bad check-skew-bad check-bist-ir-bad
+  check-spares-bad check-utilisation-bad check-skew-bad check-bist-ir-bad check-pad-load check-pad-load-bad
+layout-checks: check-spares check-utilisation check-skew check-bist-ir check-pad-load
+layout-checks-bad: check-spares-bad check-utilisation-bad check-skew-bad check-bist-ir-bad check-pad-load-bad
