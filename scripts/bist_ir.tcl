@@ -73,8 +73,8 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  source scripts/extracted_wires.tcl
+  read_extracted_wires typ $reports/bist_ir_typ.spef
 } else {
   set rc_file [open $platform/setRC.tcl]
   foreach line [split [read $rc_file] "\n"] {

@@ -64,8 +64,8 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  source scripts/extracted_wires.tcl
+  read_extracted_wires $corner [file rootname $database]_skew_$corner.spef
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement
