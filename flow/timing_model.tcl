@@ -229,3 +229,90 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $model
+
+# THREE-STATE OUTPUT
+# write_timing_model carries the worst arrival at spi_miso without board load
+# along the load axis with the pad's data arc only. The enable arc gains delay
+# faster with load, so from a few pF the path from miso_oe_reg through c2p_en
+# is later, and the view missed it. Each spi_miso delay entry of a clock's arc
+# is raised to the flat layout's worst arrival at its load, and never lowered.
+# This runs last, because it moves the port's load.
+set view_file $handoff/pipewort_chip_$corner.lib
+set liberty [open $view_file]
+set lines [split [read $liberty] \n]
+close $liberty
+
+set port [get_ports spi_miso]
+set templates {}
+set pin {}
+set tables 0
+for {set i 0} {$i < [llength $lines]} {incr i} {
+  set line [lindex $lines $i]
+  if {[regexp {lu_table_template\((\w+)\)} $line -> template]} {
+    dict set templates $template [string trim [lindex $lines $i+1]]
+  }
+  regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin
+  if {$pin ne "spi_miso"} continue
+  regexp {^\s*capacitance : ([0-9.]+);} $line -> pin_capacitance
+  if {[regexp {^\s*timing\(\)} $line]} {
+    set related {}
+    set timing_type {}
+  }
+  regexp {related_pin : "([^"]+)"} $line -> related
+  regexp {timing_type : (\w+);} $line -> timing_type
+  if {![regexp {^\s*cell_(rise|fall)\((\w+)\)} $line -> output_edge template]} continue
+
+  # Clock edge of the arc
+  set clock {}
+  foreach candidate [all_clocks] {
+    if {$related in [lmap source [get_property $candidate sources] { get_full_name $source }]} {
+      set clock $candidate
+    }
+  }
+  if {$clock eq {}} continue
+  if {$timing_type ni {rising_edge falling_edge}} {
+    error "spi_miso $timing_type arc from clock pin $related is not from a clock edge"
+  }
+  set launch [expr {$timing_type eq "rising_edge" ? "rise" : "fall"}]
+  set edge_time [sta::time_sta_ui [lindex [$clock waveform] [expr {$launch eq "rise" ? 0 : 1}]]]
+
+  # Table on the load axis alone
+  set index_line [string trim [lindex $lines $i+1]]
+  set values_line [lindex $lines $i+2]
+  if {[dict get $templates $template] ne "variable_1 : total_output_net_capacitance;"
+      || ![regexp {^index_1\("([^"]+)"\);$} $index_line -> loads]
+      || ![regexp {^(\s*values\(")([^"]+)("\);)$} $values_line -> head values tail]} {
+    error "spi_miso cell_$output_edge table in $view_file is not on the load axis alone"
+  }
+  set loads [split [string map {" " ""} $loads] ,]
+  set values [split $values ,]
+
+  # Flat arrival at each load
+  # An index is the pad's whole load, which holds the port's own wire
+  # capacitance, the pin capacitance of the view.
+  set raised {}
+  foreach load $loads value $values {
+    set_load [expr {$load - $pin_capacitance}] $port
+    set ends [find_timing_paths -${launch}_from $clock -${output_edge}_to $port -path_delay max \
+      -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      error "no $output_edge path from $related to spi_miso at $load pF"
+    }
+    set arrival [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
+    set flat [format %.5f [expr {$arrival - $edge_time}]]
+    if {$flat > $value} {
+      puts "spi_miso cell_$output_edge at $load pF: $value raised to $flat"
+      set value $flat
+    }
+    lappend raised $value
+  }
+  lset lines $i+2 "$head[join $raised ,]$tail"
+  incr tables
+}
+if {!$tables} {
+  error "$view_file holds no spi_miso delay table from a clock"
+}
+
+set liberty [open $view_file w]
+puts -nonewline $liberty [join $lines \n]
+close $liberty
