@@ -16,8 +16,23 @@ foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist 
 
 read_db $::env(POWER_DB)
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# PARASITICS
+# Routed wires are extracted, and wires before routing are estimated.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  source scripts/extracted_wires.tcl
+  read_extracted_wires $corner $work/idle_power_$corner.spef
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Clocks stay ideal before the tree is built, because an unbuffered clock net
 # would give slews far beyond the Liberty tables.
