@@ -3,6 +3,21 @@ source flow/libraries.tcl
 # Each round reads the checkpoint of the round before it.
 set eco_input $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
+# Settings of one round, with the third round's values as defaults:
+# ECO_MACRO_MARGIN, the share of an SRAM input's slew limit that starts a
+# buffer; ECO_MACRO_GROUP 1, one buffer for every input of a macro on the same
+# net; ECO_ROUND_SETUP_MARGIN, the sizing margin; ECO_SKEW_SPAN, the clock
+# spread that the round aims at.
+proc round_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set macro_margin [round_setting ECO_MACRO_MARGIN 0.15]
+set macro_group [round_setting ECO_MACRO_GROUP 0]
+set setup_margin [round_setting ECO_ROUND_SETUP_MARGIN $::env(ECO_SETUP_MARGIN)]
+puts "ECO round $eco_output from $eco_input: macro margin $macro_margin, grouped $macro_group, setup margin $setup_margin"
 open_checkpoint $eco_input
 set ::clock_tree_built 1
 read_constraints
@@ -61,6 +76,224 @@ proc pins_centre {pins} {
     set y [expr {$y + $py / [llength $pins]}]
   }
   return [list $x $y]
+}
+
+# CLOCK SKEW
+# With ECO_SKEW_SPAN set, the round narrows the core clock's spread at the
+# slow corner. A tree net whose wire delays a load by more than 0.1 ns took a
+# detour on Metal3 to Metal5 (on run flow_f one net of the acquisition branch
+# carried 0.65 pF over a 540 um span, 0.85 ns): its loads are joined again
+# and TopMetal1 is opened to the clock, which on run flow_i left the nets'
+# guides, and so their detours, as they were. A subtree that arrives earlier than the
+# latest register behind no such net, less the span, is slowed at its root:
+# the buffers of its single-load chain become weaker or delay cells. A swap
+# keeps every net, so the extracted wires still time the tree.
+set skew_span [round_setting ECO_SKEW_SPAN ""]
+set detour_nets {}
+if {$skew_span ne ""} {
+  set core_clock [get_clocks core_clk]
+  set sinks [all_registers -clock core_clk -edge_triggered -clock_pins]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {$core_clock in [get_property $pin clocks]} {
+        lappend sinks $pin
+      }
+    }
+  }
+
+  # Tree above each sink
+  set parent {}
+  set subtree {}
+  set node_pin {}
+  set node_wire {}
+  set node_net {}
+  set arrivals {}
+  set sink_pin {}
+  foreach sink $sinks {
+    set sink_name [get_full_name $sink]
+    dict set sink_pin $sink_name $sink
+    dict set arrivals $sink_name [get_property $sink arrival_max_rise]
+    set pin $sink
+    set below $sink_name
+    set chain {}
+    while {1} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} break
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} break
+      set driver_name [get_full_name $driver]
+      dict set parent $below $driver_name
+      dict set node_wire $below [expr {[get_property $pin arrival_max_rise] - [get_property $driver arrival_max_rise]}]
+      dict set node_net $below $net
+      lappend chain $driver_name
+      if {[dict exists $node_pin $driver_name]} break
+      dict set node_pin $driver_name $driver
+      set below $driver_name
+      set pin ""
+      foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+        if {$core_clock in [get_property $input clocks]} {
+          set pin $input
+          break
+        }
+      }
+      if {$pin eq ""} break
+    }
+    foreach node [lrange $chain 0 end-1] {
+      dict lappend subtree $node $sink_name
+    }
+    set node [lindex $chain end]
+    while {$node ne ""} {
+      dict lappend subtree $node $sink_name
+      set node [expr {[dict exists $parent $node] ? [dict get $parent $node] : ""}]
+    }
+  }
+
+  # Detours: a net that reaches only part of the tree and delays a load by
+  # more than 0.1 ns in its wire. The feed from the pad reaches every sink.
+  set sink_count [llength $sinks]
+  set detour_below {}
+  dict for {below wire} $node_wire {
+    set above [dict get $parent $below]
+    if {$wire > 0.1 && [llength [dict get $subtree $above]] < $sink_count} {
+      set net [dict get $node_net $below]
+      dict set detour_nets [get_full_name $net] [sta::sta_to_db_net $net]
+      dict set detour_below $below 1
+    }
+  }
+  proc behind_detour {name} {
+    while {[dict exists $::parent $name]} {
+      if {[dict exists $::detour_below $name]} {
+        return 1
+      }
+      set name [dict get $::parent $name]
+    }
+    return 0
+  }
+  set clean {}
+  set latest 0.0
+  foreach sink $sinks {
+    set sink_name [get_full_name $sink]
+    if {![behind_detour $sink_name]} {
+      dict set clean $sink_name 1
+      set latest [expr {max($latest, [dict get $arrivals $sink_name])}]
+    }
+  }
+  set earliest_allowed [expr {$latest - $skew_span}]
+  puts [format "Clock skew: %d sinks, %d behind %d detour nets; latest of the others %.3f ns, window from %.3f ns" \
+    [llength $sinks] [expr {[llength $sinks] - [dict size $clean]}] [dict size $detour_nets] $latest $earliest_allowed]
+
+  # Subtree roots to delay, from the top
+  set children {}
+  dict for {node above} $parent {
+    dict lappend children $above $node
+  }
+  set roots {}
+  dict for {node members} $subtree {
+    if {![dict exists $parent $node]} {
+      lappend roots $node
+    }
+  }
+  set delayed {}
+  proc visit {node} {
+    if {![dict exists $::subtree $node]} return
+    set members [dict get $::subtree $node]
+    set times {}
+    foreach member $members {
+      if {![dict exists $::clean $member]} {
+        set times {}
+        break
+      }
+      lappend times [dict get $::arrivals $member]
+    }
+    if {[llength $times]} {
+      set first [tcl::mathfunc::min {*}$times]
+      set last [tcl::mathfunc::max {*}$times]
+      set shift [expr {$::earliest_allowed + 0.03 - $first}]
+      if {$first >= $::earliest_allowed} {
+        return
+      }
+      if {$last + $shift <= $::latest} {
+        lappend ::delayed [list $node $shift $members]
+        return
+      }
+    }
+    if {[dict exists $::children $node]} {
+      foreach child [dict get $::children $node] {
+        visit $child
+      }
+    }
+  }
+  foreach root $roots {
+    visit $root
+  }
+
+  # Slower masters along each chain
+  proc spread {pins} {
+    set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+  set slower {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set swapped 0
+  foreach entry $delayed {
+    lassign $entry node shift members
+    set member_pins [lmap member $members {dict get $sink_pin $member}]
+    set before [lindex [spread $member_pins] 0]
+    set chain {}
+    set driver [dict get $node_pin $node]
+    for {set depth 0} {$depth < 6} {incr depth} {
+      set cell [get_cells -of_objects $driver]
+      set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+      set tree_loads 1
+      foreach load $loads {
+        if {![regexp {^sg13g2_(buf|dlygate|slgcp)} [get_property [get_cells -of_objects $load] ref_name]]} {
+          set tree_loads 0
+        }
+      }
+      if {$tree_loads && [regexp {^sg13g2_(buf|dlygate)} [get_property $cell ref_name]]} {
+        lappend chain $cell
+      }
+      if {[llength $loads] != 1} break
+      set next [get_cells -of_objects [lindex $loads 0]]
+      if {![regexp {^sg13g2_(buf|dlygate)} [get_property $next ref_name]]} break
+      set driver [get_pins -of_objects $next -filter "direction == output"]
+    }
+    set reached 0
+    foreach cell $chain {
+      set kept [get_property $cell ref_name]
+      set position [lsearch $slower $kept]
+      foreach master [lrange $slower [expr {$position + 1}] end] {
+        replace_cell $cell $master
+        lassign [spread $member_pins] first last
+        if {$last > $latest} {
+          replace_cell $cell $kept
+          break
+        }
+        set kept $master
+        incr swapped
+        if {$first >= $earliest_allowed} {
+          set reached 1
+          break
+        }
+      }
+      if {$reached} break
+    }
+    lassign [spread $member_pins] first last
+    puts [format "Clock subtree %s: %d sinks from %.3f to %.3f-%.3f ns, %d chain cells%s" $node [llength $members] \
+      $before $first $last [llength $chain] [expr {$reached ? "" : ", short of the window"}]]
+  }
+
+  # Each load of a detour net is joined again, which marks the net for the
+  # incremental global route.
+  dict for {net_name db_net} $detour_nets {
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $db_net
+      }
+    }
+  }
+  puts "ECO skew swaps: $swapped, detour nets routed again: [dict size $detour_nets]"
 }
 
 # CLOCK PINS
@@ -130,15 +363,20 @@ puts "ECO clock buffers: $clock_buffers"
 # (1.15 ns on the worst path of run flow_d). Now that every wire is
 # extracted, setup is repaired by sizing and pin swaps only, which add no net
 # without parasitics apart from the few clock buffers above.
-repair_timing -setup -sequence "sizeup,swap" -skip_last_gasp -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -setup -sequence "sizeup,swap" -skip_last_gasp -setup_margin $setup_margin
 
 # SLEW AT MACRO INPUTS
 # The SRAMs allow 0.595 ns at the slow corner, well under the 0.85 ns that
-# the flow holds other pins to. A macro input within 15% of that is driven
-# through a sg13g2_buf_4 placed just outside the macro's halo in front of the
-# pin, so that the long wire ends at a standard cell. At 10% one pin that the
-# second stage passed over read 0.5997 ns after its reroute.
-set macro_slew [expr {0.85 * 0.5952}]
+# the flow holds other pins to. A macro input within ECO_MACRO_MARGIN of that
+# is driven through a sg13g2_buf_4 placed just outside the macro's halo in
+# front of the pin, so that the long wire ends at a standard cell. At 10% one
+# pin that the second stage passed over read 0.5997 ns after its reroute.
+# On run flow_f a buffer for one pin (A_BIST_DIN[32] of the search grid's
+# first SRAM) hung a further 135 um of wire on the sg13g2_buf_1 that drives
+# six more inputs of that macro, which rose from under 0.506 ns to 0.629 ns.
+# With ECO_MACRO_GROUP at 1, every input of the macro on such a net moves to
+# one buffer (a sg13g2_buf_8 for more than four), in front of their centre.
+set macro_slew [expr {(1.0 - $macro_margin) * 0.5952}]
 set macro_buffers 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -147,15 +385,32 @@ foreach inst [$block getInsts] {
     if {[get_property $pin is_clock] || ![llength [get_nets -quiet -of_objects $pin]]} continue
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $macro_slew} continue
+    set net [get_nets -of_objects $pin]
+    set members [list $pin]
+    if {$macro_group} {
+      set members {}
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        if {[[sta::sta_to_db_pin $load] getInst] eq $inst} {
+          lappend members $load
+        }
+      }
+    }
+    set x 0.0
+    foreach member $members {
+      set box [[sta::sta_to_db_pin $member] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $members]}]
+    }
     set pin_box [[sta::sta_to_db_pin $pin] getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
     if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
       set y [expr {[$macro_box yMin] / double($dbu) - $::env(MACRO_HALO) - 5.0}]
     } else {
       set y [expr {[$macro_box yMax] / double($dbu) + $::env(MACRO_HALO) + 5.0}]
     }
-    puts [format "Macro pin %s: slew %.3f ns, buffer at %.1f %.1f" [get_full_name $pin] $slew $x $y]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+    set cell [expr {[llength $members] > 4 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    foreach member $members {
+      puts [format "Macro pin %s: slew %.3f ns, %s at %.1f %.1f" [get_full_name $member] [get_property $member slew_max] $cell $x $y]
+    }
+    insert_buffer -buffer_cell $cell -net $net -load_pins $members \
       -location [list $x $y] -buffer_name ${eco_output}_macro_$macro_buffers -net_name ${eco_output}_macro_net_$macro_buffers
     incr macro_buffers
   }
@@ -225,6 +480,9 @@ foreach inst $locked {
 global_connect
 foreach inst $spare_fixed {
   $inst setDoNotTouch 1
+}
+if {[dict size $detour_nets]} {
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock Metal3-TopMetal1
 }
 global_route -end_incremental
 

@@ -134,17 +134,35 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_STAMPS)/eco.hash $(FLOW_ST
 $(FLOW_BUILD)/eco2.odb: $(FLOW_BUILD)/eco.odb $(FLOW_STAMPS)/eco_second.hash $(FLOW_STAMPS)/eco_settings.hash
 	$(call run_stage,eco_second,$(ROUTE_THREADS))
 
+# Later rounds run flow/eco_round.tcl, each on the round before it, with the
+# settings named below (the script's comments give their meaning).
 # A third round repairs what the second round's reroute left.
-$(FLOW_BUILD)/eco3.odb: export ECO_INPUT = eco2
-$(FLOW_BUILD)/eco3.odb: export ECO_OUTPUT = eco3
-$(FLOW_BUILD)/eco3.odb: $(FLOW_BUILD)/eco2.odb $(FLOW_STAMPS)/eco_round.hash $(FLOW_STAMPS)/eco_settings.hash
-	$(call run_stage,eco_round,$(ROUTE_THREADS))
+ECO3_SETTINGS := ECO_INPUT=eco2 ECO_OUTPUT=eco3
+$(FLOW_BUILD)/eco3.odb: $(FLOW_BUILD)/eco2.odb $(FLOW_STAMPS)/eco_round.hash $(FLOW_STAMPS)/eco_settings.hash \
+    $(FLOW_STAMPS)/eco3_settings.hash
+	$(call run_stage,eco_round,$(ROUTE_THREADS),$(ECO3_SETTINGS),eco3)
+
+# A fourth round gives every input of an SRAM on a net near the slew limit
+# one buffer, and sizes to a wider setup margin, since the third round's
+# reroute lost 0.165 ns on the worst path and pushed six SRAM inputs over
+# their limit. It also narrows the core clock's spread to 0.55 ns.
+ECO4_SETTINGS := ECO_INPUT=eco3 ECO_OUTPUT=eco4 ECO_MACRO_MARGIN=0.25 ECO_MACRO_GROUP=1 \
+  ECO_ROUND_SETUP_MARGIN=0.3 ECO_SKEW_SPAN=0.55
+$(FLOW_BUILD)/eco4.odb: $(FLOW_BUILD)/eco3.odb $(FLOW_STAMPS)/eco_round.hash $(FLOW_STAMPS)/eco_settings.hash \
+    $(FLOW_STAMPS)/eco4_settings.hash
+	$(call run_stage,eco_round,$(ROUTE_THREADS),$(ECO4_SETTINGS),eco4)
+
+$(FLOW_STAMPS)/eco%_settings.hash: FORCE
+	@mkdir -p $(dir $@)
+	@echo "$(ECO$*_SETTINGS)" | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # A stage fails on an error, and on a constraint whose object is not found.
+# Arguments: script, threads, settings for its environment, log name.
 define run_stage
 	@mkdir -p $(FLOW_BUILD)/logs
-	FLOW_THREADS=$(or $(2),4) $(OPENROAD) flow/$(1).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1)
-	@! grep -h "Error\|\[ERROR\|\[WARNING STA.*not found" $(FLOW_BUILD)/logs/$(1).log
+	$(3) FLOW_THREADS=$(or $(2),4) $(OPENROAD) flow/$(1).tcl > $(FLOW_BUILD)/logs/$(or $(4),$(1)).log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/$(or $(4),$(1)).log; exit 1)
+	@! grep -h "Error\|\[ERROR\|\[WARNING STA.*not found" $(FLOW_BUILD)/logs/$(or $(4),$(1)).log
 endef
 
 # FLOOR PLAN CHECK
@@ -161,7 +179,7 @@ check-floorplan-bad: $(FLOW_BUILD)/place.odb
 	grep "FAIL .* stands within" $(FLOW_BUILD)/logs/check_floorplan_bad.log
 	grep "FAIL utilisation" $(FLOW_BUILD)/logs/check_floorplan_bad.log
 
-.PHONY: synth floorplan scan pdn place cts groute route eco eco2 eco3 check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan scan pdn place cts groute route eco eco2 eco3 eco4 check-floorplan check-floorplan-bad FORCE
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 scan: $(FLOW_BUILD)/scan.odb
@@ -173,3 +191,4 @@ route: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/eco.odb
 eco2: $(FLOW_BUILD)/eco2.odb
 eco3: $(FLOW_BUILD)/eco3.odb
+eco4: $(FLOW_BUILD)/eco4.odb

@@ -105,3 +105,25 @@ Figures from ``build/flow/reports/cts_balance.txt`` and ``cts_timing.txt`` (plac
      - 1,463
      - -1.15
      - 0.08
+
+Skew on the routed layout
+=========================
+
+Until commit 4496348 the project's skew check (``scripts/check_skew.tcl``) timed a routed database without its wires. It ran ``extract_parasitics``, which keeps the result in the database, and the timer never read it, so every routed net counted as its pin loads alone. A debug session on run flow_f showed 0.000 pF of wire on ``clknet_7_120__leaf_clock_gate_drive_7_2_net_regs``, where the ECO stage's extraction gives 0.645 pF. The check now writes the extraction to SPEF, scales the capacitance as sign-off does (1.12 at slow, 0.88 at fast), reads it back and stops if the file holds fewer nets than the routed design. The BIST-mode IR check had the same fault and the same fix.
+
+Run flow_f, ``make check-skew`` on ``build/flow/eco3.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - before the fix
+     - extracted wires
+   * - slow
+     - 1.491 ns (2.697 to 4.188 ns)
+     - 1.639 ns (4.671 to 6.310 ns)
+   * - fast
+     - 0.649 ns
+     - 1.167 ns (1.939 to 3.106 ns)
+
+The late end comes from tree nets that detour. Of the 11,484 sinks, 976 hang on 24 tree nets whose wire alone delays a load by more than 0.1 ns at slow (the feed from the pad, which reaches every sink, not counted). The other 10,508 span 4.671 to 5.496 ns, most of them between 4.89 and 5.36 ns. The worst, ``clknet_7_120__leaf_clock_gate_drive_7_2_net_regs``, runs from (1640, 2005) um to four leaf buffers near (1700, 2350) um, a 540 um span, by way of x = 885 um and y = 2664 um on Metal3 and Metal4, since the clock may use Metal3 to Metal5 only and the channel below the north row is full. Its wire takes 0.85 ns at fast and 1.26 ns at slow to the last leaf. The early end is the sample buffer's BIST branch behind ``u_gate_bist`` (4.671 to 4.694 ns at slow) and the register banks 8 and 9.
