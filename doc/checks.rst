@@ -32,6 +32,10 @@ Four targets of the specification are not measured by sign-off on the layout, so
      - ``scripts/bist_ir.tcl``
      - static drop on VDD and on VSS in BIST mode, fed at the core supply pads only
      - 24 mV (2% of 1.2 V)
+   * - ``check-pad-load``
+     - ``scripts/check_pad_load.py``
+     - board load of each output port (``set_load`` in every mode's SDC) against its pad's delay tables at slow, typical and fast, without the pad pin's own capacitance
+     - the largest load index of the tables
 
 Spare cells
 -----------
@@ -43,7 +47,7 @@ Groups stand on a square grid over the rows. The pitch is 184 um, which puts eve
 Clock skew
 ----------
 
-Arrivals are late arrivals of the rising edge with the SDC's derates, on estimated wires before routing and extracted wires after it. Each corner runs in a session of its own. The report gives each root clock gate's output arrival and the spread of arrivals behind it, which shows the branch to rebalance when the check fails.
+Arrivals are late arrivals of the rising edge with the SDC's derates, on estimated wires before routing and extracted wires after it. Extraction goes through SPEF, with sign-off's capacitance scaling at each corner, because the timer does not read ``extract_parasitics``'s result from the database (``scripts/extracted_wires.tcl``). The check stops if the SPEF holds fewer nets than the routed design. Each corner runs in a session of its own. The report gives each root clock gate's output arrival and the spread of arrivals behind it, which shows the branch to rebalance when the check fails.
 
 BIST-mode IR drop
 -----------------
@@ -51,6 +55,11 @@ BIST-mode IR drop
 At-speed BIST draws more than the functional full load, so it gets its own analysis at the typical corner with ``constraints/bist.sdc``. Every root gate is open and the core clock runs at 117.5 MHz. Each macro is written through its BIST port in every cycle, the costlier of the two accesses in the macros' Liberty, with address and data bits changing every other cycle. The BIST engine's outputs toggle at the same rate, and the engines and ports are idle. The timer caps a pin's activity at one transition per slew time, so the check refuses a database whose macro clock pins toggle slower than the clock. It also refuses a cell with an unconnected supply pin, which would draw no current.
 
 Each rail is fed only at its six core supply pads. A feed point covers the pad's rail on the core side, an 80 um square, and where no grid wire meets it the solver takes the nearest grid node. The pad ring's own rail between pads is not modelled, which is pessimistic. The limit is 2% of 1.2 V on each rail. It is looser than the 19.2 mV full-load budget, because the BIST activity above is already a bound on the access rate.
+
+Output pad load
+---------------
+
+Sign-off holds the board-facing pad pins to their delay tables' range, and counts the tri-state ``spi_miso`` pad's own pin capacitance (0.249 pF at slow) into the load, so the 10 pF board load reads 10.25 pF against tables that end at 10 pF. The tables are characterised with the load outside the pad, so this check stands in for that item. It reads the board load of every output from the three modes' SDC, maps each output to its pad in ``rtl/pipewort_chip.sv`` and compares the load with the smallest of the largest load indices of the pad pin's delay and transition tables at each corner. It reads no database and runs in CI.
 
 Bad inputs
 ----------
@@ -75,6 +84,9 @@ Each check is seen to fail on a broken copy of a real database, made by a script
    * - ``check-bist-ir-bad``
      - each rail fed at one pad (``bist_ir_one_pad``)
      - VDD drop above 24 mV
+   * - ``check-pad-load-bad``
+     - ``tests/cases/pad_load_bad.sdc``, 12 pF on ``spi_miso``
+     - ``spi_miso`` over its pad's 10 pF tables
 
 Gate-level checks
 =================
@@ -101,7 +113,7 @@ Scan shift runs in scan mode with ``test_scan_en`` high and ``test_clk`` at 40 n
 
 The reset check starts with every register unknown and the clocks running. ``rst_n`` falls just after a core clock edge and stays low for the specification's minimum of 200 ns. Before every core clock edge from then until 2 us after the release, ``host_irq`` and ``host_ack`` must be known (0 in scan mode), ``test_bist_done`` and ``test_bist_fail`` known in BIST mode and 0 otherwise, ``test_scan_out`` 0 outside scan mode, and ``spi_miso`` at high impedance while ``spi_cs_n`` is high. An 8-clock frame then checks that ``spi_miso`` is 0 from the first rising edge and released again. We run it in functional, BIST and scan mode. In scan mode the ``spi_cs_n`` reset is bypassed, so ``spi_miso`` is not checked there. The outputs are checked from the fall of ``rst_n``, because a register without its own reset can load a known value from reset logic one cycle later. The bad copy ties the reset of the ``host_irq`` register inactive.
 
-For idle power we run the bench's workload run on the netlist. A first run finds the windows that it prints, and one run for each window records its activity in SAIF. The simulator counts SAIF from time 0, so the script cuts the duration to the window. OpenSTA reads the activity on the database at the typical corner, with parasitics estimated from placement. Standard-cell power is the sequential, combinational and clock groups, with macros and pads left out. The bad case takes the full-load window for the idle one.
+For idle power we run the bench's workload run on the netlist. A first run finds the windows that it prints, and one run for each window records its activity in SAIF. The simulator counts SAIF from time 0, so the script cuts the duration to the window. OpenSTA reads the activity on the database at the typical corner, with extracted wires on a routed database and parasitics estimated from placement before routing. Standard-cell power is the sequential, combinational and clock groups, with macros and pads left out. The bad case takes the full-load window for the idle one.
 
 .. list-table:: Idle power at the typical corner (estimates, placement parasitics, netlists written from the databases of the first clock tree run)
    :header-rows: 1

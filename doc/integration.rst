@@ -48,6 +48,7 @@ The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -4
 * The SDC files are the project's constraints as read by the timer, with the host pins' reference register resolved at the slow corner (the register named in the SDC itself), so they need no helper script. The reason for each exception is written beside it in the project's constraints.
 * The Liberty views carry no derate, because ``write_timing_model`` sets the SDC's derates aside. They already hold the board driver of the SDC (``sg13g2_buf_4``) at each input, so that driving cell is not applied to them again.
 * The Liberty views give the late clock-to-output delay only. Output hold must be timed on the flat netlist with its SPEF.
+* ``write_timing_model`` keeps only the data arc of the tri-state ``spi_miso`` pad, and from about 3 pF the path through the pad's enable pin is later. Each ``spi_miso`` delay entry of the views is raised to the flat layout's worst arrival at its load, so the fall tables can be pessimistic at high load.
 * ``rst_n``, ``test_bist_start`` and ``test_scan_in[3:0]`` are bound in the SDC by ``set_max_delay -ignore_clock_latency`` alone. Their arcs in the Liberty views count from the clock pin, so the bound is timed on the flat netlist.
 * ``host_irq`` and ``host_ack`` count from a register's clock arrival inside the chip. With a Liberty view, their output delay becomes 0.26 ns minus that arrival, which is 4.90 ns at slow, 3.26 ns at typical and 2.32 ns at fast without derates (fifth route).
 
@@ -59,7 +60,7 @@ Hand-off check
 * LEF against GDS. The die box and every label of the GDS top cell are read with KLayout. The LEF outline must equal the die box to the database unit, every label must lie on a LEF shape of its pin on the label's layer (from the stream map), and every square shape of a pin (its bond pad) must carry a label of that pin at its centre.
 * Liberty against the layout. Each corner's view is timed as a black box in a wrapper with the port constraints of its func SDC, and each port's worst setup slack (and hold slack at inputs) is compared with OpenSTA's on the flat layout with the same SPEF and SDC, both without derates. The operating point of the view must also match its corner's cell library. The tolerance is 5 ps, a tenth of the specification's 50 ps hold uncertainty, which is the smallest figure that a port budget is set with. A difference within it changes no budget, while the files are rounded to 0.01 ps.
 
-Results on run flow_f (run flow_d's route after three ECO rounds, commit b19be9f):
+Results on run flow_i (run flow_d's route after four ECO rounds, commit 0c7d951):
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +72,7 @@ Results on run flow_f (run flow_d's route after three ECO rounds, commit b19be9f
    * - ``make handoff-check``, LEF
      - die 3,024 um square, 58 labels on 32 pins and 56 bond pads, no miss
    * - ``make handoff-check``, Liberty
-     - 15 slacks a corner compared; largest difference 0.014 ps at slow; at typical and fast ``spi_miso`` setup differs by 46 ps and 26 ps (the view is the more optimistic), over the 5 ps tolerance, and every other port agrees within it. On the flat layout the worst ``spi_miso`` path at typical runs from ``miso_oe_reg`` through the tri-state pad's enable pin, and the view written by ``write_timing_model`` holds only the data arc through ``c2p``, so the view lacks the enable arc.
+     - 15 slacks a corner compared, every port within the tolerance; largest difference 0.015 ps (typical)
    * - ``make handoff-check-bad``, LEF with the ``spi_miso`` bond pad moved 10 um
      - fails: the moved pad has no label at its centre
    * - ``make handoff-check-bad``, fast view checked as the slow one

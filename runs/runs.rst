@@ -250,3 +250,12 @@ Runs
      - 0
      - 0 router markers, 0 antenna nets
      - 1,015,413
+   * - flow_i, flow_f through the fourth ECO round (``runs/eco_fourth.rst``)
+     - flow of 0c7d951
+     - fourth ECO detailed route with antenna repair, GDS
+     - -0.000399 (sign-off)
+     - -0.0004
+     - every hold item passes (sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 1,015,413

@@ -4,7 +4,7 @@ Pipewort-RLR is the Galileo E1 return-link acknowledgment receiver of a 406 MHz 
 
 ![Layout](runs/route.png)
 
-The picture is the finished database of run flow_f (flow_d's route through three ECO rounds, commit b19be9f), with the cells coloured by unit (`make picture`). The congestion map of its global route is in `runs/congestion.png` (`make congestion-map`).
+The picture is the finished database of run flow_i (flow_d's route through four ECO rounds, commit 0c7d951), with the cells coloured by unit (`make picture`). The congestion map of its global route is in `runs/congestion.png` (`make congestion-map`).
 
 **The design is not signed off.** The flow runs from RTL through routing, three ECO rounds on the routed database, GDS and hand-off views (`make signoff`). The last whole sign-off run (`runs/signoff_flow_f.rst`, recorded in `runs/signoff.csv`) is on run flow_f and ends in SIGNOFF FAIL. Setup misses by 0.019 ns at the slow corner on 2 endpoints, six BIST data inputs of one SRAM exceed their slew limit (0.629 ns against 0.595 ns), and the `spi_miso` pad reads 10.25 pF against its tables' 10 pF. The `drc` group failed only on its stale pending row, since every DRC deck and the density deck found nothing. Hold, clock-pin slew, antenna, LVS, power, IR drop, gate-level simulation, mutants and equivalence pass. Of the own checks, clock skew misses (1.49 ns against 0.6 ns), and every other one passes. Every open item stands in `signoff/pending` with its figure. One of them is a fault of the sign-off command rather than of the design (a `tool:` row): the port nets counted on TopMetal2, where only the kit's bond pads stand (`runs/routing.rst`).
 
@@ -49,8 +49,8 @@ Figures marked as estimates rest on placement wire estimates or on the SRAMs' Li
 - `tb/`: the self-checking top-level testbench `pipewort_tb`.
 - `model/`: the Python reference model and the generator of the bench's vectors in `tests/cases/`.
 - `constraints/`: the SDC of each mode (`func`, `shift`, `bist`).
-- `flow/`: the Yosys and OpenROAD scripts, one per stage (synthesis, floor plan and pads, scan, power grid, placement with spare cells, clock tree, global and detailed routing, three ECO rounds on the routed database, finishing), the GDS stream and fill, driven by `flow/flow.mk` and `flow/finish.mk`.
-- `scripts/`: the project's own checks (floor plan and scan targets, scan shift, four-state reset, idle power, spare cells, utilisation, clock skew, BIST-mode IR drop).
+- `flow/`: the Yosys and OpenROAD scripts, one per stage (synthesis, floor plan and pads, scan, power grid, placement with spare cells, clock tree, global and detailed routing, four ECO rounds on the routed database, finishing), the GDS stream and fill, driven by `flow/flow.mk` and `flow/finish.mk`.
+- `scripts/`: the project's own checks (floor plan and scan targets, scan shift, four-state reset, idle power, spare cells, utilisation, clock skew, BIST-mode IR drop, output pad load).
 - `signoff/`: the sign-off configuration, the locked limits and the pending list.
 - `doc/`: the specification, the interface specification, the integration notes, the own checks and the design review.
 - `runs/`: the table of runs, their records and the layout picture.
@@ -70,10 +70,10 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/pipewort.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement (`make place`), `signoff run --early` on the placed database and the floor plan check, which is also shown to fail on a bad input (`make check-floorplan-bad`).
+It runs `signoff run signoff/pipewort.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement (`make place`), `signoff run --early` on the placed database, the floor plan check and the output pad load check, each also shown to fail on a bad input (`make check-floorplan-bad`, `make check-pad-load-bad`).
 
     make signoff
 
 rebuilds the level from a clean checkout to the GDS and the hand-off views, runs `signoff run signoff/pipewort.toml`, and then every own check with its bad input. It takes hours.
 
-Other targets: `make models` (cell models for the project's own simulations), `make lint`, `make picture`, `make congestion-map` and `make drop-map` (the layout picture, the global route's congestion map and the IR drop map), the stages `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `eco2`, `eco3`, `finish`, `gds`, `handoff` with `handoff-check` and `pinout`, the own checks `layout-checks`, `sim-checks` and their parts, `make wire-correlation` (wire estimates against extraction on a routed layout), `make test-mbist-faults` and `make test-mbist-faults-gl` (the directed BIST fault bench on the RTL and on the final netlist), `make proof-regs-window` (a SymbiYosys proof) and `make regress` (the real-signal regression, about 40 minutes, outside CI).
+Other targets: `make models` (cell models for the project's own simulations), `make lint`, `make picture`, `make congestion-map` and `make drop-map` (the layout picture, the global route's congestion map and the IR drop map), the stages `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `finish`, `gds`, `handoff` with `handoff-check` and `pinout`, the own checks `layout-checks`, `sim-checks` and their parts, `make wire-correlation` (wire estimates against extraction on a routed layout), `make test-mbist-faults` and `make test-mbist-faults-gl` (the directed BIST fault bench on the RTL and on the final netlist), `make proof-regs-window` (a SymbiYosys proof) and `make regress` (the real-signal regression, about 40 minutes, outside CI).
