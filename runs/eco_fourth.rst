@@ -59,4 +59,4 @@ A reroute of only the changed nets was tried twice first, keeping every other wi
 - The router stopped with ``[ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2270.4, 319.855) end=(2318.88, 320.46), layer Metal3 on net net13854``. That kept wire holds an extended point, a short Metal3 step at the south pad row, which the router reads as one slanted segment. 2,086 nets of the third round's database hold such points.
 - With those nets routed again too, the router's first pass reached 497,825 markers at 60% (the full reroute: 20,737), and its second pass began at 970,030. The run was stopped. A likely cause, not tested: the round takes every filler and decap out and places them again before routing, so decaps land under kept Metal1 wires.
 
-Not run: a fifth round. Sign-off of flow_i is recorded in ``runs/signoff_flow_i.rst``.
+Not run: a fifth round. Sign-off of flow_i is recorded in ``runs/signoff_flow_i.rst``: setup -0.000399 ns on one endpoint, no slew miss, and one Metal4 density window under 25%.

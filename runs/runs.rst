@@ -257,5 +257,5 @@ Runs
      - -0.0004
      - every hold item passes (sign-off)
      - 0
-     - 0 router markers, 0 antenna nets
+     - 0 router markers, 0 antenna nets; sign-off DRC: one M4Fil.h window
      - 1,015,413

@@ -6,7 +6,7 @@ Pipewort-RLR is the Galileo E1 return-link acknowledgment receiver of a 406 MHz 
 
 The picture is the finished database of run flow_i (flow_d's route through four ECO rounds, commit 0c7d951), with the cells coloured by unit (`make picture`). The congestion map of its global route is in `runs/congestion.png` (`make congestion-map`).
 
-**The design is not signed off.** The flow runs from RTL through routing, three ECO rounds on the routed database, GDS and hand-off views (`make signoff`). The last whole sign-off run (`runs/signoff_flow_f.rst`, recorded in `runs/signoff.csv`) is on run flow_f and ends in SIGNOFF FAIL. Setup misses by 0.019 ns at the slow corner on 2 endpoints, six BIST data inputs of one SRAM exceed their slew limit (0.629 ns against 0.595 ns), and the `spi_miso` pad reads 10.25 pF against its tables' 10 pF. The `drc` group failed only on its stale pending row, since every DRC deck and the density deck found nothing. Hold, clock-pin slew, antenna, LVS, power, IR drop, gate-level simulation, mutants and equivalence pass. Of the own checks, clock skew misses (1.49 ns against 0.6 ns), and every other one passes. Every open item stands in `signoff/pending` with its figure. One of them is a fault of the sign-off command rather than of the design (a `tool:` row): the port nets counted on TopMetal2, where only the kit's bond pads stand (`runs/routing.rst`).
+**The design is not signed off.** The flow runs from RTL through routing, four ECO rounds on the routed database, GDS and hand-off views (`make signoff`). The last whole sign-off run (`runs/signoff_flow_i.rst`, recorded in `runs/signoff.csv`) is on run flow_i and ends in SIGNOFF FAIL. `drc` fails on one 800 um window whose Metal4 coverage is under 25% (rule M4Fil.h, over two SRAMs), which run flow_f passed. Setup misses by 0.0004 ns at the slow corner on one endpoint. Hold, slew, clock-pin slew, antenna, LVS, power, IR drop, gate-level simulation, mutants and equivalence pass. Of the own checks, clock skew misses (1.643 ns against 0.6 ns, on tree nets that detour round the north row), and every other one passes. Every open item stands in `signoff/pending` with its figure. Two of them are faults of the sign-off command rather than of the design (`tool:` rows): the port nets counted on TopMetal2, where only the kit's bond pads stand (`runs/routing.rst`), and the `spi_miso` tri-state pad's own pin capacitance counted into its 10 pF board load, for which `make check-pad-load` stands in.
 
 **RTL freeze** is declared at commit e1f565d. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
@@ -14,32 +14,32 @@ The picture is the finished database of run flow_i (flow_d's route through four 
 
 | target | specification | measured | source |
 |---|---|---|---|
-| logic cells (synthesised, no buffers or ties) | planned 32,000 (corrected to the measured count), ceiling 64,000 | 60,398 at `COLUMNS` = 24, 11,634 flops | sign-off `size`, `runs/signoff_flow_f.rst` |
+| logic cells (synthesised, no buffers or ties) | planned 32,000 (corrected to the measured count), ceiling 64,000 | 60,398 at `COLUMNS` = 24, 11,634 flops | sign-off `size`, `runs/signoff_flow_i.rst` |
 | acquisition pass length | at most 16,368 cycles | 16,368 cycles | bench run `test=workload` (`FIGURE acq_pass_cycles`) at commit 33c1815 |
-| bench | every run passes, under 40 s | 7 of 7 runs pass (13 of 13 items); the runs took 52 s in all, over the 40 s note | sign-off `bench`, `runs/signoff_flow_f.rst` |
-| mutants | 85% of 30 over all modules and 70% of 20 in control logic | 26 of 30 and 16 of 20, passes | sign-off `mutants`, `runs/signoff_flow_f.rst` |
-| coverage | 90% of lines and branches | 99.0% of lines, 98.1% of branches, passes | sign-off `coverage`, `runs/signoff_flow_f.rst` |
+| bench | every run passes, under 40 s | 7 of 7 runs pass (13 of 13 items); the group took 130 s under a loaded machine (52 s on run flow_f), over the 40 s note | sign-off `bench`, `runs/signoff_flow_i.rst` |
+| mutants | 85% of 30 over all modules and 70% of 20 in control logic | 26 of 30 and 16 of 20, passes | sign-off `mutants`, `runs/signoff_flow_i.rst` |
+| coverage | 90% of lines and branches | 99.0% of lines, 98.1% of branches, passes | sign-off `coverage`, `runs/signoff_flow_i.rst` |
 | real-signal regression | acknowledgment from samples to `host_ack` | passes: 11.1 s of signal, 1.31e9 core cycles in 2,322 s; the wrong identifier fails as it must | `make regress`, `runs/regress.rst` |
 | core clock, placed | 8.51 ns, correlated wire estimates | WNS -0.55 ns, TNS -9.7 ns | placement of flow_d (flow of commit 52d46c6), `runs/flow_d.rst` |
 | core clock after the clock tree | 8.51 ns | WNS -0.41 ns, TNS -1.94 ns, hold +0.07 ns (estimated wires) | clock tree stage of flow_d |
 | core clock at global route | no worse than about -0.3 ns before detailed routing | WNS -1.76 ns, TNS -13.0 ns, hold -0.95 ns after repair; no overflow | global route stage of flow_d, `runs/flow_d.rst` |
-| clock skew | 0.6 ns | 1.491 ns slow, 0.649 ns fast (miss) | `make check-skew` on run flow_f, `runs/signoff_flow_f.rst` |
-| core utilisation | 53% +/- 2 | 54.10% routed; 49.5% placed, 54.1% with the growth to come | `make check-utilisation` on run flow_f, `make check-floorplan`, `runs/flow_d.rst` |
-| die | square, at most 9,171,500 um2 | 3,024 um a side (9,144,576 um2) | sign-off `goals`, `runs/signoff_flow_f.rst` |
-| scan | four chains | four chains of 2,905 to 2,912 flops; shift simulation passes | `make check-scan-shift` on run flow_f |
-| reset, four-state | no control output unknown after reset | passes on the synthesised and the final netlist in functional, BIST and scan mode | `make check-reset-x` on run flow_f |
-| spare cells | about 2%, every cell within 150 um | 167 groups (2.17%); farthest logic cell 129.8 um from a group | `make check-spares` on run flow_f |
-| static IR drop, BIST mode | 2% (24 mV) | 18.37 mV VDD, 13.24 mV VSS | `make check-bist-ir` on run flow_f |
-| idle standard-cell power | at most 15% of full load | 11.35% (passes) | `make check-idle-power` on run flow_f |
-| core clock after routing | 8.51 ns, no violation | setup -0.019 ns slow (2 endpoints, 0.036 ns); hold passes in every mode at every corner (extracted) | sign-off `slack`, `runs/signoff_flow_f.rst` (ECO rounds of commit b19be9f) |
-| shift mode | test_clk 40 ns, no violation | setup and hold pass; test_clk port skew passes | sign-off `slack` and `clocks`, `runs/signoff_flow_f.rst` |
-| routing | no router marker | none after the third ECO round's full reroute and its antenna round; the 28 port nets on TopMetal2 are the kit's bond pads (`tool:` row, tried again with signoff 1.6d) | `runs/eco_second.rst`, `runs/routing.rst` |
-| antenna | clean | clean | sign-off `antenna`, `runs/signoff_flow_f.rst` |
-| LVS | clean | clean | sign-off `lvs`, `runs/signoff_flow_f.rst` |
-| DRC, density | clean | clean in every deck; 825 Pad.fR markers inside the kit's pad cells are not counted by sign-off | sign-off `drc`, `runs/signoff_flow_f.rst` |
-| static IR at full load | 1.6% | 0.74% VDD (8.84 mV), 0.77% VSS (9.23 mV); 0.96% scaled to 1.25 times full load | sign-off `ir`, `runs/signoff_flow_f.rst` |
-| memory BIST on the final netlist | passes | sign-off's gate-level `test=bist` passes, and the directed fault bench detects every one of its seven stuck-at cases (simulation without delays) | sign-off `gatesim` and `make test-mbist-faults-gl` on run flow_f |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from run flow_f; the LEF matches the GDS; the Liberty's port slack agrees within 5 ps at slow, and misses by 46 ps at typical and 26 ps at fast on `spi_miso`, whose view lacks the tri-state pad's enable arc | `make handoff handoff-check`, `doc/pinout.rst` |
+| clock skew | 0.6 ns | 1.643 ns slow, 1.027 ns fast (miss); 976 sinks hang on 24 detoured tree nets | `make check-skew` on run flow_i, `runs/clock_tree.rst` |
+| core utilisation | 53% +/- 2 | 54.24% routed; 49.5% placed, 54.1% with the growth to come | `make check-utilisation` on run flow_i, `make check-floorplan`, `runs/flow_d.rst` |
+| die | square, at most 9,171,500 um2 | 3,024 um a side (9,144,576 um2) | sign-off `goals`, `runs/signoff_flow_i.rst` |
+| scan | four chains | four chains of 2,905 to 2,912 flops; shift simulation passes | `make check-scan-shift` on run flow_i |
+| reset, four-state | no control output unknown after reset | passes on the synthesised and the final netlist in functional, BIST and scan mode | `make check-reset-x` on run flow_i |
+| spare cells | about 2%, every cell within 150 um | 167 groups (2.16%); farthest logic cell 129.8 um from a group | `make check-spares` on run flow_i |
+| static IR drop, BIST mode | 2% (24 mV) | 20.31 mV VDD, 15.02 mV VSS (extracted wires) | `make check-bist-ir` on run flow_i |
+| idle standard-cell power | at most 15% of full load | 12.13% (passes, extracted wires) | `make check-idle-power` on run flow_i |
+| core clock after routing | 8.51 ns, no violation | setup -0.000399 ns slow (1 endpoint); hold passes in every mode at every corner (extracted) | sign-off `slack`, `runs/signoff_flow_i.rst` (ECO rounds of commit 0c7d951) |
+| shift mode | test_clk 40 ns, no violation | setup and hold pass (least hold 1.8 ps at fast); test_clk port skew passes | sign-off `slack` and `clocks`, `runs/signoff_flow_i.rst` |
+| routing | no router marker | none after the fourth ECO round's full reroute and its antenna rounds; the 28 port nets on TopMetal2 are the kit's bond pads (`tool:` row, tried again with signoff 1.6d) | `runs/eco_fourth.rst`, `runs/routing.rst` |
+| antenna | clean | clean | sign-off `antenna`, `runs/signoff_flow_i.rst` |
+| LVS | clean | clean | sign-off `lvs`, `runs/signoff_flow_i.rst` |
+| DRC, density | clean | one M4Fil.h window under 25% at (1600, 1600) um (miss); every other deck clean; 825 Pad.fR markers inside the kit's pad cells are not counted by sign-off | sign-off `drc`, `runs/signoff_flow_i.rst` |
+| static IR at full load | 1.6% | 0.77% (9.21 mV) worst; 0.96% scaled to 1.25 times full load | sign-off `ir`, `runs/signoff_flow_i.rst` |
+| memory BIST on the final netlist | passes | sign-off's gate-level `test=bist` passes, and the directed fault bench detects every one of its seven stuck-at cases (simulation without delays) | sign-off `gatesim` and `make test-mbist-faults-gl` on run flow_i |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from run flow_i; the LEF matches the GDS; the Liberty's port slack agrees with the flat layout within 0.015 ps at every corner | `make handoff handoff-check`, `doc/pinout.rst` |
 
 Figures marked as estimates rest on placement wire estimates or on the SRAMs' Liberty views, not on an extracted layout.
 
