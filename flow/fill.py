@@ -54,6 +54,15 @@ CELLS = {
 # the 60% of Mn.k.
 VERTICAL = {8: False, 10: True, 30: False, 50: True, 67: False}
 POLYGON_FILL_LAYERS = [10, 30]
+# Metal4 takes the polygon passes too, but only in a tile where drawn metal
+# and grid fill cover less than LOW_TILE_COVERAGE of the tile, the SRAMs
+# counted empty as sign-off's density deck counts them. Run flow_i's sign-off
+# DRC read 24.853% of Metal4 in the 800 um window from (1200, 1200) um, which
+# holds the subframe and Viterbi SRAMs, against the 25% of M4Fil.h
+# (runs/signoff_flow_i.rst), while the die read 56.78% against the 60% of
+# M4.k, so the rest of the die keeps its grid fill.
+LOW_TILE_LAYERS = {50: 0.40}
+MACRO_PREFIX = "RM_IHPSG13"
 
 
 # The kit's deck wants every shape on the 5 nm grid, and the polygon passes
@@ -80,6 +89,10 @@ for number, layer in enumerate([8, 10, 30, 50, 67], start=1):
         CELLS[f"fill_metal{number}_wide"] = metal_piece(layer, 2.0, 4.9, inset)
     CELLS[f"fill_metal{number}_bar"] = metal_piece(layer, 1.0, 4.9, inset)
     CELLS[f"fill_metal{number}_small"] = metal_piece(layer, 1.0, 1.0, inset)
+    if layer in LOW_TILE_LAYERS:
+        CELLS[f"fill_metal{number}_low_wide"] = metal_piece(layer, 2.0, 4.9, POLYGON_INSET)
+        CELLS[f"fill_metal{number}_low_bar"] = metal_piece(layer, 1.0, 4.9, POLYGON_INSET)
+        CELLS[f"fill_metal{number}_low_small"] = metal_piece(layer, 1.0, 1.0, POLYGON_INSET)
 for number, layer in enumerate([126, 134], start=1):
     CELLS[f"fill_topmetal{number}"] = ((9.0, 9.0), [((layer, 22), (1.5, 1.5, 7.5, 7.5))])
 
@@ -87,22 +100,33 @@ for number, layer in enumerate([126, 134], start=1):
 DEVICE_LAYERS = [(1, 0), (1, 20), (5, 0), (6, 0), (7, 0), (7, 21), (14, 0), (26, 0), (28, 0),
                  (31, 0), (32, 0), (32, 21), (44, 0), (46, 21)]
 # Each entry: the cells tried in order on the die grid, the cells tried in
-# order per free polygon, the shapes to clear, and the clearance beyond the
-# cells' own inset.
+# order per free polygon, the shapes to clear, the clearance beyond the
+# cells' own inset, and the coverage under which a tile takes the polygon
+# passes (None: every tile takes them).
 FILLS = []
-FILLS.append((["fill_active"], [], DEVICE_LAYERS, DEVICE_SPACING))
+FILLS.append((["fill_active"], [], DEVICE_LAYERS, DEVICE_SPACING, None))
 for number, layer in enumerate([8, 10, 30, 50, 67], start=1):
     obstacles = [(layer, 0), (layer, 2), (layer, 22), (layer, 23), (layer, 24), (160, 0)]
     if layer in POLYGON_FILL_LAYERS:
         FILLS.append(([f"fill_metal{number}"],
                       [f"fill_metal{number}_wide", f"fill_metal{number}_bar", f"fill_metal{number}_small"],
-                      obstacles, METAL_CLEARANCE))
+                      obstacles, METAL_CLEARANCE, None))
+    elif layer in LOW_TILE_LAYERS:
+        FILLS.append(([f"fill_metal{number}", f"fill_metal{number}_bar", f"fill_metal{number}_small"],
+                      [f"fill_metal{number}_low_wide", f"fill_metal{number}_low_bar",
+                       f"fill_metal{number}_low_small"],
+                      obstacles, METAL_CLEARANCE, LOW_TILE_LAYERS[layer]))
     else:
         FILLS.append(([f"fill_metal{number}", f"fill_metal{number}_bar", f"fill_metal{number}_small"], [],
-                      obstacles, METAL_CLEARANCE))
+                      obstacles, METAL_CLEARANCE, None))
 for number, layer in enumerate([126, 134], start=1):
     obstacles = [(layer, 0), (layer, 2), (layer, 22), (layer, 23), (layer, 24)]
-    FILLS.append(([f"fill_topmetal{number}"], [], obstacles, TOP_METAL_SPACING - TOP_METAL_INSET))
+    FILLS.append(([f"fill_topmetal{number}"], [], obstacles, TOP_METAL_SPACING - TOP_METAL_INSET, None))
+
+
+def piece_area(pattern):
+    """Metal area of one fill piece, in square micrometres."""
+    return sum((right - left) * (top - bottom) for _, (left, bottom, right, top) in CELLS[pattern][1])
 
 def read_layout():
     layout = db.Layout()
@@ -137,7 +161,7 @@ def placements(cell):
 
 def tile_fill(tile):
     """Fill origins of one tile, as (cell name, x, y) in database units."""
-    layout, top, pattern_layout, pattern_cells, boundary = WORKER
+    layout, top, pattern_layout, pattern_cells, boundary, macros = WORKER
     x0, y0, x1, y1 = tile
     window = db.Box(x0, y0, x1, y1).enlarged(round(MARGIN / layout.dbu))
     inside = db.Region(window) & boundary
@@ -149,7 +173,7 @@ def tile_fill(tile):
     pads = layer_region(layout, top, [(41, 0)], window)
     trans = layer_region(layout, top, [(26, 0)], window)
 
-    for grid_passes, polygon_passes, specs, clearance in FILLS:
+    for grid_passes, polygon_passes, specs, clearance, low_coverage in FILLS:
         free = inside - layer_region(layout, top, specs, window).sized(round(clearance / layout.dbu))
         if grid_passes[0] == "fill_active":
             free -= outlines.sized(round(DEVICE_SPACING / layout.dbu))
@@ -179,6 +203,17 @@ def tile_fill(tile):
         # their own tile, and the inset keeps two tiles' pieces 0.42 um apart.
         if not polygon_passes:
             continue
+        if low_coverage is not None:
+            # Coverage of the tile by drawn metal and this tile's grid fill,
+            # with the SRAMs counted empty.
+            tile_box = db.Box(x0, y0, x1, y1)
+            drawn = layer_region(layout, top, [spec for spec in specs if spec[1] in (0, 2, 22)], tile_box)
+            drawn = (drawn & db.Region(tile_box)) - macros
+            filled = sum(piece_area(pattern) for pattern, x, y in origins if pattern in grid_passes)
+            filled /= layout.dbu ** 2
+            coverage = (drawn.area() + filled) / tile_box.area()
+            if coverage >= low_coverage:
+                continue
         grid = round(GRID_STEP / layout.dbu)
         free = ((free + skipped) & db.Region(db.Box(x0, y0, x1, y1))).sized(-grid)
         for pattern in polygon_passes:
@@ -214,7 +249,11 @@ def start_worker():
     pattern_cells = make_patterns(pattern_layout)
     die = top.bbox_per_layer(layout.find_layer(39, 4))
     boundary = db.Region(die.enlarged(-round(SEAL_CLEARANCE / layout.dbu)))
-    WORKER = (layout, top, pattern_layout, pattern_cells, boundary)
+    macros = db.Region()
+    for instance in top.each_inst():
+        if instance.cell.name.startswith(MACRO_PREFIX):
+            macros.insert(instance.bbox())
+    WORKER = (layout, top, pattern_layout, pattern_cells, boundary, macros)
 
 
 if __name__ == "__main__":
