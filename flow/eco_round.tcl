@@ -17,7 +17,11 @@ proc round_setting {name default} {
 set macro_margin [round_setting ECO_MACRO_MARGIN 0.15]
 set macro_group [round_setting ECO_MACRO_GROUP 0]
 set setup_margin [round_setting ECO_ROUND_SETUP_MARGIN $::env(ECO_SETUP_MARGIN)]
-puts "ECO round $eco_output from $eco_input: macro margin $macro_margin, grouped $macro_group, setup margin $setup_margin"
+# ECO_SIZING_MOVES, the moves of the setup repair. A pin swap leaves the
+# extracted network of the net on the pin that it had, so that the repair
+# reads the swapped pin without its wire.
+set sizing_moves [round_setting ECO_SIZING_MOVES "sizeup,swap"]
+puts "ECO round $eco_output from $eco_input: macro margin $macro_margin, grouped $macro_group, setup margin $setup_margin, moves $sizing_moves"
 open_checkpoint $eco_input
 set ::clock_tree_built 1
 read_constraints
@@ -363,7 +367,7 @@ puts "ECO clock buffers: $clock_buffers"
 # (1.15 ns on the worst path of run flow_d). Now that every wire is
 # extracted, setup is repaired by sizing and pin swaps only, which add no net
 # without parasitics apart from the few clock buffers above.
-repair_timing -setup -sequence "sizeup,swap" -skip_last_gasp -setup_margin $setup_margin
+repair_timing -setup -sequence $sizing_moves -skip_last_gasp -setup_margin $setup_margin
 
 # SLEW AT MACRO INPUTS
 # The SRAMs allow 0.595 ns at the slow corner, well under the 0.85 ns that

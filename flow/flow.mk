@@ -152,6 +152,17 @@ $(FLOW_BUILD)/eco4.odb: $(FLOW_BUILD)/eco3.odb $(FLOW_STAMPS)/eco_round.hash $(F
     $(FLOW_STAMPS)/eco4_settings.hash
 	$(call run_stage,eco_round,$(ROUTE_THREADS),$(ECO4_SETTINGS),eco4)
 
+# A fifth round sizes without pin swaps: after a swap the extracted network
+# of a net still ends on the pin that it had. A copy of the round with the
+# fourth round's settings read the worst path at +0.178 ns before its reroute
+# and -0.024 ns after it; without pin swaps the round read +0.053 ns before
+# and +0.080 ns after (runs/eco_fifth.rst).
+ECO5_SETTINGS := ECO_INPUT=eco4 ECO_OUTPUT=eco5 ECO_MACRO_MARGIN=0.25 ECO_MACRO_GROUP=1 \
+  ECO_ROUND_SETUP_MARGIN=0.3 ECO_SIZING_MOVES=sizeup
+$(FLOW_BUILD)/eco5.odb: $(FLOW_BUILD)/eco4.odb $(FLOW_STAMPS)/eco_round.hash $(FLOW_STAMPS)/eco_settings.hash \
+    $(FLOW_STAMPS)/eco5_settings.hash
+	$(call run_stage,eco_round,$(ROUTE_THREADS),$(ECO5_SETTINGS),eco5)
+
 $(FLOW_STAMPS)/eco%_settings.hash: FORCE
 	@mkdir -p $(dir $@)
 	@echo "$(ECO$*_SETTINGS)" | sha256sum > $@.new
@@ -179,7 +190,7 @@ check-floorplan-bad: $(FLOW_BUILD)/place.odb
 	grep "FAIL .* stands within" $(FLOW_BUILD)/logs/check_floorplan_bad.log
 	grep "FAIL utilisation" $(FLOW_BUILD)/logs/check_floorplan_bad.log
 
-.PHONY: synth floorplan scan pdn place cts groute route eco eco2 eco3 eco4 check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan scan pdn place cts groute route eco eco2 eco3 eco4 eco5 check-floorplan check-floorplan-bad FORCE
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 scan: $(FLOW_BUILD)/scan.odb
@@ -192,3 +203,4 @@ eco: $(FLOW_BUILD)/eco.odb
 eco2: $(FLOW_BUILD)/eco2.odb
 eco3: $(FLOW_BUILD)/eco3.odb
 eco4: $(FLOW_BUILD)/eco4.odb
+eco5: $(FLOW_BUILD)/eco5.odb
