@@ -63,6 +63,14 @@ POLYGON_FILL_LAYERS = [10, 30]
 # M4.k, so the rest of the die keeps its grid fill.
 LOW_TILE_LAYERS = {50: 0.40}
 MACRO_PREFIX = "RM_IHPSG13"
+# A neighbouring tile's grid pieces reach up to 5.32 um into a tile (a bar's
+# footprint), and a tile does not see all of them: its window cuts the free
+# polygons at other places, so that a polygon that takes no square in one
+# tile's window can take one in the next, and with it bars and small squares
+# there. Polygon fill in a low tile therefore keeps LOW_TILE_EDGE from the
+# tile's edges. Without it, sign-off found 26 M4Fil.b and 17 M4Fil.a1
+# markers, all on tile edges, in run flow_i's GDS.
+LOW_TILE_EDGE = 5.5
 
 
 # The kit's deck wants every shape on the 5 nm grid, and the polygon passes
@@ -215,7 +223,10 @@ def tile_fill(tile):
             if coverage >= low_coverage:
                 continue
         grid = round(GRID_STEP / layout.dbu)
-        free = ((free + skipped) & db.Region(db.Box(x0, y0, x1, y1))).sized(-grid)
+        polygon_box = db.Box(x0, y0, x1, y1)
+        if low_coverage is not None:
+            polygon_box = polygon_box.enlarged(-round(LOW_TILE_EDGE / layout.dbu))
+        free = ((free + skipped) & db.Region(polygon_box)).sized(-grid)
         for pattern in polygon_passes:
             scratch = pattern_layout.create_cell("scratch")
             box = footprint(pattern, layout.dbu)
