@@ -55,8 +55,10 @@ CELLS = {
 VERTICAL = {8: False, 10: True, 30: False, 50: True, 67: False}
 POLYGON_FILL_LAYERS = [10, 30]
 # Metal4 takes the polygon passes too, but only in a tile where drawn metal
-# and grid fill cover less than LOW_TILE_COVERAGE of the tile, the SRAMs
-# counted empty as sign-off's density deck counts them. Run flow_i's sign-off
+# and grid fill cover less than the share in LOW_TILE_LAYERS, with the SRAMs
+# counted empty. The density deck counts the SRAMs' own Metal4, which is
+# sparse and takes no fill, so a tile beside or over an SRAM errs towards
+# more fill. Run flow_i's sign-off
 # DRC read 24.853% of Metal4 in the 800 um window from (1200, 1200) um, which
 # holds the subframe and Viterbi SRAMs, against the 25% of M4Fil.h
 # (runs/signoff_flow_i.rst), while the die read 56.78% against the 60% of

@@ -48,3 +48,27 @@ window x um  Metal2 before/after  Metal3 before/after
 Global density: Metal2 49.8% (was 46.3%), Metal3 55.5% (was 50.7%), Metal4 56.7%, Metal5 57.9%. The kit's ``metalnfiller`` table (MnFil.c, MnFil.a2) passed on the 1600-2400 window cut out of the GDS, and the extra deck run on the fill layers of that cut found no MnFil.a1, .b or .d marker on Metal2 or Metal3. The same checks caught a piece 0.30 um from a wire, one 0.8 um wide, two 0.30 um apart and one 5.5 um long, planted in a small cut. The fill takes 17 minutes at two workers, up from about 12.
 
 Not run: sign-off DRC of the whole die with this fill. The extra deck on the full-layer cut was stopped after 32 minutes.
+
+Metal4 over the subframe and Viterbi SRAMs (run flow_i)
+=======================================================
+
+Cause
+-----
+
+Sign-off DRC of run flow_i (``runs/signoff_flow_i.rst``) found one M4Fil.h window: Metal4 and its fill covered 24.853% of the 800 um window from (1200, 1200) to (2000, 2000) um, 940.8 um2 short of 25%. The window holds the subframe and Viterbi SRAMs, which carry little Metal4 of their own and take no fill, and the fourth ECO round's reroute had moved Metal4 wires out of it; run flow_f passed the same window. The die as a whole read 56.78% of Metal4 against the 60% of M4.k, so Metal4 cannot take the polygon passes everywhere.
+
+Fix
+---
+
+A 200 um tile whose drawn Metal4 and grid fill cover under 40% of it, with the SRAMs counted empty, takes the polygon passes of Metal2 and Metal3 on Metal4 too: 2 by 4.9 um bars, 1 by 4.9 um bars and 1 um squares, each piece 0.215 um inside its footprint (commit e9291b0).
+
+The first version placed those pieces up to the tile's edge. A neighbouring tile's grid bars and small squares reach up to 5.32 um into a tile, and a tile does not see all of them, because its window cuts the free polygons elsewhere: a polygon that takes no square in one tile's window can take one in the next, and with it the bars and squares that follow. Sign-off DRC of run flow_i's refilled GDS (``signoff run --only drc``, stopped once the fill decks had reported) found 26 M4Fil.b and 17 M4Fil.a1 markers, every one at y = 1000.22, 1600.22 or 2000.22 um, on tile edges. The polygon passes of a low tile now keep 5.5 um from its edges (commit 216efe3).
+
+Results
+-------
+
+- Kit density deck (``density.drc``, two threads) on run flow_i's GDS with the first version: no window; Metal4 58.56% of the die (was 56.78%).
+- A width and space probe of the merged Metal4 fill (KLayout, 1.0 um and 0.42 um, not committed) on run flow_j's GDS: 6 and 29 pairs with the first version, none with the second.
+- Sign-off DRC of run flow_j with the second version: see ``runs/signoff_flow_j.rst``.
+
+The SRAMs are counted with their own layout: the kit's density deck on run flow_i's refilled GDS read Activ at 40.42% and Metal4 at 58.56% of the die, and on a copy with the SRAM cells emptied (a probe, not committed) 35.70% and 52.80%.

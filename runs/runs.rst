@@ -259,3 +259,12 @@ Runs
      - 0
      - 0 router markers, 0 antenna nets; sign-off DRC: one M4Fil.h window
      - 1,015,413
+   * - flow_j, flow_i through the fifth ECO round (``runs/eco_fifth.rst``)
+     - flow of 216efe3
+     - fifth ECO detailed route with antenna repair, GDS
+     - +0.0796 (sign-off)
+     - 0
+     - every hold item passes (sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets; sign-off DRC clean
+     - 1,015,413

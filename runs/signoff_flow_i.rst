@@ -20,7 +20,7 @@ Verdict
 
     fail rule/M4Fil.h: 1 of '5.18. M4Fil.h: Min. Metal4 and Metal4:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1600.00, 1600.00) in pipewort_chip
 
-That window holds the subframe and Viterbi SRAMs, which the deck reads as black boxes and so as empty. Run flow_f passed it with the same fill script, and the fourth round's reroute moved Metal4 wires out of the window. The whole-die Metal4 density is 56.78% against the 60% ceiling, so more Metal4 fill everywhere is not the fix; the window needs fill of its own. The row now stands in ``signoff/pending``. Every other deck passes, and the 825 Pad.fR markers inside the kit's pad cells are not counted.
+That window holds the subframe and Viterbi SRAMs, which carry little Metal4 of their own and take no fill. (This record first said that the deck reads them as black boxes; the density deck's own figures show otherwise: it reads 40.42% of Activ on the die, as on the GDS with the SRAMs' layout, where a copy with the SRAMs emptied reads 35.70%, ``runs/fill_density.rst``.) Run flow_f passed it with the same fill script, and the fourth round's reroute moved Metal4 wires out of the window. The whole-die Metal4 density is 56.78% against the 60% ceiling, so more Metal4 fill everywhere is not the fix; the window needs fill of its own. The row now stands in ``signoff/pending``. Every other deck passes, and the 825 Pad.fR markers inside the kit's pad cells are not counted.
 
 Open items
 ==========

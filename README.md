@@ -4,9 +4,9 @@ Pipewort-RLR is the Galileo E1 return-link acknowledgment receiver of a 406 MHz 
 
 ![Layout](runs/route.png)
 
-The picture is the finished database of run flow_i (flow_d's route through four ECO rounds, commit 0c7d951), with the cells coloured by unit (`make picture`). The congestion map of its global route is in `runs/congestion.png` (`make congestion-map`).
+The picture is the finished database of run flow_j (flow_d's route through five ECO rounds, commit 216efe3), with the cells coloured by unit (`make picture`). The congestion map of its global route is in `runs/congestion.png` (`make congestion-map`).
 
-**The design is not signed off.** The flow runs from RTL through routing, four ECO rounds on the routed database, GDS and hand-off views (`make signoff`). The last whole sign-off run (`runs/signoff_flow_i.rst`, recorded in `runs/signoff.csv`) is on run flow_i and ends in SIGNOFF FAIL. `drc` fails on one 800 um window whose Metal4 coverage is under 25% (rule M4Fil.h, over two SRAMs), which run flow_f passed. Setup misses by 0.0004 ns at the slow corner on one endpoint. Hold, slew, clock-pin slew, antenna, LVS, power, IR drop, gate-level simulation, mutants and equivalence pass. Of the own checks, clock skew misses (1.643 ns against 0.6 ns, on tree nets that detour round the north row), and every other one passes. Every open item stands in `signoff/pending` with its figure. Two of them are faults of the sign-off command rather than of the design (`tool:` rows): the port nets counted on TopMetal2, where only the kit's bond pads stand (`runs/routing.rst`), and the `spi_miso` tri-state pad's own pin capacitance counted into its 10 pF board load, for which `make check-pad-load` stands in.
+**The design is not signed off.** The flow runs from RTL through routing, five ECO rounds on the routed database, GDS and hand-off views (`make signoff`). The last whole sign-off run (`runs/signoff_flow_j.rst`, recorded in `runs/signoff.csv`) is on run flow_j and ends in SIGNOFF FAIL: `drc` and `slack` fail only on two pending rows that the run found stale (setup +0.0796 ns at the slow corner, no DRC marker outside the kit's pad cells), and both rows are removed; `signoff run --only slack` on the updated list passes. Hold, slew, clock-pin slew, antenna, LVS, power, IR drop, gate-level simulation, mutants and equivalence pass. Two items stay open, and both are faults of the sign-off command rather than of the design (`tool:` rows in `signoff/pending`): the port nets counted on TopMetal2, where only the kit's bond pads stand (`runs/routing.rst`), and the `spi_miso` tri-state pad's own pin capacitance counted into its 10 pF board load, for which `make check-pad-load` stands in. While they stand, sign-off cannot end in SIGNOFF PASS. Of the own checks, clock skew misses (1.591 ns against 0.6 ns, on tree nets that detour round the north row, also in `signoff/pending`), and every other one passes.
 
 **RTL freeze** is declared at commit e1f565d. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
@@ -16,30 +16,30 @@ The picture is the finished database of run flow_i (flow_d's route through four 
 |---|---|---|---|
 | logic cells (synthesised, no buffers or ties) | planned 32,000 (corrected to the measured count), ceiling 64,000 | 60,398 at `COLUMNS` = 24, 11,634 flops | sign-off `size`, `runs/signoff_flow_i.rst` |
 | acquisition pass length | at most 16,368 cycles | 16,368 cycles | bench run `test=workload` (`FIGURE acq_pass_cycles`) at commit 33c1815 |
-| bench | every run passes, under 40 s | 7 of 7 runs pass (13 of 13 items); the group took 130 s under a loaded machine (52 s on run flow_f), over the 40 s note | sign-off `bench`, `runs/signoff_flow_i.rst` |
-| mutants | 85% of 30 over all modules and 70% of 20 in control logic | 26 of 30 and 16 of 20, passes | sign-off `mutants`, `runs/signoff_flow_i.rst` |
+| bench | every run passes, under 40 s | 7 of 7 runs pass (13 of 13 items); the group took 115 s under a loaded machine (52 s on run flow_f), over the 40 s note | sign-off `bench`, `runs/signoff_flow_j.rst` |
+| mutants | 85% of 30 over all modules and 70% of 20 in control logic | 26 of 30 and 16 of 20, passes | sign-off `mutants`, `runs/signoff_flow_j.rst` |
 | coverage | 90% of lines and branches | 99.0% of lines, 98.1% of branches, passes | sign-off `coverage`, `runs/signoff_flow_i.rst` |
 | real-signal regression | acknowledgment from samples to `host_ack` | passes: 11.1 s of signal, 1.31e9 core cycles in 2,322 s; the wrong identifier fails as it must | `make regress`, `runs/regress.rst` |
 | core clock, placed | 8.51 ns, correlated wire estimates | WNS -0.55 ns, TNS -9.7 ns | placement of flow_d (flow of commit 52d46c6), `runs/flow_d.rst` |
 | core clock after the clock tree | 8.51 ns | WNS -0.41 ns, TNS -1.94 ns, hold +0.07 ns (estimated wires) | clock tree stage of flow_d |
 | core clock at global route | no worse than about -0.3 ns before detailed routing | WNS -1.76 ns, TNS -13.0 ns, hold -0.95 ns after repair; no overflow | global route stage of flow_d, `runs/flow_d.rst` |
-| clock skew | 0.6 ns | 1.643 ns slow, 1.027 ns fast (miss); 976 sinks hang on 24 detoured tree nets | `make check-skew` on run flow_i, `runs/clock_tree.rst` |
-| core utilisation | 53% +/- 2 | 54.24% routed; 49.5% placed, 54.1% with the growth to come | `make check-utilisation` on run flow_i, `make check-floorplan`, `runs/flow_d.rst` |
-| die | square, at most 9,171,500 um2 | 3,024 um a side (9,144,576 um2) | sign-off `goals`, `runs/signoff_flow_i.rst` |
-| scan | four chains | four chains of 2,905 to 2,912 flops; shift simulation passes | `make check-scan-shift` on run flow_i |
-| reset, four-state | no control output unknown after reset | passes on the synthesised and the final netlist in functional, BIST and scan mode | `make check-reset-x` on run flow_i |
-| spare cells | about 2%, every cell within 150 um | 167 groups (2.16%); farthest logic cell 129.8 um from a group | `make check-spares` on run flow_i |
-| static IR drop, BIST mode | 2% (24 mV) | 20.31 mV VDD, 15.02 mV VSS (extracted wires) | `make check-bist-ir` on run flow_i |
-| idle standard-cell power | at most 15% of full load | 12.13% (passes, extracted wires) | `make check-idle-power` on run flow_i |
-| core clock after routing | 8.51 ns, no violation | setup -0.000399 ns slow (1 endpoint); hold passes in every mode at every corner (extracted) | sign-off `slack`, `runs/signoff_flow_i.rst` (ECO rounds of commit 0c7d951) |
-| shift mode | test_clk 40 ns, no violation | setup and hold pass (least hold 1.8 ps at fast); test_clk port skew passes | sign-off `slack` and `clocks`, `runs/signoff_flow_i.rst` |
-| routing | no router marker | none after the fourth ECO round's full reroute and its antenna rounds; the 28 port nets on TopMetal2 are the kit's bond pads (`tool:` row, tried again with signoff 1.6d) | `runs/eco_fourth.rst`, `runs/routing.rst` |
-| antenna | clean | clean | sign-off `antenna`, `runs/signoff_flow_i.rst` |
-| LVS | clean | clean | sign-off `lvs`, `runs/signoff_flow_i.rst` |
-| DRC, density | clean | one M4Fil.h window under 25% at (1600, 1600) um (miss); every other deck clean; 825 Pad.fR markers inside the kit's pad cells are not counted by sign-off | sign-off `drc`, `runs/signoff_flow_i.rst` |
-| static IR at full load | 1.6% | 0.77% (9.21 mV) worst; 0.96% scaled to 1.25 times full load | sign-off `ir`, `runs/signoff_flow_i.rst` |
-| memory BIST on the final netlist | passes | sign-off's gate-level `test=bist` passes, and the directed fault bench detects every one of its seven stuck-at cases (simulation without delays) | sign-off `gatesim` and `make test-mbist-faults-gl` on run flow_i |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from run flow_i; the LEF matches the GDS; the Liberty's port slack agrees with the flat layout within 0.015 ps at every corner | `make handoff handoff-check`, `doc/pinout.rst` |
+| clock skew | 0.6 ns | 1.591 ns slow, 1.001 ns fast (miss); on run flow_f 976 sinks hung on 24 detoured tree nets, and no later round changed the tree's nets or their global-route guides | `make check-skew` on run flow_j, `runs/clock_tree.rst` |
+| core utilisation | 53% +/- 2 | 54.26% routed; 49.5% placed, 54.1% with the growth to come | `make check-utilisation` on run flow_j, `make check-floorplan`, `runs/flow_d.rst` |
+| die | square, at most 9,171,500 um2 | 3,024 um a side (9,144,576 um2) | sign-off `goals`, `runs/signoff_flow_j.rst` |
+| scan | four chains | four chains of 2,905 to 2,912 flops; shift simulation passes | `make check-scan-shift` on run flow_j |
+| reset, four-state | no control output unknown after reset | passes on the synthesised and the final netlist in functional, BIST and scan mode | `make check-reset-x` on run flow_j |
+| spare cells | about 2%, every cell within 150 um | 167 groups (2.16%); farthest logic cell 129.8 um from a group | `make check-spares` on run flow_j |
+| static IR drop, BIST mode | 2% (24 mV) | 20.23 mV VDD, 15.06 mV VSS (extracted wires) | `make check-bist-ir` on run flow_j |
+| idle standard-cell power | at most 15% of full load | 12.12% (passes, extracted wires) | `make check-idle-power` on run flow_j |
+| core clock after routing | 8.51 ns, no violation | setup +0.0796 ns slow; hold passes in every mode at every corner (extracted) | sign-off `slack`, `runs/signoff_flow_j.rst` (fifth ECO round of commit 8422df2) |
+| shift mode | test_clk 40 ns, no violation | setup and hold pass (least hold 5.0 ps at fast); test_clk port skew passes | sign-off `slack` and `clocks`, `runs/signoff_flow_j.rst` |
+| routing | no router marker | none after the fifth ECO round's full reroute and its antenna round; the 28 port nets on TopMetal2 are the kit's bond pads (`tool:` row, tried again with signoff 1.6d) | `runs/eco_fifth.rst`, `runs/routing.rst` |
+| antenna | clean | clean | sign-off `antenna`, `runs/signoff_flow_j.rst` |
+| LVS | clean | clean | sign-off `lvs`, `runs/signoff_flow_j.rst` |
+| DRC, density | clean | clean, density included (Metal4 fill of low tiles, `runs/fill_density.rst`); 825 Pad.fR markers inside the kit's pad cells are not counted by sign-off | sign-off `drc`, `runs/signoff_flow_j.rst` |
+| static IR at full load | 1.6% | 0.77% (9.20 mV, VSS) worst; 0.96% scaled to 1.25 times full load | sign-off `ir`, `runs/signoff_flow_j.rst` |
+| memory BIST on the final netlist | passes | sign-off's gate-level `test=bist` passes, and the directed fault bench detects every one of its seven stuck-at cases (simulation without delays) | sign-off `gatesim` and `make test-mbist-faults-gl` on run flow_j |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from run flow_j; the LEF matches the GDS; the Liberty's port slack agrees with the flat layout within 0.014 ps at every corner | `make handoff handoff-check`, `doc/pinout.rst` |
 
 Figures marked as estimates rest on placement wire estimates or on the SRAMs' Liberty views, not on an extracted layout.
 
@@ -49,7 +49,7 @@ Figures marked as estimates rest on placement wire estimates or on the SRAMs' Li
 - `tb/`: the self-checking top-level testbench `pipewort_tb`.
 - `model/`: the Python reference model and the generator of the bench's vectors in `tests/cases/`.
 - `constraints/`: the SDC of each mode (`func`, `shift`, `bist`).
-- `flow/`: the Yosys and OpenROAD scripts, one per stage (synthesis, floor plan and pads, scan, power grid, placement with spare cells, clock tree, global and detailed routing, four ECO rounds on the routed database, finishing), the GDS stream and fill, driven by `flow/flow.mk` and `flow/finish.mk`.
+- `flow/`: the Yosys and OpenROAD scripts, one per stage (synthesis, floor plan and pads, scan, power grid, placement with spare cells, clock tree, global and detailed routing, five ECO rounds on the routed database, finishing), the GDS stream and fill, driven by `flow/flow.mk` and `flow/finish.mk`.
 - `scripts/`: the project's own checks (floor plan and scan targets, scan shift, four-state reset, idle power, spare cells, utilisation, clock skew, BIST-mode IR drop, output pad load).
 - `signoff/`: the sign-off configuration, the locked limits and the pending list.
 - `doc/`: the specification, the interface specification, the integration notes, the own checks and the design review.
@@ -76,4 +76,4 @@ It runs `signoff run signoff/pipewort.toml --only lock,design,bench,coverage,mut
 
 rebuilds the level from a clean checkout to the GDS and the hand-off views, runs `signoff run signoff/pipewort.toml`, and then every own check with its bad input. It takes hours.
 
-Other targets: `make models` (cell models for the project's own simulations), `make lint`, `make picture`, `make congestion-map` and `make drop-map` (the layout picture, the global route's congestion map and the IR drop map), the stages `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `finish`, `gds`, `handoff` with `handoff-check` and `pinout`, the own checks `layout-checks`, `sim-checks` and their parts, `make wire-correlation` (wire estimates against extraction on a routed layout), `make test-mbist-faults` and `make test-mbist-faults-gl` (the directed BIST fault bench on the RTL and on the final netlist), `make proof-regs-window` (a SymbiYosys proof) and `make regress` (the real-signal regression, about 40 minutes, outside CI).
+Other targets: `make models` (cell models for the project's own simulations), `make lint`, `make picture`, `make congestion-map` and `make drop-map` (the layout picture, the global route's congestion map and the IR drop map), the stages `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `eco5`, `finish`, `gds`, `handoff` with `handoff-check` and `pinout`, the own checks `layout-checks`, `sim-checks` and their parts, `make wire-correlation` (wire estimates against extraction on a routed layout), `make test-mbist-faults` and `make test-mbist-faults-gl` (the directed BIST fault bench on the RTL and on the final netlist), `make proof-regs-window` (a SymbiYosys proof) and `make regress` (the real-signal regression, about 40 minutes, outside CI).
