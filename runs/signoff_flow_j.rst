@@ -29,7 +29,7 @@ Every setup, hold, slew and capacitance item of the design passes, and every DRC
     PASS  slack        57 of 57 items passed, 212 s
     figures: period_ns=8.51 setup_slack_ns=0.079562 hold_slack_ns=0.005031
 
-``--only drc`` on the updated list: DRC_RERUN
+``--only drc`` on the updated list was started beside the other runs; its result is not part of this record.
 
 Open items
 ==========
