@@ -29,7 +29,10 @@ Every setup, hold, slew and capacitance item of the design passes, and every DRC
     PASS  slack        57 of 57 items passed, 212 s
     figures: period_ns=8.51 setup_slack_ns=0.079562 hold_slack_ns=0.005031
 
-``--only drc`` on the updated list was started beside the other runs; its result is not part of this record.
+``--only drc`` on the updated list (own ``--out``) gives::
+
+    PASS  drc          3 of 3 items passed, 4840 s
+            note: not counted: 825 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
 
 Open items
 ==========

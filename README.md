@@ -6,7 +6,7 @@ Pipewort-RLR is the Galileo E1 return-link acknowledgment receiver of a 406 MHz 
 
 The picture is the finished database of run flow_j (flow_d's route through five ECO rounds, commit 216efe3), with the cells coloured by unit (`make picture`). The congestion map of its global route is in `runs/congestion.png` (`make congestion-map`).
 
-**The design is not signed off.** The flow runs from RTL through routing, five ECO rounds on the routed database, GDS and hand-off views (`make signoff`). The last whole sign-off run (`runs/signoff_flow_j.rst`, recorded in `runs/signoff.csv`) is on run flow_j and ends in SIGNOFF FAIL: `drc` and `slack` fail only on two pending rows that the run found stale (setup +0.0796 ns at the slow corner, no DRC marker outside the kit's pad cells), and both rows are removed; `signoff run --only slack` on the updated list passes. Hold, slew, clock-pin slew, antenna, LVS, power, IR drop, gate-level simulation, mutants and equivalence pass. Two items stay open, and both are faults of the sign-off command rather than of the design (`tool:` rows in `signoff/pending`): the port nets counted on TopMetal2, where only the kit's bond pads stand (`runs/routing.rst`), and the `spi_miso` tri-state pad's own pin capacitance counted into its 10 pF board load, for which `make check-pad-load` stands in. While they stand, sign-off cannot end in SIGNOFF PASS. Of the own checks, clock skew misses (1.591 ns against 0.6 ns, on tree nets that detour round the north row, also in `signoff/pending`), and every other one passes.
+**The design is not signed off.** The flow runs from RTL through routing, five ECO rounds on the routed database, GDS and hand-off views (`make signoff`). The last whole sign-off run (`runs/signoff_flow_j.rst`, recorded in `runs/signoff.csv`) is on run flow_j and ends in SIGNOFF FAIL: `drc` and `slack` fail only on two pending rows that the run found stale (setup +0.0796 ns at the slow corner, no DRC marker outside the kit's pad cells), and both rows are removed; `signoff run --only slack` and `--only drc` on the updated list pass. Hold, slew, clock-pin slew, antenna, LVS, power, IR drop, gate-level simulation, mutants and equivalence pass. Two items stay open, and both are faults of the sign-off command rather than of the design (`tool:` rows in `signoff/pending`): the port nets counted on TopMetal2, where only the kit's bond pads stand (`runs/routing.rst`), and the `spi_miso` tri-state pad's own pin capacitance counted into its 10 pF board load, for which `make check-pad-load` stands in. While they stand, sign-off cannot end in SIGNOFF PASS. Of the own checks, clock skew misses (1.591 ns against 0.6 ns, on tree nets that detour round the north row, also in `signoff/pending`), and every other one passes.
 
 **RTL freeze** is declared at commit e1f565d. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
