@@ -41,10 +41,12 @@ early: place
 # Rebuilds the level from a clean checkout to GDS and hand-off views, runs the
 # sign-off command, then every own check and its bad input. Every step runs
 # even after a failure, and the target fails if any of them failed.
+# SIGNOFF_ARGS passes options to the sign-off command, such as "-j 8 --record".
+SIGNOFF_ARGS ?=
 signoff: models
 	$(MAKE) gds handoff
 	status=0; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k layout-checks layout-checks-bad sim-checks test-mbist-faults-gl check-floorplan check-floorplan-bad || status=1; \
 	exit $$status
 

@@ -62,6 +62,13 @@ set before_repair {}
 foreach inst [$block getInsts] {
   dict set before_repair [$inst getName] [cell_state $inst]
 }
+# ECO_DETOUR_ROUTE 1 gives each detour net of the clock tree (see CLOCK SKEW)
+# a new global route with TopMetal1 open to the clock, so that a tree net can
+# cross a macro row, where Metal4 is blocked, instead of going round it.
+set detour_route [round_setting ECO_DETOUR_ROUTE 0]
+if {$detour_route} {
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock Metal3-TopMetal1
+}
 global_route -start_incremental
 
 # Location in microns of the cell behind a pin
@@ -94,7 +101,7 @@ proc pins_centre {pins} {
 # keeps every net, so the extracted wires still time the tree.
 set skew_span [round_setting ECO_SKEW_SPAN ""]
 set detour_nets {}
-if {$skew_span ne ""} {
+if {$skew_span ne "" || $detour_route} {
   set core_clock [get_clocks core_clk]
   set sinks [all_registers -clock core_clk -edge_triggered -clock_pins]
   foreach inst [$block getInsts] {
@@ -183,7 +190,7 @@ if {$skew_span ne ""} {
       set latest [expr {max($latest, [dict get $arrivals $sink_name])}]
     }
   }
-  set earliest_allowed [expr {$latest - $skew_span}]
+  set earliest_allowed [expr {$skew_span eq "" ? 0.0 : $latest - $skew_span}]
   puts [format "Clock skew: %d sinks, %d behind %d detour nets; latest of the others %.3f ns, window from %.3f ns" \
     [llength $sinks] [expr {[llength $sinks] - [dict size $clean]}] [dict size $detour_nets] $latest $earliest_allowed]
 
@@ -287,17 +294,21 @@ if {$skew_span ne ""} {
       $before $first $last [llength $chain] [expr {$reached ? "" : ", short of the window"}]]
   }
 
-  # Each load of a detour net is joined again, which marks the net for the
-  # incremental global route.
-  dict for {net_name db_net} $detour_nets {
-    foreach iterm [$db_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $db_net
+  # Without ECO_DETOUR_ROUTE each load of a detour net is joined again. That
+  # leaves the net's pins as they were, so the incremental global route does
+  # not route it again (run flow_i, runs/clock_tree.rst); the fourth round
+  # ran so, and it is kept for that round.
+  if {!$detour_route} {
+    dict for {net_name db_net} $detour_nets {
+      foreach iterm [$db_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $db_net
+        }
       }
     }
   }
-  puts "ECO skew swaps: $swapped, detour nets routed again: [dict size $detour_nets]"
+  puts "ECO skew swaps: $swapped, detour nets: [dict size $detour_nets]"
 }
 
 # CLOCK PINS
@@ -485,10 +496,44 @@ global_connect
 foreach inst $spare_fixed {
   $inst setDoNotTouch 1
 }
-if {[dict size $detour_nets]} {
+if {[dict size $detour_nets] && !$detour_route} {
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock Metal3-TopMetal1
 }
-global_route -end_incremental
+# DETOUR NETS ROUTED AGAIN
+# The incremental global route routes a changed net again only where its
+# pins changed. Each detour net first loses its loads, so that its old route
+# goes, and gets them back in a second incremental pass, which routes it
+# anew; the second pass starts the global router again on the layers above,
+# and the other nets keep their guides.
+if {$detour_route && [dict size $detour_nets]} {
+  set detour_loads {}
+  dict for {net_name db_net} $detour_nets {
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict lappend detour_loads $net_name $iterm
+        $iterm disconnect
+      }
+    }
+  }
+  global_route -end_incremental
+  global_route -start_incremental
+  dict for {net_name iterms} $detour_loads {
+    set db_net [dict get $detour_nets $net_name]
+    foreach iterm $iterms {
+      $iterm connect $db_net
+    }
+  }
+  global_route -end_incremental -verbose
+  set guide_layers {}
+  dict for {net_name db_net} $detour_nets {
+    foreach guide [$db_net getGuides] {
+      dict incr guide_layers [[$guide getLayer] getName]
+    }
+  }
+  puts "ECO detour nets with new guides: [dict size $detour_nets], guide boxes by layer: $guide_layers"
+} else {
+  global_route -end_incremental
+}
 
 # EVERY WIRE IS ROUTED AGAIN
 # Kept wires stopped the router with DRT-1010 in the first ECO stage, so the

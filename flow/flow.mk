@@ -163,6 +163,17 @@ $(FLOW_BUILD)/eco5.odb: $(FLOW_BUILD)/eco4.odb $(FLOW_STAMPS)/eco_round.hash $(F
     $(FLOW_STAMPS)/eco5_settings.hash
 	$(call run_stage,eco_round,$(ROUTE_THREADS),$(ECO5_SETTINGS),eco5)
 
+# A sixth round gives the clock tree's detour nets new global routes with
+# TopMetal1 open to the clock (ECO_DETOUR_ROUTE), since on run flow_j 976
+# sinks hung on 24 tree nets that went round the north row, and the latest
+# sink stood at 6.266 ns (runs/clock_tree.rst); it narrows the spread of the
+# other sinks to 0.55 ns as the fourth round did, and sizes as the fifth.
+ECO6_SETTINGS := ECO_INPUT=eco5 ECO_OUTPUT=eco6 ECO_MACRO_MARGIN=0.25 ECO_MACRO_GROUP=1 \
+  ECO_ROUND_SETUP_MARGIN=0.3 ECO_SIZING_MOVES=sizeup ECO_SKEW_SPAN=0.55 ECO_DETOUR_ROUTE=1
+$(FLOW_BUILD)/eco6.odb: $(FLOW_BUILD)/eco5.odb $(FLOW_STAMPS)/eco_round.hash $(FLOW_STAMPS)/eco_settings.hash \
+    $(FLOW_STAMPS)/eco6_settings.hash
+	$(call run_stage,eco_round,$(ROUTE_THREADS),$(ECO6_SETTINGS),eco6)
+
 $(FLOW_STAMPS)/eco%_settings.hash: FORCE
 	@mkdir -p $(dir $@)
 	@echo "$(ECO$*_SETTINGS)" | sha256sum > $@.new
@@ -190,7 +201,7 @@ check-floorplan-bad: $(FLOW_BUILD)/place.odb
 	grep "FAIL .* stands within" $(FLOW_BUILD)/logs/check_floorplan_bad.log
 	grep "FAIL utilisation" $(FLOW_BUILD)/logs/check_floorplan_bad.log
 
-.PHONY: synth floorplan scan pdn place cts groute route eco eco2 eco3 eco4 eco5 check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan scan pdn place cts groute route eco eco2 eco3 eco4 eco5 eco6 check-floorplan check-floorplan-bad FORCE
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 scan: $(FLOW_BUILD)/scan.odb
@@ -204,3 +215,4 @@ eco2: $(FLOW_BUILD)/eco2.odb
 eco3: $(FLOW_BUILD)/eco3.odb
 eco4: $(FLOW_BUILD)/eco4.odb
 eco5: $(FLOW_BUILD)/eco5.odb
+eco6: $(FLOW_BUILD)/eco6.odb
