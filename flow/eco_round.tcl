@@ -100,6 +100,15 @@ proc pins_centre {pins} {
 # the buffers of its single-load chain become weaker or delay cells. A swap
 # keeps every net, so the extracted wires still time the tree.
 set skew_span [round_setting ECO_SKEW_SPAN ""]
+# ECO_DETOUR_LIMIT, the wire delay in ns beyond which a tree net counts as a
+# detour, whose sinks neither set the latest arrival nor get delays.
+# ECO_SKEW_INSERT 1: a subtree that master swaps leave short of the window
+# gets a delay cell in front of its root cell, the fastest of the masters
+# below that brings its earliest sink into the window without taking its
+# latest one past it, and failing that its child subtrees are taken in turn.
+set detour_limit [round_setting ECO_DETOUR_LIMIT 0.1]
+set skew_insert [round_setting ECO_SKEW_INSERT 0]
+set skew_delays 0
 set detour_nets {}
 if {$skew_span ne "" || $detour_route} {
   set core_clock [get_clocks core_clk]
@@ -166,7 +175,7 @@ if {$skew_span ne "" || $detour_route} {
   set detour_below {}
   dict for {below wire} $node_wire {
     set above [dict get $parent $below]
-    if {$wire > 0.1 && [llength [dict get $subtree $above]] < $sink_count} {
+    if {$wire > $detour_limit && [llength [dict get $subtree $above]] < $sink_count} {
       set net [dict get $node_net $below]
       dict set detour_nets [get_full_name $net] [sta::sta_to_db_net $net]
       dict set detour_below $below 1
@@ -246,7 +255,10 @@ if {$skew_span ne "" || $detour_route} {
   }
   set slower {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   set swapped 0
-  foreach entry $delayed {
+  # With ECO_SKEW_INSERT a subtree left short of the window hands its child
+  # subtrees on to the same steps, each taken if it is early and fits.
+  while {[llength $delayed]} {
+    set delayed [lassign $delayed entry]
     lassign $entry node shift members
     set member_pins [lmap member $members {dict get $sink_pin $member}]
     set before [lindex [spread $member_pins] 0]
@@ -289,10 +301,67 @@ if {$skew_span ne "" || $detour_route} {
       }
       if {$reached} break
     }
+    set inserted ""
+    if {!$reached && $skew_insert} {
+      # The delay cell goes in front of the clock input of the subtree's root
+      # cell, beside it, so that the root still drives its loads and the
+      # extracted wire of the net that fed it still ends where it did.
+      set root_cell [get_cells -of_objects [dict get $node_pin $node]]
+      set root_input ""
+      foreach input [get_pins -of_objects $root_cell -filter "direction == input"] {
+        if {$core_clock in [get_property $input clocks]} {
+          set root_input $input
+          break
+        }
+      }
+      if {$root_input ne ""} {
+        set delay_name ${eco_output}_skew_delay_$skew_delays
+        set delay_cell [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $root_input] \
+          -location [pin_point $root_input] -buffer_name $delay_name -net_name ${delay_name}_net]
+        set delay_name [get_full_name $delay_cell]
+        incr skew_delays
+        set kept ""
+        foreach master {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+          replace_cell $delay_cell $master
+          lassign [spread $member_pins] first last
+          if {$last > $latest} {
+            if {$kept ne ""} {
+              replace_cell $delay_cell $kept
+            }
+            break
+          }
+          set kept $master
+          if {$first >= $earliest_allowed} {
+            set reached 1
+            break
+          }
+        }
+        if {$kept eq ""} {
+          # Even the fastest master takes the latest sink past the window.
+          remove_buffers [list $delay_cell]
+          incr skew_delays -1
+          set inserted ", no delay cell fits"
+        } else {
+          set inserted ", delay cell $delay_name ($kept)"
+        }
+      }
+    }
     lassign [spread $member_pins] first last
-    puts [format "Clock subtree %s: %d sinks from %.3f to %.3f-%.3f ns, %d chain cells%s" $node [llength $members] \
-      $before $first $last [llength $chain] [expr {$reached ? "" : ", short of the window"}]]
+    puts [format "Clock subtree %s: %d sinks from %.3f to %.3f-%.3f ns, %d chain cells%s%s" $node [llength $members] \
+      $before $first $last [llength $chain] $inserted [expr {$reached ? "" : ", short of the window"}]]
+    if {!$reached && $skew_insert && [dict exists $children $node]} {
+      foreach child [dict get $children $node] {
+        if {![dict exists $subtree $child]} continue
+        set child_members [dict get $subtree $child]
+        lassign [spread [lmap member $child_members {dict get $sink_pin $member}]] child_first child_last
+        set child_shift [expr {$earliest_allowed + 0.03 - $child_first}]
+        if {$child_first < $earliest_allowed && $child_last + $child_shift <= $latest} {
+          lappend delayed [list $child $child_shift $child_members]
+        }
+      }
+    }
   }
+  puts "ECO skew delay cells: $skew_delays"
 
   # Without ECO_DETOUR_ROUTE each load of a detour net is joined again. That
   # leaves the net's pins as they were, so the incremental global route does

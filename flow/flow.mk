@@ -174,6 +174,17 @@ $(FLOW_BUILD)/eco6.odb: $(FLOW_BUILD)/eco5.odb $(FLOW_STAMPS)/eco_round.hash $(F
     $(FLOW_STAMPS)/eco6_settings.hash
 	$(call run_stage,eco_round,$(ROUTE_THREADS),$(ECO6_SETTINGS),eco6)
 
+# A seventh round narrows the spread of every sink to 0.55 ns, none left out
+# as a detour (ECO_DETOUR_LIMIT), and puts a delay cell in front of a subtree
+# that master swaps leave short (ECO_SKEW_INSERT): after the sixth round the
+# code memory's first SRAM and the register banks behind it stood at 4.62 ns
+# against a latest sink of 5.53 ns.
+ECO7_SETTINGS := ECO_INPUT=eco6 ECO_OUTPUT=eco7 ECO_MACRO_MARGIN=0.25 ECO_MACRO_GROUP=1 \
+  ECO_ROUND_SETUP_MARGIN=0.3 ECO_SIZING_MOVES=sizeup ECO_SKEW_SPAN=0.55 ECO_DETOUR_LIMIT=10 ECO_SKEW_INSERT=1
+$(FLOW_BUILD)/eco7.odb: $(FLOW_BUILD)/eco6.odb $(FLOW_STAMPS)/eco_round.hash $(FLOW_STAMPS)/eco_settings.hash \
+    $(FLOW_STAMPS)/eco7_settings.hash
+	$(call run_stage,eco_round,$(ROUTE_THREADS),$(ECO7_SETTINGS),eco7)
+
 $(FLOW_STAMPS)/eco%_settings.hash: FORCE
 	@mkdir -p $(dir $@)
 	@echo "$(ECO$*_SETTINGS)" | sha256sum > $@.new
@@ -201,7 +212,7 @@ check-floorplan-bad: $(FLOW_BUILD)/place.odb
 	grep "FAIL .* stands within" $(FLOW_BUILD)/logs/check_floorplan_bad.log
 	grep "FAIL utilisation" $(FLOW_BUILD)/logs/check_floorplan_bad.log
 
-.PHONY: synth floorplan scan pdn place cts groute route eco eco2 eco3 eco4 eco5 eco6 check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan scan pdn place cts groute route eco eco2 eco3 eco4 eco5 eco6 eco7 check-floorplan check-floorplan-bad FORCE
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 scan: $(FLOW_BUILD)/scan.odb
@@ -216,3 +227,4 @@ eco3: $(FLOW_BUILD)/eco3.odb
 eco4: $(FLOW_BUILD)/eco4.odb
 eco5: $(FLOW_BUILD)/eco5.odb
 eco6: $(FLOW_BUILD)/eco6.odb
+eco7: $(FLOW_BUILD)/eco7.odb
