@@ -1,9 +1,9 @@
 # FINISHING, GDS AND HAND-OFF
-# The finishing stage takes the fifth ECO round's checkpoint, or an earlier
-# one with FINISH_INPUT=eco4, eco3, eco2, eco or route. Every script and the input
+# The finishing stage takes the seventh ECO round's checkpoint, or an earlier
+# one with FINISH_INPUT=eco6, eco5, eco4, eco3, eco2, eco or route. Every script and the input
 # checkpoint are tracked by a content stamp, as in the flow's own stages.
 
-FINISH_INPUT ?= eco5
+FINISH_INPUT ?= eco7
 FINISH_THREADS ?= 3
 FILL_WORKERS ?= 3
 HANDOFF_DIR ?= build/handoff

@@ -129,3 +129,8 @@ Run flow_f, ``make check-skew`` on ``build/flow/eco3.odb``:
 The late end comes from tree nets that detour. Of the 11,484 sinks, 976 hang on 24 tree nets whose wire alone delays a load by more than 0.1 ns at slow (the feed from the pad, which reaches every sink, not counted). The other 10,508 span 4.671 to 5.496 ns, most of them between 4.89 and 5.36 ns. The worst, ``clknet_7_120__leaf_clock_gate_drive_7_2_net_regs``, runs from (1640, 2005) um to four leaf buffers near (1700, 2350) um, a 540 um span, by way of x = 885 um and y = 2664 um on Metal3 and Metal4, since the clock may use Metal3 to Metal5 only and the channel below the north row is full. Its wire takes 0.85 ns at fast and 1.26 ns at slow to the last leaf. The early end is the sample buffer's BIST branch behind ``u_gate_bist`` (4.671 to 4.694 ns at slow) and the register banks 8 and 9.
 
 Run flow_i (the fourth round's clock step) read 1.643 ns at slow (4.652 to 6.296 ns) and 1.027 ns at fast (``runs/eco_fourth.rst``). Run flow_j (the fifth round, which has no clock step and sizes data cells only) reads 1.591 ns at slow, from 4.675 ns at ``u_code_memory.g_sram[0].u_sram.u_macro/A_BIST_CLK`` to 6.266 ns at ``u_acq.code_rdata_q[7]_reg/CLK``, and 1.001 ns at fast. The round routed every net again from the kept global-route guides, and the tree nets kept theirs; the detours were not counted again on this run.
+
+Detours routed again and the early subtrees delayed
+===================================================
+
+The fourth round's way of marking the detour nets left the incremental global route with nothing to do (``rerouting 0 nets``). The sixth ECO round takes each detour net's loads off in one incremental pass and joins them in a second, with TopMetal1 open to the clock, which routes the 24 nets anew; the seventh counts every sink in its skew step and puts one delay cell in front of the early subtree that master swaps could not reach (``runs/eco_clock.rst``). Run flow_k, ``make check-skew`` on ``eco7.odb``: 0.581 ns at slow (4.966 to 5.547 ns) and 0.451 ns at fast, within 0.6 ns.
