@@ -60,7 +60,7 @@ Hand-off check
 * LEF against GDS. The die box and every label of the GDS top cell are read with KLayout. The LEF outline must equal the die box to the database unit, every label must lie on a LEF shape of its pin on the label's layer (from the stream map), and every square shape of a pin (its bond pad) must carry a label of that pin at its centre.
 * Liberty against the layout. Each corner's view is timed as a black box in a wrapper with the port constraints of its func SDC, and each port's worst setup slack (and hold slack at inputs) is compared with OpenSTA's on the flat layout with the same SPEF and SDC, both without derates. The operating point of the view must also match its corner's cell library. The tolerance is 5 ps, a tenth of the specification's 50 ps hold uncertainty, which is the smallest figure that a port budget is set with. A difference within it changes no budget, while the files are rounded to 0.01 ps.
 
-Results on run flow_j (run flow_d's route after five ECO rounds, commit 216efe3):
+Results on run flow_k (run flow_d's route after seven ECO rounds, commit 6be4e86):
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +72,7 @@ Results on run flow_j (run flow_d's route after five ECO rounds, commit 216efe3)
    * - ``make handoff-check``, LEF
      - die 3,024 um square, 58 labels on 32 pins and 56 bond pads, no miss
    * - ``make handoff-check``, Liberty
-     - 15 slacks a corner compared, every port within the tolerance; largest difference 0.014 ps (slow)
+     - 15 slacks a corner compared, every port within the tolerance; largest difference 0.015 ps (slow and fast)
    * - ``make handoff-check-bad``, LEF with the ``spi_miso`` bond pad moved 10 um
      - fails: the moved pad has no label at its centre
    * - ``make handoff-check-bad``, fast view checked as the slow one
@@ -156,7 +156,7 @@ Scan shift:
 #. Hold ``rst_n`` high, because scan mode bypasses the reset synchronisers. Keep every functional input static.
 #. Set ``test_mode`` to 01 and ``test_scan_en`` high, then run ``test_clk`` at 40 ns.
 #. Drive ``test_scan_in[3:0]`` at most 12 ns after each rising edge, and strobe ``test_scan_out[3:0]`` in the last 12 ns before the next one.
-#. Chain n shows at ``test_scan_out[n]`` the bit shifted in as many cycles earlier as it is long: 2,911, 2,906, 2,912 and 2,905 cycles for chains 0 to 3 (run flow_j).
+#. Chain n shows at ``test_scan_out[n]`` the bit shifted in as many cycles earlier as it is long: 2,911, 2,906, 2,912 and 2,905 cycles for chains 0 to 3 (runs flow_j and flow_k).
 
 Memory BIST:
 
@@ -247,19 +247,19 @@ Supplies and IR drop
      - 2
      - 2
 
-VDD and VSS (1.2 V) feed the core grid and the macros, and IOVDD and IOVSS (3.3 V) the pad ring. The specification shares the 2% static drop between the levels, since their drops add, and gives this flat level the whole of it: 2% at 1.25 times full-load power, which is 1.6% (19.2 mV) at full load. On run flow_j sign-off measured 9.20 mV (0.77%) at full load on the worse rail, which scales to 0.96% at 1.25 times full load, and our BIST-mode check 20.23 mV on VDD and 15.06 mV on VSS.
+VDD and VSS (1.2 V) feed the core grid and the macros, and IOVDD and IOVSS (3.3 V) the pad ring. The specification shares the 2% static drop between the levels, since their drops add, and gives this flat level the whole of it: 2% at 1.25 times full-load power, which is 1.6% (19.2 mV) at full load. On run flow_k sign-off measured 8.65 mV (0.72%) at full load on the worse rail (VSS), which scales to 0.90% at 1.25 times full load, and our BIST-mode check 20.24 mV on VDD and 15.09 mV on VSS.
 
 Spare cells
 ===========
 
-167 spare groups (2.16% of the standard cells) stand on run flow_j, and the farthest logic cell is 129.8 um from the centre of one, against 150 um. Most groups were placed on a grid of about 184 um at placement, and the ECO rounds added eight where repair and legalisation had left logic cells beyond 130 um of every group. A group holds an inverter, a buffer, a NAND2, a NOR2, an A21OI, an O21AI, a MUX2, a scan flop with reset and four tie cells. Its cells are named ``spare_G_K_CELL`` (group G, place K), every input is tied low through the group's ``spare_G_low_N`` nets, the flop's reset is tied high (``spare_G_high``) and its clock low, and every output is open.
+167 spare groups (2.15% of the standard cells) stand on run flow_k, and the farthest logic cell is 129.8 um from the centre of one, against 150 um. Most groups were placed on a grid of about 184 um at placement, and the ECO rounds added eight where repair and legalisation had left logic cells beyond 130 um of every group. A group holds an inverter, a buffer, a NAND2, a NOR2, an A21OI, an O21AI, a MUX2, a scan flop with reset and four tie cells. Its cells are named ``spare_G_K_CELL`` (group G, place K), every input is tied low through the group's ``spare_G_low_N`` nets, the flop's reset is tied high (``spare_G_high``) and its clock low, and every output is open.
 
 A metal-only fix picks a group within 150 um of the logic it changes, cuts the chosen cells' inputs from the tie nets and wires them and the outputs into the design on the metal and via layers alone, so that every base layer stays as it is. A flop taken into use needs its clock from a nearby leaf buffer of its domain's tree, and the fix is timed again with extracted wires. The combinational spare cells and ties are dont_touch in the database, so the fix's script releases the cells that it uses.
 
 Known limitations
 =================
 
-The design is not signed off. These items of the pending list are open on run flow_j (``runs/signoff_flow_j.rst``):
+The design is not signed off. These items of the pending list are open on run flow_k (``runs/signoff_flow_k.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -270,9 +270,7 @@ The design is not signed off. These items of the pending list are open on run fl
      - ``spi_miso``'s pad at 10.25 pF against its tables' 10 pF, the board's 10 pF and the tri-state pad's own pin (a fault of the sign-off command; ``make check-pad-load`` stands in)
    * - ``pipewort:routing``
      - 28 port nets counted on TopMetal2, where only the kit's bond pads stand (a fault of the sign-off command)
-   * - ``clock_skew_ns``
-     - 1.591 ns at slow and 1.001 ns at fast against 0.6 ns
 
 * Memory BIST passes in simulation of the final netlist: sign-off's gate-level run of the bench's ``test=bist``, and ``make test-mbist-faults-gl``, which forces stuck-at bits on the macros' read data. Neither has the layout's delays.
 * Only scan shift is constrained. No mode times a capture cycle (``test_scan_en`` low in scan mode).
-* The hand-off views come from run flow_j, which meets setup and hold at sign-off; its clock skew misses the specification's 0.6 ns.
+* The hand-off views come from run flow_k, which meets setup and hold at sign-off and the specification's 0.6 ns of clock skew (0.581 ns at slow, 0.451 ns at fast). The slow-corner skew leaves 0.019 ns to the limit.

@@ -4,7 +4,7 @@ Pipewort-RLR is the Galileo E1 return-link acknowledgment receiver of a 406 MHz 
 
 ![Layout](runs/route.png)
 
-The picture is the finished database of run flow_j (flow_d's route through five ECO rounds, commit 216efe3), with the cells coloured by unit (`make picture`). The congestion map of its global route is in `runs/congestion.png` (`make congestion-map`).
+The picture is the finished database of run flow_k (flow_d's route through seven ECO rounds, commit 6be4e86), with the cells coloured by unit (`make picture`). The congestion map of its global route is in `runs/congestion.png` (`make congestion-map`).
 
 **The design is not signed off.** The flow runs from RTL through routing, five ECO rounds on the routed database, GDS and hand-off views (`make signoff`). The last whole sign-off run (`runs/signoff_flow_j.rst`, recorded in `runs/signoff.csv`) is on run flow_j and ends in SIGNOFF FAIL: `drc` and `slack` fail only on two pending rows that the run found stale (setup +0.0796 ns at the slow corner, no DRC marker outside the kit's pad cells), and both rows are removed; `signoff run --only slack` and `--only drc` on the updated list pass. Hold, slew, clock-pin slew, antenna, LVS, power, IR drop, gate-level simulation, mutants and equivalence pass. Two items stay open, and both are faults of the sign-off command rather than of the design (`tool:` rows in `signoff/pending`): the port nets counted on TopMetal2, where only the kit's bond pads stand (`runs/routing.rst`), and the `spi_miso` tri-state pad's own pin capacitance counted into its 10 pF board load, for which `make check-pad-load` stands in. While they stand, sign-off cannot end in SIGNOFF PASS. Of the own checks, clock skew misses (1.591 ns against 0.6 ns, on tree nets that detour round the north row, also in `signoff/pending`), and every other one passes.
 
@@ -23,23 +23,23 @@ The picture is the finished database of run flow_j (flow_d's route through five 
 | core clock, placed | 8.51 ns, correlated wire estimates | WNS -0.55 ns, TNS -9.7 ns | placement of flow_d (flow of commit 52d46c6), `runs/flow_d.rst` |
 | core clock after the clock tree | 8.51 ns | WNS -0.41 ns, TNS -1.94 ns, hold +0.07 ns (estimated wires) | clock tree stage of flow_d |
 | core clock at global route | no worse than about -0.3 ns before detailed routing | WNS -1.76 ns, TNS -13.0 ns, hold -0.95 ns after repair; no overflow | global route stage of flow_d, `runs/flow_d.rst` |
-| clock skew | 0.6 ns | 1.591 ns slow, 1.001 ns fast (miss); on run flow_f 976 sinks hung on 24 detoured tree nets, and no later round changed the tree's nets or their global-route guides | `make check-skew` on run flow_j, `runs/clock_tree.rst` |
-| core utilisation | 53% +/- 2 | 54.26% routed; 49.5% placed, 54.1% with the growth to come | `make check-utilisation` on run flow_j, `make check-floorplan`, `runs/flow_d.rst` |
+| clock skew | 0.6 ns | 0.581 ns slow, 0.451 ns fast (passes; run flow_j 1.591 and 1.001 ns): the sixth ECO round routes the tree's 24 detour nets again with TopMetal1 open, the seventh delays the early subtrees | `make check-skew` on run flow_k, `runs/eco_clock.rst` |
+| core utilisation | 53% +/- 2 | 54.30% routed; 49.5% placed, 54.1% with the growth to come | `make check-utilisation` on run flow_k, `make check-floorplan`, `runs/flow_d.rst` |
 | die | square, at most 9,171,500 um2 | 3,024 um a side (9,144,576 um2) | sign-off `goals`, `runs/signoff_flow_j.rst` |
-| scan | four chains | four chains of 2,905 to 2,912 flops; shift simulation passes | `make check-scan-shift` on run flow_j |
-| reset, four-state | no control output unknown after reset | passes on the synthesised and the final netlist in functional, BIST and scan mode | `make check-reset-x` on run flow_j |
-| spare cells | about 2%, every cell within 150 um | 167 groups (2.16%); farthest logic cell 129.8 um from a group | `make check-spares` on run flow_j |
-| static IR drop, BIST mode | 2% (24 mV) | 20.23 mV VDD, 15.06 mV VSS (extracted wires) | `make check-bist-ir` on run flow_j |
-| idle standard-cell power | at most 15% of full load | 12.12% (passes, extracted wires) | `make check-idle-power` on run flow_j |
+| scan | four chains | four chains of 2,905 to 2,912 flops; shift simulation passes | `make check-scan-shift` on run flow_k |
+| reset, four-state | no control output unknown after reset | passes on the synthesised and the final netlist in functional, BIST and scan mode | `make check-reset-x` on run flow_k |
+| spare cells | about 2%, every cell within 150 um | 167 groups (2.15%); farthest logic cell 129.8 um from a group | `make check-spares` on run flow_k |
+| static IR drop, BIST mode | 2% (24 mV) | 20.24 mV VDD, 15.09 mV VSS (extracted wires) | `make check-bist-ir` on run flow_k |
+| idle standard-cell power | at most 15% of full load | 12.02% of 114.33 mW (passes, extracted wires) | `make check-idle-power` on run flow_k |
 | core clock after routing | 8.51 ns, no violation | setup +0.0796 ns slow; hold passes in every mode at every corner (extracted) | sign-off `slack`, `runs/signoff_flow_j.rst` (fifth ECO round of commit 8422df2) |
 | shift mode | test_clk 40 ns, no violation | setup and hold pass (least hold 5.0 ps at fast); test_clk port skew passes | sign-off `slack` and `clocks`, `runs/signoff_flow_j.rst` |
-| routing | no router marker | none after the fifth ECO round's full reroute and its antenna round; the 28 port nets on TopMetal2 are the kit's bond pads (`tool:` row, tried again with signoff 1.6d) | `runs/eco_fifth.rst`, `runs/routing.rst` |
+| routing | no router marker | none after the seventh ECO round's full reroute and its antenna round; the 28 port nets on TopMetal2 are the kit's bond pads (`tool:` row, tried again with signoff 1.6d on run flow_k) | `runs/eco_clock.rst`, `runs/routing.rst` |
 | antenna | clean | clean | sign-off `antenna`, `runs/signoff_flow_j.rst` |
 | LVS | clean | clean | sign-off `lvs`, `runs/signoff_flow_j.rst` |
 | DRC, density | clean | clean, density included (Metal4 fill of low tiles, `runs/fill_density.rst`); 825 Pad.fR markers inside the kit's pad cells are not counted by sign-off | sign-off `drc`, `runs/signoff_flow_j.rst` |
 | static IR at full load | 1.6% | 0.77% (9.20 mV, VSS) worst; 0.96% scaled to 1.25 times full load | sign-off `ir`, `runs/signoff_flow_j.rst` |
-| memory BIST on the final netlist | passes | sign-off's gate-level `test=bist` passes, and the directed fault bench detects every one of its seven stuck-at cases (simulation without delays) | sign-off `gatesim` and `make test-mbist-faults-gl` on run flow_j |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from run flow_j; the LEF matches the GDS; the Liberty's port slack agrees with the flat layout within 0.014 ps at every corner | `make handoff handoff-check`, `doc/pinout.rst` |
+| memory BIST on the final netlist | passes | sign-off's gate-level `test=bist` passes, and the directed fault bench detects every one of its seven stuck-at cases (simulation without delays) | sign-off `gatesim` and `make test-mbist-faults-gl` on run flow_k |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from run flow_k; the LEF matches the GDS; the Liberty's port slack agrees with the flat layout within 0.015 ps at every corner | `make handoff handoff-check`, `doc/pinout.rst` |
 
 Figures marked as estimates rest on placement wire estimates or on the SRAMs' Liberty views, not on an extracted layout.
 
@@ -49,7 +49,7 @@ Figures marked as estimates rest on placement wire estimates or on the SRAMs' Li
 - `tb/`: the self-checking top-level testbench `pipewort_tb`.
 - `model/`: the Python reference model and the generator of the bench's vectors in `tests/cases/`.
 - `constraints/`: the SDC of each mode (`func`, `shift`, `bist`).
-- `flow/`: the Yosys and OpenROAD scripts, one per stage (synthesis, floor plan and pads, scan, power grid, placement with spare cells, clock tree, global and detailed routing, five ECO rounds on the routed database, finishing), the GDS stream and fill, driven by `flow/flow.mk` and `flow/finish.mk`.
+- `flow/`: the Yosys and OpenROAD scripts, one per stage (synthesis, floor plan and pads, scan, power grid, placement with spare cells, clock tree, global and detailed routing, seven ECO rounds on the routed database, finishing), the GDS stream and fill, driven by `flow/flow.mk` and `flow/finish.mk`.
 - `scripts/`: the project's own checks (floor plan and scan targets, scan shift, four-state reset, idle power, spare cells, utilisation, clock skew, BIST-mode IR drop, output pad load).
 - `signoff/`: the sign-off configuration, the locked limits and the pending list.
 - `doc/`: the specification, the interface specification, the integration notes, the own checks and the design review.
