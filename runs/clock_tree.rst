@@ -133,4 +133,4 @@ Run flow_i (the fourth round's clock step) read 1.643 ns at slow (4.652 to 6.296
 Detours routed again and the early subtrees delayed
 ===================================================
 
-The fourth round's way of marking the detour nets left the incremental global route with nothing to do (``rerouting 0 nets``). The sixth ECO round takes each detour net's loads off in one incremental pass and joins them in a second, with TopMetal1 open to the clock, which routes the 24 nets anew; the seventh counts every sink in its skew step and puts one delay cell in front of the early subtree that master swaps could not reach (``runs/eco_clock.rst``). Run flow_k, ``make check-skew`` on ``eco7.odb``: 0.581 ns at slow (4.966 to 5.547 ns) and 0.451 ns at fast, within 0.6 ns.
+The fourth round's way of marking the detour nets left the incremental global route with nothing to do (``rerouting 0 nets``). The sixth ECO round takes each detour net's loads off in one incremental pass and joins them in a second, with TopMetal1 open to the clock, which routes the 24 nets anew; the seventh counts every sink in its skew step and puts one delay cell in front of the early subtree that master swaps could not reach (``runs/eco_clock.rst``). Run flow_k, ``make check-skew`` on ``eco7.odb`` and on the finished database: 0.581 ns at slow (4.966 to 5.547 ns) and 0.451 ns at fast, within 0.6 ns; whole sign-off in ``runs/signoff_flow_k.rst``.

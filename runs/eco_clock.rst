@@ -68,3 +68,5 @@ Settings: the sixth round's sizing, skew step at 0.55 ns over every sink (``ECO_
      - +0.047 ns
 
 The slow-corner figure leaves 0.019 ns to the limit, and its latest sink (the code memory's ``acq_rdata`` registers on the ungated root) was not moved by either round.
+
+Run flow_k was finished, filled and streamed (``make gds``), and the whole sign-off ran on it (``runs/signoff_flow_k.rst``): SIGNOFF OPEN with no failing group, setup +0.181 ns, hold least 7.1 ps (shift, fast); ``make check-skew`` on the finished database reads the same 0.581 and 0.451 ns.

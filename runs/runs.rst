@@ -271,9 +271,9 @@ Runs
    * - flow_k, flow_j's fifth round through the sixth and seventh ECO rounds: detour nets of the clock tree routed again, early subtrees delayed (``runs/eco_clock.rst``)
      - flow of 6be4e86
      - seventh ECO detailed route with antenna repair, GDS
-     - +0.181 (seventh round's extraction)
+     - +0.181 (sign-off)
      - 0
-     - +0.047 (seventh round's extraction)
+     - every hold item passes (sign-off)
      - 0
-     - 0 router markers, 0 antenna nets
+     - 0 router markers, 0 antenna nets; sign-off DRC clean
      - 1,015,413

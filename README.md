@@ -6,7 +6,7 @@ Pipewort-RLR is the Galileo E1 return-link acknowledgment receiver of a 406 MHz 
 
 The picture is the finished database of run flow_k (flow_d's route through seven ECO rounds, commit 6be4e86), with the cells coloured by unit (`make picture`). The congestion map of its global route is in `runs/congestion.png` (`make congestion-map`).
 
-**The design is not signed off.** The flow runs from RTL through routing, five ECO rounds on the routed database, GDS and hand-off views (`make signoff`). The last whole sign-off run (`runs/signoff_flow_j.rst`, recorded in `runs/signoff.csv`) is on run flow_j and ends in SIGNOFF FAIL: `drc` and `slack` fail only on two pending rows that the run found stale (setup +0.0796 ns at the slow corner, no DRC marker outside the kit's pad cells), and both rows are removed; `signoff run --only slack` and `--only drc` on the updated list pass. Hold, slew, clock-pin slew, antenna, LVS, power, IR drop, gate-level simulation, mutants and equivalence pass. Two items stay open, and both are faults of the sign-off command rather than of the design (`tool:` rows in `signoff/pending`): the port nets counted on TopMetal2, where only the kit's bond pads stand (`runs/routing.rst`), and the `spi_miso` tri-state pad's own pin capacitance counted into its 10 pF board load, for which `make check-pad-load` stands in. While they stand, sign-off cannot end in SIGNOFF PASS. Of the own checks, clock skew misses (1.591 ns against 0.6 ns, on tree nets that detour round the north row, also in `signoff/pending`), and every other one passes.
+**The design is not signed off.** The flow runs from RTL through routing, seven ECO rounds on the routed database, GDS and hand-off views (`make signoff`). The last whole sign-off run (`runs/signoff_flow_k.rst`, recorded in `runs/signoff.csv`) is on run flow_k and ends in SIGNOFF OPEN with no failing group: setup +0.181 ns at the slow corner, hold, slew, clock-pin slew, antenna, LVS, DRC with density (825 markers inside the kit's pad cells not counted by sign-off), power, IR drop, gate-level simulation, mutants and equivalence pass. Two items stay open, and both are faults of the sign-off command rather than of the design (`tool:` rows in `signoff/pending`): the port nets counted on TopMetal2, where only the kit's bond pads stand (`runs/routing.rst`), and the `spi_miso` tri-state pad's own pin capacitance counted into its 10 pF board load, for which `make check-pad-load` stands in. While they stand, sign-off cannot end in SIGNOFF PASS. Every own check passes on run flow_k, clock skew included (0.581 ns at slow against 0.6 ns, `runs/eco_clock.rst`). One `make signoff` from a clean checkout has not yet run to its end: the flow with seven ECO rounds takes longer than one working session.
 
 **RTL freeze** is declared at commit e1f565d. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
@@ -16,8 +16,8 @@ The picture is the finished database of run flow_k (flow_d's route through seven
 |---|---|---|---|
 | logic cells (synthesised, no buffers or ties) | planned 32,000 (corrected to the measured count), ceiling 64,000 | 60,398 at `COLUMNS` = 24, 11,634 flops | sign-off `size`, `runs/signoff_flow_i.rst` |
 | acquisition pass length | at most 16,368 cycles | 16,368 cycles | bench run `test=workload` (`FIGURE acq_pass_cycles`) at commit 33c1815 |
-| bench | every run passes, under 40 s | 7 of 7 runs pass (13 of 13 items); the group took 115 s under a loaded machine (52 s on run flow_f), over the 40 s note | sign-off `bench`, `runs/signoff_flow_j.rst` |
-| mutants | 85% of 30 over all modules and 70% of 20 in control logic | 26 of 30 and 16 of 20, passes | sign-off `mutants`, `runs/signoff_flow_j.rst` |
+| bench | every run passes, under 40 s | 7 of 7 runs pass (13 of 13 items); the group took 141 s under a loaded machine (52 s on run flow_f), over the 40 s note | sign-off `bench`, `runs/signoff_flow_k.rst` |
+| mutants | 85% of 30 over all modules and 70% of 20 in control logic | 86.7% and 80%, passes | sign-off `mutants`, `runs/signoff_flow_k.rst` |
 | coverage | 90% of lines and branches | 99.0% of lines, 98.1% of branches, passes | sign-off `coverage`, `runs/signoff_flow_i.rst` |
 | real-signal regression | acknowledgment from samples to `host_ack` | passes: 11.1 s of signal, 1.31e9 core cycles in 2,322 s; the wrong identifier fails as it must | `make regress`, `runs/regress.rst` |
 | core clock, placed | 8.51 ns, correlated wire estimates | WNS -0.55 ns, TNS -9.7 ns | placement of flow_d (flow of commit 52d46c6), `runs/flow_d.rst` |
@@ -25,19 +25,19 @@ The picture is the finished database of run flow_k (flow_d's route through seven
 | core clock at global route | no worse than about -0.3 ns before detailed routing | WNS -1.76 ns, TNS -13.0 ns, hold -0.95 ns after repair; no overflow | global route stage of flow_d, `runs/flow_d.rst` |
 | clock skew | 0.6 ns | 0.581 ns slow, 0.451 ns fast (passes; run flow_j 1.591 and 1.001 ns): the sixth ECO round routes the tree's 24 detour nets again with TopMetal1 open, the seventh delays the early subtrees | `make check-skew` on run flow_k, `runs/eco_clock.rst` |
 | core utilisation | 53% +/- 2 | 54.30% routed; 49.5% placed, 54.1% with the growth to come | `make check-utilisation` on run flow_k, `make check-floorplan`, `runs/flow_d.rst` |
-| die | square, at most 9,171,500 um2 | 3,024 um a side (9,144,576 um2) | sign-off `goals`, `runs/signoff_flow_j.rst` |
+| die | square, at most 9,171,500 um2 | 3,024 um a side (9,144,576 um2) | sign-off `goals`, `runs/signoff_flow_k.rst` |
 | scan | four chains | four chains of 2,905 to 2,912 flops; shift simulation passes | `make check-scan-shift` on run flow_k |
 | reset, four-state | no control output unknown after reset | passes on the synthesised and the final netlist in functional, BIST and scan mode | `make check-reset-x` on run flow_k |
 | spare cells | about 2%, every cell within 150 um | 167 groups (2.15%); farthest logic cell 129.8 um from a group | `make check-spares` on run flow_k |
 | static IR drop, BIST mode | 2% (24 mV) | 20.24 mV VDD, 15.09 mV VSS (extracted wires) | `make check-bist-ir` on run flow_k |
 | idle standard-cell power | at most 15% of full load | 12.02% of 114.33 mW (passes, extracted wires) | `make check-idle-power` on run flow_k |
-| core clock after routing | 8.51 ns, no violation | setup +0.0796 ns slow; hold passes in every mode at every corner (extracted) | sign-off `slack`, `runs/signoff_flow_j.rst` (fifth ECO round of commit 8422df2) |
-| shift mode | test_clk 40 ns, no violation | setup and hold pass (least hold 5.0 ps at fast); test_clk port skew passes | sign-off `slack` and `clocks`, `runs/signoff_flow_j.rst` |
+| core clock after routing | 8.51 ns, no violation | setup +0.181 ns slow; hold passes in every mode at every corner (extracted) | sign-off `slack`, `runs/signoff_flow_k.rst` (seventh ECO round of commit dff6dba) |
+| shift mode | test_clk 40 ns, no violation | setup and hold pass (least hold 7.1 ps at fast); test_clk port skew passes | sign-off `slack` and `clocks`, `runs/signoff_flow_k.rst` |
 | routing | no router marker | none after the seventh ECO round's full reroute and its antenna round; the 28 port nets on TopMetal2 are the kit's bond pads (`tool:` row, tried again with signoff 1.6d on run flow_k) | `runs/eco_clock.rst`, `runs/routing.rst` |
-| antenna | clean | clean | sign-off `antenna`, `runs/signoff_flow_j.rst` |
-| LVS | clean | clean | sign-off `lvs`, `runs/signoff_flow_j.rst` |
-| DRC, density | clean | clean, density included (Metal4 fill of low tiles, `runs/fill_density.rst`); 825 Pad.fR markers inside the kit's pad cells are not counted by sign-off | sign-off `drc`, `runs/signoff_flow_j.rst` |
-| static IR at full load | 1.6% | 0.77% (9.20 mV, VSS) worst; 0.96% scaled to 1.25 times full load | sign-off `ir`, `runs/signoff_flow_j.rst` |
+| antenna | clean | clean | sign-off `antenna`, `runs/signoff_flow_k.rst` |
+| LVS | clean | clean | sign-off `lvs`, `runs/signoff_flow_k.rst` |
+| DRC, density | clean | clean, density included (Metal4 fill of low tiles, `runs/fill_density.rst`); 825 Pad.fR markers inside the kit's pad cells are not counted by sign-off | sign-off `drc`, `runs/signoff_flow_k.rst` |
+| static IR at full load | 1.6% | 0.72% (8.65 mV, VSS) worst; 0.90% scaled to 1.25 times full load | sign-off `ir`, `runs/signoff_flow_k.rst` |
 | memory BIST on the final netlist | passes | sign-off's gate-level `test=bist` passes, and the directed fault bench detects every one of its seven stuck-at cases (simulation without delays) | sign-off `gatesim` and `make test-mbist-faults-gl` on run flow_k |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from run flow_k; the LEF matches the GDS; the Liberty's port slack agrees with the flat layout within 0.015 ps at every corner | `make handoff handoff-check`, `doc/pinout.rst` |
 
