@@ -5,7 +5,7 @@ Sign-off of run flow_k
 What was run
 ============
 
-``signoff run signoff/pipewort.toml -j 8 --record`` (signoff 1.6d), in full, on the configuration of commit 6be4e86, with ``build/flow`` holding run flow_k: run flow_j's fifth-round database through the sixth and seventh ECO rounds (``make eco6``, ``make eco7``, ``runs/eco_clock.rst``), finished, filled and streamed by the scripts of that commit (``make gds``). The figures are in ``runs/signoff.csv``. The whole of ``make signoff`` from a clean checkout was not run in this record: the flow with its seven ECO rounds takes longer than one working session (route about 95 minutes, each ECO round about an hour, sign-off about 2 hours 45 minutes on this run, which shared the machine).
+``signoff run signoff/pipewort.toml -j 8 --record`` (signoff 1.6d), in full, on the configuration of commit 6be4e86, with ``build/flow`` holding run flow_k: run flow_j's fifth-round database through the sixth and seventh ECO rounds (``make eco6``, ``make eco7``, ``runs/eco_clock.rst``), finished, filled and streamed by the scripts of that commit (``make gds``). The figures are in ``runs/signoff.csv``. The whole of ``make signoff`` from a clean checkout was not run in this record: the flow with its seven ECO rounds and sign-off takes about eleven hours (route about 95 minutes, each ECO round about an hour, sign-off about 2 hours 45 minutes on this run, which shared the machine).
 
 The own checks ran on the same database: ``make layout-checks layout-checks-bad sim-checks test-mbist-faults-gl check-floorplan check-floorplan-bad`` (73 minutes) and ``make handoff handoff-check handoff-check-bad``.
 
