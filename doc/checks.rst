@@ -47,7 +47,7 @@ Groups stand on a square grid over the rows. The pitch is 184 um, which puts eve
 Clock skew
 ----------
 
-Arrivals are late arrivals of the rising edge with the SDC's derates, on estimated wires before routing and extracted wires after it. Extraction goes through SPEF, with sign-off's capacitance scaling at each corner, because the timer does not read ``extract_parasitics``'s result from the database (``scripts/extracted_wires.tcl``). The check stops if the SPEF holds fewer nets than the routed design. Each corner runs in a session of its own. The report gives each root clock gate's output arrival and the spread of arrivals behind it, which shows the branch to rebalance when the check fails.
+The check measures every clock of the func mode (``core_clk``, ``sample_clk``, ``spi_sck``) and of the shift mode (``test_clk``), each mode and corner in a session of its own. A clock's skew is the spread of its sinks' latencies: register clock pins and macro clock pins, each at its active edge (the capturing edge of a flip-flop or macro, the closing edge of a latch, which is the rising edge at the scan lockup latches' active-low enable), with a falling edge counted from its place in the waveform. Arrivals are late arrivals with the SDC's derates, on estimated wires before routing and extracted wires after it. Extraction goes through SPEF, with sign-off's capacitance scaling at each corner, because the timer does not read ``extract_parasitics``'s result from the database (``scripts/extracted_wires.tcl``). The check stops if the SPEF holds fewer nets than the routed design. Each corner runs in a session of its own. The report gives each root clock gate's output arrival and the spread of arrivals behind it, which shows the branch to rebalance when the check fails.
 
 BIST-mode IR drop
 -----------------
@@ -79,8 +79,8 @@ Each check is seen to fail on a broken copy of a real database, made by a script
      - every third logic cell deleted
      - utilisation below 51%
    * - ``check-skew-bad``
-     - six delay cells put behind one leaf clock buffer
-     - skew above 0.6 ns at the slow corner
+     - six delay cells put behind one leaf buffer of the core clock, and in a second copy behind one of the sample clock
+     - skew above 0.6 ns at the slow corner, on ``core_clk`` and on ``sample_clk``
    * - ``check-bist-ir-bad``
      - each rail fed at one pad (``bist_ir_one_pad``)
      - VDD drop above 24 mV

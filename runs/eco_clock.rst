@@ -70,3 +70,42 @@ Settings: the sixth round's sizing, skew step at 0.55 ns over every sink (``ECO_
 The slow-corner figure leaves 0.019 ns to the limit, and its latest sink (the code memory's ``acq_rdata`` registers on the ungated root) was not moved by either round.
 
 Run flow_k was finished, filled and streamed (``make gds``), and the whole sign-off ran on it (``runs/signoff_flow_k.rst``): SIGNOFF OPEN with no failing group, setup +0.181 ns, hold least 7.1 ps (shift, fast); ``make check-skew`` on the finished database reads the same 0.581 and 0.451 ns.
+
+The sign-off command's ``clock_skew_ns`` figure (1.214 ns)
+==========================================================
+
+The whole sign-off of run flow_k reports ``clock_skew_ns`` as 1.214 ns, a figure with no limit in the locked configuration (``runs/signoff_flow_k.rst``). Its source was read from the command's own timing output of that run (the ``sink`` rows of its func and shift timing tables at both corners), and the two ends were timed again in OpenSTA on flow_k's finished database with the skew check's extracted wires.
+
+- The figure is the spread of the shift-mode ``test_clk`` sinks at the slow corner: 4.450 ns at ``u_regs.g_channel[2].code_step_init[16]_reg`` to 5.663 ns at ``scan_lockup_1_1/GATE_N``. The next-latest sink is ``scan_lockup_0_0/GATE_N`` at 5.481 ns; without the two scan lockup latches the spread is 0.553 ns. In func mode the command's rows give the same picture: ``sample_clk`` 0.685 ns and ``spi_sck`` 0.701 ns with the lockup latches, 0.009 and 0.028 ns without them; ``core_clk`` 0.553 ns.
+- The lockup latches are ``sg13g2_dllrq_1`` with an active-low enable, and each hangs on the same leaf net as the flops beside it (``scan_lockup_0_0/GATE_N`` on ``clknet_4_15__leaf_u_core.sample_clk_root`` with ``u_sample_port.phase[0]_reg``). Their rising edge arrives with those flops' (1.121 ns at ``scan_lockup_0_0/GATE_N`` and at ``phase[0]_reg/CLK``, func, slow). The command counts a latch at its opening edge, here the falling one, and the falling edge leaves the clock input pad later than the rising one (``u_pad_sample_clk/p2c`` 0.74 ns falling against 0.15 ns rising at slow): 32.390 ns less the 30.545 ns edge gives 1.845 ns. The 0.6 ns between the latches and the flops is the pad's falling delay, common to the whole clock, and no spread of the tree.
+- The timing of the lockup latches is in sign-off's slack group, which passes: ``scan_lockup_0_0`` holds with +0.46 ns at slow against its closing (rising) edge, and a set-up path into it borrows nothing.
+
+The project's skew check (``make check-skew``) measured only the core clock in func mode until this record. It now measures every clock of the func and shift modes, each sink at its active edge: the capturing edge of a flip-flop or macro pin and the closing edge of a latch (the rising edge at ``GATE_N``), as a latency, so that a falling edge counts from its place in the waveform. Each mode and corner runs in a session of its own. On run flow_k's finished database:
+
+.. list-table:: make check-skew on run flow_k, extracted wires
+   :header-rows: 1
+
+   * - clock (mode)
+     - sinks
+     - slow (ns)
+     - fast (ns)
+   * - ``core_clk`` (func)
+     - 11,466 flip-flops, 18 macro pins
+     - 0.581 (4.966 to 5.547)
+     - 0.451 (2.128 to 2.579)
+   * - ``sample_clk`` (func)
+     - 67, one lockup latch
+     - 0.009
+     - 0.008
+   * - ``spi_sck`` (func)
+     - 112, one lockup latch
+     - 0.030
+     - 0.039
+   * - ``test_clk`` (shift)
+     - 11,643 flip-flops, two lockup latches, 18 macro pins
+     - 0.581 (4.700 to 5.280)
+     - 0.451 (1.910 to 2.361)
+
+Every clock passes the specification's 0.6 ns. The check was seen to fail on two broken copies (``make check-skew-bad``): six delay cells behind a core-clock leaf buffer (skew 4.133 ns) and behind the sample clock's leaf buffer (``sample_clk`` 3.579 ns).
+
+The falling edge of the core clock spreads wider than the rising edge at slow (0.682 ns against 0.581 ns; 0.473 against 0.451 ns at fast), as timed in the same OpenSTA probe on flow_k's finished database, which is not a committed check: the seventh round's balancing cells and swaps were chosen on rising-edge arrivals. No sink of the core clock captures on its falling edge; the falling edge reaches the root clock gates' latches, whose gating checks are in sign-off's slack group, and the flops' minimum pulse width, which sign-off's pulse-width items check.

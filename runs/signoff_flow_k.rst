@@ -70,7 +70,7 @@ Results
      - 1.419 ns
      - 1.214 ns
 
-The command reports ``clock_skew_ns`` as a figure with no limit in the locked configuration; how it is measured was not looked into. The specification's 0.6 ns is measured by the project's own check (core clock, register and macro clock pins, propagated late arrivals with derates, func mode, extracted wires), as the architecture assigns it.
+The command reports ``clock_skew_ns`` as a figure with no limit in the locked configuration. It is the shift-mode spread at the slow corner from the earliest flop's rising edge to the opening (falling) edge of a scan lockup latch, which the clock input pad's slower falling edge puts 0.6 ns late (``runs/eco_clock.rst``, section on this figure). The specification's 0.6 ns is measured by the project's own check, as the architecture assigns it: every clock of the func and shift modes, each sink at its active edge, propagated late arrivals with derates, extracted wires.
 
 Own checks on run flow_k:
 

@@ -1,10 +1,19 @@
-# Skew of the core clock at one corner, the spread of propagated clock
-# arrivals over its registers and macro clock pins. Each corner runs in a
-# session of its own, so that no generated latency mixes two corners.
+# Skew of every clock of one mode at one corner: the spread of propagated
+# clock latencies over the clock's sinks, each at its active edge. The mode's
+# main tree (core_clk in func, test_clk in shift) also gets a report by root
+# clock gate. Each corner and mode runs in a session of its own, so that no
+# generated latency mixes two corners.
 
 set build $::env(FLOW_BUILD)
 set database [expr {[info exists ::env(CHECK_DATABASE)] ? $::env(CHECK_DATABASE) : "$build/final.odb"}]
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
+set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
+set main_clocks {func core_clk shift test_clk}
+if {![dict exists $main_clocks $mode]} {
+  puts "FAIL unknown mode $mode"
+  exit 1
+}
+set main_clock_name [dict get $main_clocks $mode]
 set skew_limit 0.6
 
 # VIEWS
@@ -37,7 +46,7 @@ if {![file exists $database]} {
   exit 1
 }
 read_db $database
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -65,46 +74,92 @@ foreach net [$block getNets] {
 }
 if {$routed} {
   source scripts/extracted_wires.tcl
-  read_extracted_wires $corner [file rootname $database]_skew_$corner.spef
+  read_extracted_wires $corner [file rootname $database]_skew_${mode}_$corner.spef
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement
 }
 
 # SINKS
-# Registers by their clock pins, and every macro pin that the core clock
-# reaches. Arrivals are late arrivals of the rising edge, derates included.
-set core_clock [get_clocks core_clk]
-set sinks [all_registers -clock core_clk -edge_triggered -clock_pins]
-set register_count [llength $sinks]
-set macro_pin_count 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-    if {[get_property $pin direction] ne "input"} continue
-    if {$core_clock in [get_property $pin clocks]} {
-      lappend sinks $pin
-      incr macro_pin_count
-    }
+# A sink is a register's clock pin or a macro's clock pin. Its latency is
+# the late arrival of its active edge, derates included, less the edge's
+# time in the clock's waveform (no SDC here gives a waveform, so a falling
+# edge stands at half the period). The active edge of an edge-triggered
+# register is the edge that it captures on; that of a latch is its closing
+# edge, against which its hold is checked: the rising edge at an active-low
+# enable (GATE_N, the scan lockup latches) and the falling edge at an
+# active-high one. Macro pins capture on the rising edge.
+proc edge_latency {pin edge half} {
+  set arrival [get_property $pin arrival_max_$edge]
+  if {$arrival eq "" || abs($arrival) > 1e6} {
+    return ""
   }
-}
-if {$register_count < 1000 || $macro_pin_count < 9} {
-  puts "FAIL only $register_count registers and $macro_pin_count macro clock pins on core_clk"
-  exit 1
+  return [expr {$edge eq "rise" ? $arrival : $arrival - $half}]
 }
 
-set arrivals {}
-set unclocked 0
-foreach pin $sinks {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || abs($arrival) > 1e6} {
-    incr unclocked
-    continue
+proc clock_sinks {clock_name block} {
+  set clock [get_clocks $clock_name]
+  set half [expr {[get_property $clock period] / 2.0}]
+  set sinks {}
+  set counts {rise 0 fall 0 latch 0 macro 0 unclocked 0}
+  foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
+    lappend sinks [list $pin rise]
+    dict incr counts rise
   }
-  dict set arrivals [string map {\\ ""} [get_full_name $pin]] $arrival
+  foreach pin [all_registers -fall_clock $clock_name -edge_triggered -clock_pins] {
+    lappend sinks [list $pin fall]
+    dict incr counts fall
+  }
+  foreach pin [all_registers -clock $clock_name -level_sensitive -clock_pins] {
+    lappend sinks [list $pin [expr {[get_property $pin lib_pin_name] eq "GATE_N" ? "rise" : "fall"}]]
+    dict incr counts latch
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {[get_property $pin direction] ne "input"} continue
+      if {$clock in [get_property $pin clocks]} {
+        lappend sinks [list $pin rise]
+        dict incr counts macro
+      }
+    }
+  }
+  set latencies {}
+  foreach sink $sinks {
+    lassign $sink pin edge
+    set latency [edge_latency $pin $edge $half]
+    if {$latency eq ""} {
+      dict incr counts unclocked
+      continue
+    }
+    dict set latencies [string map {\\ ""} [get_full_name $pin]] $latency
+  }
+  return [list $latencies $counts]
 }
-if {$unclocked} {
-  puts "FAIL $unclocked sinks have no clock arrival"
+
+proc spread {latencies} {
+  set earliest ""
+  set latest ""
+  foreach {name latency} $latencies {
+    if {$earliest eq "" || $latency < [lindex $earliest 1]} {
+      set earliest [list $name $latency]
+    }
+    if {$latest eq "" || $latency > [lindex $latest 1]} {
+      set latest [list $name $latency]
+    }
+  }
+  return [list $earliest $latest]
+}
+
+lassign [clock_sinks $main_clock_name $block] arrivals counts
+set register_count [expr {[dict get $counts rise] + [dict get $counts fall] + [dict get $counts latch]}]
+set macro_pin_count [dict get $counts macro]
+if {$register_count < 1000 || $macro_pin_count < 9} {
+  puts "FAIL only $register_count registers and $macro_pin_count macro clock pins on $main_clock_name"
+  exit 1
+}
+if {[dict get $counts unclocked]} {
+  puts "FAIL [dict get $counts unclocked] sinks of $main_clock_name have no clock arrival"
   exit 1
 }
 
@@ -161,20 +216,12 @@ foreach name [dict keys $arrivals] {
 lappend branches [list "ungated root" "-" $members]
 
 # REPORT
-set values [dict values $arrivals]
-set earliest [tcl::mathfunc::min {*}$values]
-set latest [tcl::mathfunc::max {*}$values]
+lassign [spread $arrivals] earliest_sink latest_sink
+lassign $earliest_sink earliest_pin earliest
+lassign $latest_sink latest_pin latest
 set skew [expr {$latest - $earliest}]
-foreach {name arrival} $arrivals {
-  if {$arrival == $earliest} {
-    set earliest_pin $name
-  }
-  if {$arrival == $latest} {
-    set latest_pin $name
-  }
-}
 
-puts "core_clk at the $corner corner, [expr {$routed ? "extracted" : "estimated"}] wires, $tree_buffers tree buffers"
+puts "$main_clock_name ($mode mode) at the $corner corner, [expr {$routed ? "extracted" : "estimated"}] wires, $tree_buffers tree buffers"
 puts [format "%-44s %10s %6s %9s %9s %9s" branch gate_ns sinks min_ns mean_ns max_ns]
 foreach branch $branches {
   lassign $branch name gate_arrival members
@@ -195,12 +242,33 @@ foreach branch $branches {
   puts [format "%-44s %10s %6d %9.3f %9.3f %9.3f" $name $gate_arrival [llength $times] \
     [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
 }
-puts [format "sinks %d, from %d register clock pins and %d macro pins" [dict size $arrivals] $register_count $macro_pin_count]
+puts [format "sinks %d: %d registers on the rising edge, %d on the falling edge, %d latches, %d macro pins" \
+  [dict size $arrivals] [dict get $counts rise] [dict get $counts fall] [dict get $counts latch] $macro_pin_count]
 puts [format "earliest %.3f ns at %s" $earliest $earliest_pin]
 puts [format "latest %.3f ns at %s" $latest $latest_pin]
 puts [format "skew %.3f ns, limit %.1f ns" $skew $skew_limit]
-if {$skew > $skew_limit} {
-  puts "skew check ($corner): FAIL"
+set failed [expr {$skew > $skew_limit}]
+
+# The mode's other clocks, each a small tree of its own.
+foreach clock [all_clocks] {
+  set name [get_full_name $clock]
+  if {$name eq $main_clock_name} continue
+  lassign [clock_sinks $name $block] latencies counts
+  if {[dict size $latencies] < 2 || [dict get $counts unclocked]} {
+    puts "FAIL $name has [dict size $latencies] clocked sinks and [dict get $counts unclocked] without a clock arrival"
+    exit 1
+  }
+  lassign [spread $latencies] first last
+  set other [expr {[lindex $last 1] - [lindex $first 1]}]
+  puts [format "%s: %d sinks (%d latches), %.3f ns at %s to %.3f ns at %s, skew %.3f ns, limit %.1f ns" \
+    $name [dict size $latencies] [dict get $counts latch] [lindex $first 1] [lindex $first 0] \
+    [lindex $last 1] [lindex $last 0] $other $skew_limit]
+  if {$other > $skew_limit} {
+    set failed 1
+  }
+}
+if {$failed} {
+  puts "skew check ($mode, $corner): FAIL"
   exit 1
 }
-puts "skew check ($corner): passed"
+puts "skew check ($mode, $corner): passed"

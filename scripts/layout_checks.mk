@@ -20,14 +20,15 @@ check-spares:
 check-utilisation:
 	$(call layout_check,check_utilisation)
 
-# Each corner runs in a session of its own, and both run before the verdict.
+# Each mode and corner runs in a session of its own, and all run before the
+# verdict.
 check-skew:
 	@mkdir -p $(LAYOUT_CHECKS)
-	status=0; for corner in slow fast; do \
-	  CHECK_DATABASE=$(LAYOUT_DATABASE) CHECK_CORNER=$$corner $(OPENROAD) scripts/check_skew.tcl \
-	    > $(LAYOUT_CHECKS)/check_skew_$$corner.log 2>&1 || status=1; \
-	  grep -A 40 "^core_clk at" $(LAYOUT_CHECKS)/check_skew_$$corner.log || tail -20 $(LAYOUT_CHECKS)/check_skew_$$corner.log; \
-	done; exit $$status
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	  CHECK_DATABASE=$(LAYOUT_DATABASE) CHECK_MODE=$$mode CHECK_CORNER=$$corner $(OPENROAD) scripts/check_skew.tcl \
+	    > $(LAYOUT_CHECKS)/check_skew_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -A 60 "mode) at the" $(LAYOUT_CHECKS)/check_skew_$${mode}_$$corner.log || tail -20 $(LAYOUT_CHECKS)/check_skew_$${mode}_$$corner.log; \
+	done; done; exit $$status
 
 check-bist-ir:
 	$(call layout_check,bist_ir)
@@ -57,15 +58,23 @@ check-utilisation-bad:
 	  > $(LAYOUT_CHECKS)/check_utilisation_bad.log 2>&1
 	grep "utilisation check: FAIL" $(LAYOUT_CHECKS)/check_utilisation_bad.log
 
-# Skew: a detour of six delay cells behind one leaf clock buffer.
+# Skew: a detour of six delay cells behind one leaf buffer of the core
+# clock's tree, and in a second copy behind one of the sample clock's.
 check-skew-bad:
 	@mkdir -p $(LAYOUT_CHECKS)
 	CHECK_DATABASE=$(LAYOUT_DATABASE) BAD_DATABASE=$(LAYOUT_CHECKS)/skew_bad.odb \
 	  $(OPENROAD) tests/cases/skew_bad.tcl > $(LAYOUT_CHECKS)/skew_bad_edit.log 2>&1
 	! CHECK_DATABASE=$(LAYOUT_CHECKS)/skew_bad.odb CHECK_CORNER=slow $(OPENROAD) scripts/check_skew.tcl \
 	  > $(LAYOUT_CHECKS)/check_skew_bad.log 2>&1
-	grep "skew check (slow): FAIL" $(LAYOUT_CHECKS)/check_skew_bad.log
+	grep "skew check (func, slow): FAIL" $(LAYOUT_CHECKS)/check_skew_bad.log
 	grep "^latest" $(LAYOUT_CHECKS)/check_skew_bad.log
+	CHECK_DATABASE=$(LAYOUT_DATABASE) BAD_DATABASE=$(LAYOUT_CHECKS)/skew_bad_sample.odb \
+	  BAD_BUFFER='clkbuf_*sample_clk_root' \
+	  $(OPENROAD) tests/cases/skew_bad.tcl > $(LAYOUT_CHECKS)/skew_bad_sample_edit.log 2>&1
+	! CHECK_DATABASE=$(LAYOUT_CHECKS)/skew_bad_sample.odb CHECK_CORNER=slow $(OPENROAD) scripts/check_skew.tcl \
+	  > $(LAYOUT_CHECKS)/check_skew_bad_sample.log 2>&1
+	grep "skew check (func, slow): FAIL" $(LAYOUT_CHECKS)/check_skew_bad_sample.log
+	grep -E "^sample_clk: .* skew [1-9]" $(LAYOUT_CHECKS)/check_skew_bad_sample.log
 
 # BIST IR: each rail fed at one pad only.
 check-bist-ir-bad:

@@ -1,5 +1,8 @@
 # A detour of delay cells is put between one leaf clock buffer and its
-# registers, so that those registers are clocked about 2 ns late.
+# registers, so that those registers are clocked about 2 ns late. The buffer
+# is the first whose name matches BAD_BUFFER (a leaf of the core clock's tree
+# unless given) and that drives a register.
+set pattern [expr {[info exists ::env(BAD_BUFFER)] ? $::env(BAD_BUFFER) : "clkbuf_leaf_*"}]
 read_db $::env(CHECK_DATABASE)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -7,13 +10,21 @@ set delay_master [$db findMaster sg13g2_dlygate4sd3_1]
 
 set leaf ""
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_* [$inst getName]]} {
-    set leaf $inst
+  if {![string match $pattern [$inst getName]]} continue
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set leaf $inst
+      break
+    }
+  }
+  if {$leaf ne ""} {
     break
   }
 }
 if {$leaf eq ""} {
-  error "no leaf clock buffer in $::env(CHECK_DATABASE)"
+  error "no clock buffer $pattern that drives a register in $::env(CHECK_DATABASE)"
 }
 set leaf_output [$leaf findITerm X]
 set leaf_net [$leaf_output getNet]

@@ -23,7 +23,7 @@ The picture is the finished database of run flow_k (flow_d's route through seven
 | core clock, placed | 8.51 ns, correlated wire estimates | WNS -0.55 ns, TNS -9.7 ns | placement of flow_d (flow of commit 52d46c6), `runs/flow_d.rst` |
 | core clock after the clock tree | 8.51 ns | WNS -0.41 ns, TNS -1.94 ns, hold +0.07 ns (estimated wires) | clock tree stage of flow_d |
 | core clock at global route | no worse than about -0.3 ns before detailed routing | WNS -1.76 ns, TNS -13.0 ns, hold -0.95 ns after repair; no overflow | global route stage of flow_d, `runs/flow_d.rst` |
-| clock skew | 0.6 ns | 0.581 ns slow, 0.451 ns fast (passes; run flow_j 1.591 and 1.001 ns): the sixth ECO round routes the tree's 24 detour nets again with TopMetal1 open, the seventh delays the early subtrees | `make check-skew` on run flow_k, `runs/eco_clock.rst` |
+| clock skew | 0.6 ns | core clock 0.581 ns slow, 0.451 ns fast (passes; run flow_j 1.591 and 1.001 ns): the sixth ECO round routes the tree's 24 detour nets again with TopMetal1 open, the seventh delays the early subtrees; `sample_clk` 0.009 ns, `spi_sck` 0.039 ns, `test_clk` in shift 0.581 ns; sign-off's own `clock_skew_ns` figure (1.214 ns, no limit) counts the scan lockup latches at their opening edge, which the clock pad's slower falling edge makes late | `make check-skew` on run flow_k (every clock of the func and shift modes), `runs/eco_clock.rst` |
 | core utilisation | 53% +/- 2 | 54.30% routed; 49.5% placed, 54.1% with the growth to come | `make check-utilisation` on run flow_k, `make check-floorplan`, `runs/flow_d.rst` |
 | die | square, at most 9,171,500 um2 | 3,024 um a side (9,144,576 um2) | sign-off `goals`, `runs/signoff_flow_k.rst` |
 | scan | four chains | four chains of 2,905 to 2,912 flops; shift simulation passes | `make check-scan-shift` on run flow_k |
