@@ -77,7 +77,7 @@ The sign-off command's ``clock_skew_ns`` figure (1.214 ns)
 The whole sign-off of run flow_k reports ``clock_skew_ns`` as 1.214 ns, a figure with no limit in the locked configuration (``runs/signoff_flow_k.rst``). Its source was read from the command's own timing output of that run (the ``sink`` rows of its func and shift timing tables at both corners), and the two ends were timed again in OpenSTA on flow_k's finished database with the skew check's extracted wires.
 
 - The figure is the spread of the shift-mode ``test_clk`` sinks at the slow corner: 4.450 ns at ``u_regs.g_channel[2].code_step_init[16]_reg`` to 5.663 ns at ``scan_lockup_1_1/GATE_N``. The next-latest sink is ``scan_lockup_0_0/GATE_N`` at 5.481 ns; without the two scan lockup latches the spread is 0.553 ns. In func mode the command's rows give the same picture: ``sample_clk`` 0.685 ns and ``spi_sck`` 0.701 ns with the lockup latches, 0.009 and 0.028 ns without them; ``core_clk`` 0.553 ns.
-- The lockup latches are ``sg13g2_dllrq_1`` with an active-low enable, and each hangs on the same leaf net as the flops beside it (``scan_lockup_0_0/GATE_N`` on ``clknet_4_15__leaf_u_core.sample_clk_root`` with ``u_sample_port.phase[0]_reg``). Their rising edge arrives with those flops' (1.121 ns at ``scan_lockup_0_0/GATE_N`` and at ``phase[0]_reg/CLK``, func, slow). The command counts a latch at its opening edge, here the falling one, and the falling edge leaves the clock input pad later than the rising one (``u_pad_sample_clk/p2c`` 0.74 ns falling against 0.15 ns rising at slow): 32.390 ns less the 30.545 ns edge gives 1.845 ns. The 0.6 ns between the latches and the flops is the pad's falling delay, common to the whole clock, and no spread of the tree.
+- The lockup latches are ``sg13g2_dllrq_1`` with an active-low enable, and each hangs on the same leaf net as the flops beside it (``scan_lockup_0_0/GATE_N`` on ``clknet_4_15__leaf_u_core.sample_clk_root`` with ``u_sample_port.phase[0]_reg``). Their rising edge arrives with those flops' (1.121 ns at ``scan_lockup_0_0/GATE_N`` and at ``phase[0]_reg/CLK``, func, slow). The command counts a latch at its opening edge, here the falling one, and the falling edge leaves the clock input pad later than the rising one (``u_pad_sample_clk/p2c`` 0.74 ns falling against 0.15 ns rising at slow): 32.390 ns less the 30.545 ns edge gives 1.845 ns. The probe's latencies stand about 7% above the command's rows on both edges (1.121 against 1.042 ns at the flops, 1.845 against 1.727 ns at the latch); the cause of that offset was not looked into. In both, the 0.6 to 0.7 ns between the latches and the flops is the pad's falling delay, common to the whole clock, and no spread of the tree.
 - The timing of the lockup latches is in sign-off's slack group, which passes: ``scan_lockup_0_0`` holds with +0.46 ns at slow against its closing (rising) edge, and a set-up path into it borrows nothing.
 
 The project's skew check (``make check-skew``) measured only the core clock in func mode until this record. It now measures every clock of the func and shift modes, each sink at its active edge: the capturing edge of a flip-flop or macro pin and the closing edge of a latch (the rising edge at ``GATE_N``), as a latency, so that a falling edge counts from its place in the waveform. Each mode and corner runs in a session of its own. On run flow_k's finished database:
