@@ -38,16 +38,22 @@ early: place
 	signoff run $(CONFIG) --early build/flow/place.odb
 
 # FULL SIGN-OFF
-# Rebuilds the level from a clean checkout to GDS and hand-off views, runs the
-# sign-off command, then every own check and its bad input. Every step runs
-# even after a failure, and the target fails if any of them failed.
+# Rebuilds the level from a clean checkout to GDS and hand-off views, then runs
+# the sign-off command and, beside it, every own check and its bad input, whose
+# output goes to build/own_checks.log and is printed at the end. The own checks
+# read the finished database and netlists and write under build/flow, away
+# from the sign-off command's folder. Every step runs even
+# after a failure, and the target fails if any of them failed.
 # SIGNOFF_ARGS passes options to the sign-off command, such as "-j 8 --record".
 SIGNOFF_ARGS ?=
 signoff: models
 	$(MAKE) gds handoff
 	status=0; \
+	$(MAKE) -k layout-checks layout-checks-bad sim-checks test-mbist-faults-gl check-floorplan check-floorplan-bad \
+	  > build/own_checks.log 2>&1 & checks=$$!; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k layout-checks layout-checks-bad sim-checks test-mbist-faults-gl check-floorplan check-floorplan-bad || status=1; \
+	wait $$checks || { status=1; echo "own checks: FAIL"; }; \
+	cat build/own_checks.log; \
 	exit $$status
 
 -include flow/flow.mk
