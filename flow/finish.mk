@@ -208,6 +208,26 @@ drop-map:
 
 .PHONY: drop-map
 
+# DENSITY REPORT
+# The lowest and highest 800 um window of each layer in the finished GDS,
+# with the whole-die density; a report beside sign-off's density deck. The bad
+# input is a small GDS without a die boundary, which the report must refuse.
+DENSITY_GDS ?= $(FLOW_BUILD)/final.gds
+DENSITY_REPORT ?= $(FLOW_BUILD)/reports/density_windows.txt
+
+density-report: $(DENSITY_GDS)
+	@mkdir -p $(dir $(DENSITY_REPORT))
+	$(PYTHON_EXE) scripts/density_windows.py $(DENSITY_GDS) --out $(DENSITY_REPORT) --jobs 3
+
+density-report-bad:
+	@mkdir -p $(FLOW_BUILD)/reports
+	$(PYTHON_EXE) tests/cases/density_bad.py $(FLOW_BUILD)/reports/density_bad.gds
+	! $(PYTHON_EXE) scripts/density_windows.py $(FLOW_BUILD)/reports/density_bad.gds --jobs 1 \
+	  > $(FLOW_BUILD)/reports/density_bad.txt 2>&1
+	grep "^FAIL .* has no prBoundary" $(FLOW_BUILD)/reports/density_bad.txt
+
+.PHONY: density-report density-report-bad
+
 # WIRE CORRELATION
 # The flow's placement and global-route wire estimates against extraction, for
 # the nets of the worst 200 core clock endpoints of a routed layout.
