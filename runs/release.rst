@@ -53,30 +53,77 @@ Density
 Sign-off
 ========
 
-The lock group reads ``there is no ../shared/lock, so nothing was compared``: the clean clone stood in a folder without the locked limits beside it.
+The sign-off command ran in full, beside the own checks, from 11:05 to 13:14 UTC (2 h 10 min; the DRC group 7,727 s, its longest deck 1 h 52 min), and ``make signoff`` ended with status 0::
 
-At the time of this record the sign-off command had not ended. The groups that had ended::
+    SIGNOFF OPEN pipewort (not signed off): 26 passed; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-  PASS  design       14 of 14 items passed
-  PASS  size         2 of 2 items passed
-  PASS  structure    7 of 7 items passed
-  PASS  placement    3 of 3 items passed
-  PASS  bench        13 of 13 items passed
-  PASS  antenna      1 of 1 items passed
-  PASS  equiv        6 of 6 items passed
-  PASS  crossings    12 of 12 items passed
-  PASS  coverage     3 of 3 items passed
-  PASS  parasitics   3 of 3 items passed
-  OPEN  electrical   19 of 28 items passed
-  PASS  grid         11 of 11 items passed
-  PASS  slack        57 of 57 items passed
-  PASS  corners      15 of 15 items passed
-  OPEN  routing      5 of 6 items passed
-  PASS  power        5 of 5 items passed
-  PASS  constrained  26 of 26 items passed
-  PASS  clocks       27 of 27 items passed
-  PASS  sdc          35 of 35 items passed
-  PASS  exceptions   3 of 3 items passed
-  PASS  macros       15 of 15 items passed
+The lock group read ``there is no ../shared/lock, so nothing was compared``: the clean clone stood in a folder without the locked limits beside it. With a copy of them put beside the clone, as continuous integration has it, ``signoff run signoff/pipewort.toml --only lock --out build/signoff/lock`` gives ``PASS  lock  2 of 2 items passed``.
 
-The two open groups are the two ``tool:`` rows of ``signoff/pending``, with the same items as on run flow_k: the ``spi_miso`` pad at 10,250 fF in each mode and corner, and the 28 port nets counted on TopMetal2.
+``--record`` wrote ``runs/signoff.csv`` again with the same content as run flow_k's record, figure for figure. The figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release run
+   * - setup, slow (func and bist)
+     - +0.1813 ns
+   * - hold
+     - least 7.1 ps (shift, fast); func 47.1 ps at slow, 54.8 ps at fast; bist as func
+   * - slew, capacitance, fanout
+     - pass, except the ``spi_miso`` pad's 10,250 fF in each mode and corner (``tool:`` row)
+   * - clock-pin slew, port skew
+     - pass (figures 114 ps and 0.202 ns)
+   * - DRC
+     - 0 markers counted; 825 Pad.fR markers inside the kit's pad cells not counted; density deck clean
+   * - LVS, antenna, equivalence, crossings, gate-level simulation (``test=bist`` on the final netlist included)
+     - pass
+   * - routing
+     - the 28 port nets counted on TopMetal2 (``tool:`` row); every other item passes
+   * - mutants
+     - 86.7% of 30 over all modules, 80% of 20 in control logic, the survivors of ``runs/mutants.rst``
+   * - coverage
+     - 99.0% of lines, 98.1% of branches
+   * - power, full load (typical, workload run)
+     - 115.14 mW: clock 63.55, sequential 44.51, combinational 6.26, macros 0.80, pads 0.03 mW
+   * - static IR, full load
+     - VDD 8.38 mV (0.70%) at ``clkbuf_leaf_116_clock_gate_drive_1_2_net`` (1417.7, 1636.2 um); VSS 8.65 mV (0.72%) at ``clkbuf_7_120__f_clock_gate_drive_7_2_net_regs`` (1641.4, 2003.8 um)
+   * - static IR at 1.25 times full-load power
+     - 10.5 mV on VDD (0.87%) and 10.8 mV on VSS (0.90%), against the specification's 2%; static drop scales with current, so these are the figures above times 1.25, not a run of their own
+   * - cell area, wire, die
+     - 1,644,362 um2; 6.25 m; 3,024 um square (9,144,576 um2)
+   * - the command's ``clock_skew_ns`` figure
+     - 1.214 ns, no limit (``runs/eco_clock.rst``, section on this figure)
+
+``runs/ir_drop.png`` maps this run's static drop of each rail at full load (VDD left, VSS right), from blue (none) to red (8.65 mV), drawn by ``make drop-map`` from the ir group's per-pin voltages of this run.
+
+The two open groups are the two ``tool:`` rows of ``signoff/pending``, with the same items as on run flow_k: the ``spi_miso`` pad at 10,250 fF in each mode and corner, and the 28 port nets counted on TopMetal2. While they stand, sign-off cannot end in SIGNOFF PASS on this design.
+
+Own checks
+==========
+
+Run beside the sign-off command by the same ``make signoff`` (``build/own_checks.log``), on this run's database and netlists. Every check passed and every bad input failed as it must:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-skew``
+     - ``core_clk`` 0.581 ns slow, 0.451 ns fast; ``sample_clk`` 0.009 and 0.008 ns; ``spi_sck`` 0.030 and 0.039 ns; ``test_clk`` in shift 0.581 and 0.451 ns; limit 0.6 ns
+   * - ``check-utilisation``, ``check-spares``
+     - 54.30% (53% +/- 2); 167 groups, 2.15% of the cells, farthest logic cell 129.8 um from a group (150 um)
+   * - ``check-bist-ir``
+     - 20.24 mV VDD, 15.09 mV VSS, limit 24 mV
+   * - ``check-pad-load``
+     - the 10 pF board load within every output pad's tables at every corner
+   * - ``check-idle-power``
+     - 12.02% of 114.33 mW (limit 15%); idle 13.75 mW: clock 9.21, sequential 4.34, combinational 0.20, macros 0.21, pads 0.03 mW; full load 114.33 mW: clock 63.70, sequential 44.50, combinational 6.13, macros 0.80, pads 0.03 mW (typical, extracted wires)
+   * - ``check-scan-shift``, ``check-reset-x``
+     - four chains hold all 11,634 scan flops and shift; no unknown control output after reset on the synthesised and final netlists in every mode
+   * - ``test-mbist-faults-gl``
+     - the fault-free runs and all seven stuck-at cases pass on the final netlist
+   * - ``check-floorplan``
+     - ``9 macros checked for orientation, overlap and pin edge``: pass
+
+The idle power check reads its own full-load window, which gives 114.33 mW where sign-off's power group gives 115.14 mW for the same workload.

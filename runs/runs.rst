@@ -277,3 +277,12 @@ Runs
      - 0
      - 0 router markers, 0 antenna nets; sign-off DRC clean
      - 1,015,413
+   * - release run: ``make signoff`` in a clean clone, the same stages as flow_k with 14 routing threads from the third ECO round (``runs/release.rst``)
+     - flow of 8b2f3da (flow inputs as 6be4e86)
+     - seventh ECO detailed route with antenna repair, GDS; every stage report and the GDS the same as flow_k's
+     - +0.181 (sign-off)
+     - 0
+     - every hold item passes (sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets; sign-off DRC clean
+     - 1,015,413

@@ -6,7 +6,11 @@ Pipewort-RLR is the Galileo E1 return-link acknowledgment receiver of a 406 MHz 
 
 The picture is the finished database of run flow_k (flow_d's route through seven ECO rounds, commit 6be4e86), with the cells coloured by unit (`make picture`). The congestion map of its global route is in `runs/congestion.png` (`make congestion-map`).
 
-**The design is not signed off.** The flow runs from RTL through routing, seven ECO rounds on the routed database, GDS and hand-off views (`make signoff`). The last whole sign-off run (`runs/signoff_flow_k.rst`, recorded in `runs/signoff.csv`) is on run flow_k and ends in SIGNOFF OPEN with no failing group: setup +0.181 ns at the slow corner, hold, slew, clock-pin slew, antenna, LVS, DRC with density (825 markers inside the kit's pad cells not counted by sign-off), power, IR drop, gate-level simulation, mutants and equivalence pass. Two items stay open, and both are faults of the sign-off command rather than of the design (`tool:` rows in `signoff/pending`): the port nets counted on TopMetal2, where only the kit's bond pads stand (`runs/routing.rst`), and the `spi_miso` tri-state pad's own pin capacitance counted into its 10 pF board load, for which `make check-pad-load` stands in. While they stand, sign-off cannot end in SIGNOFF PASS. Every own check passes on run flow_k, clock skew included (0.581 ns at slow against 0.6 ns, `runs/eco_clock.rst`). One `make signoff` from a clean checkout has not yet run to its end: the flow with seven ECO rounds and sign-off takes about eleven hours on this machine.
+**The design is not signed off.** The flow runs from RTL through routing, seven ECO rounds on the routed database, GDS and hand-off views (`make signoff`). The last whole sign-off run (`runs/signoff_flow_k.rst`, recorded in `runs/signoff.csv`) is on run flow_k and ends in SIGNOFF OPEN with no failing group: setup +0.181 ns at the slow corner, hold, slew, clock-pin slew, antenna, LVS, DRC with density (825 markers inside the kit's pad cells not counted by sign-off), power, IR drop, gate-level simulation, mutants and equivalence pass. Two items stay open, and both are faults of the sign-off command rather than of the design (`tool:` rows in `signoff/pending`): the port nets counted on TopMetal2, where only the kit's bond pads stand (`runs/routing.rst`), and the `spi_miso` tri-state pad's own pin capacitance counted into its 10 pF board load, for which `make check-pad-load` stands in. While they stand, sign-off cannot end in SIGNOFF PASS. Every own check passes on run flow_k, clock skew included (0.581 ns at slow against 0.6 ns, `runs/eco_clock.rst`). One `make signoff` from a clean checkout has run to its end with `--record` (`runs/release.rst`, the release run): it rebuilt run flow_k's database byte for byte, its sign-off ends as flow_k's did, in SIGNOFF OPEN on the two `tool:` rows, and every own check passes. The figures below from run flow_k hold for it.
+
+## Release 1.0
+
+Release 1.0 is the commit that records the release run (`runs/release.rst`); its hash is given in the next commit's README, since a commit cannot name itself. It is **not signed off**: sign-off ends in SIGNOFF OPEN, with the two `tool:` rows of `signoff/pending` open and every other group passing or not applicable. The release run was `make signoff` in a clean clone (last started at commit 8b2f3da, whose flow inputs are the release's), with `--record`; `make handoff` built every hand-off view from its database, and the hand-off check, the pinout (`doc/pinout.rst`), the density (`runs/density.rst`), IR and power excerpts (`runs/release.rst`, `runs/ir_drop.png`) and the integration notes (`doc/integration.rst`) go with it. The real-signal regression's recorded run (`runs/regress.rst`) is on the RTL of commit cfcf6b9; the RTL changed after it (commits 2f90879 and 33c1815), and a run on the release's RTL had not ended when the release run was recorded.
 
 **RTL freeze** is declared at commit e1f565d. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
