@@ -145,6 +145,20 @@ The run simulated 11.143 s of signal, 1,309,434,155 core cycles, in 2,322 s of w
   11 checks failed
   REGRESS FAIL
 
+Run on the release's RTL
+========================
+
+The RTL changed after the run above (commits 2f90879, register banks gated by their write strobes, and 33c1815, the register window's one-hot AND-OR). ``make -j 2 regress regress-bad`` ran again in the release run's clean clone at commit 8b2f3da, whose RTL is the release's, with a newly generated stream (Verilator 5.046, one thread each, beside the end of the release run's sign-off)::
+
+  11.137 s channel 2 (this beacon) message complete: status 01040004, ACK_STATUS 00000021, host_ack 1
+  11.143 s channel 3 (this beacon) message complete: status 01040004, ACK_STATUS 00000031, host_ack 1
+  FIGURE regress_signal_seconds 11.143
+  FIGURE regress_core_cycles 1309434155
+  REGRESS PASS
+  exit 0 after 2207 s wall
+
+The last lines and both figures are the same as the run above. The bad-input run failed as it must, with 12 ``REGRESS FAIL`` lines and exit status 1 after 2,234 s; its first line is ``REGRESS FAIL 11128.384 ms: channel 5: another beacon's identifier matched``.
+
 Faults found in the bench
 =========================
 

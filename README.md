@@ -10,7 +10,7 @@ The picture is the finished database of run flow_k (flow_d's route through seven
 
 ## Release 1.0
 
-Release 1.0 is the commit that records the release run (`runs/release.rst`); its hash is given in the next commit's README, since a commit cannot name itself. It is **not signed off**: sign-off ends in SIGNOFF OPEN, with the two `tool:` rows of `signoff/pending` open and every other group passing or not applicable. The release run was `make signoff` in a clean clone (last started at commit 8b2f3da, whose flow inputs are the release's), with `--record`; `make handoff` built every hand-off view from its database, and the hand-off check, the pinout (`doc/pinout.rst`), the density (`runs/density.rst`), IR and power excerpts (`runs/release.rst`, `runs/ir_drop.png`) and the integration notes (`doc/integration.rst`) go with it. The real-signal regression's recorded run (`runs/regress.rst`) is on the RTL of commit cfcf6b9; the RTL changed after it (commits 2f90879 and 33c1815), and a run on the release's RTL had not ended when the release run was recorded.
+Release 1.0 is the commit that records the release run (`runs/release.rst`); its hash is given in the next commit's README, since a commit cannot name itself. It is **not signed off**: sign-off ends in SIGNOFF OPEN, with the two `tool:` rows of `signoff/pending` open and every other group passing or not applicable. The release run was `make signoff` in a clean clone (last started at commit 8b2f3da, whose flow inputs are the release's), with `--record`; `make handoff` built every hand-off view from its database, and the hand-off check, the pinout (`doc/pinout.rst`), the density (`runs/density.rst`), IR and power excerpts (`runs/release.rst`, `runs/ir_drop.png`) and the integration notes (`doc/integration.rst`) go with it. The real-signal regression ran again on the release's RTL in the release run's clone and passes, with the wrong identifier failing as it must (`runs/regress.rst`, 2,207 s).
 
 **RTL freeze** is declared at commit e1f565d. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
@@ -23,7 +23,7 @@ Release 1.0 is the commit that records the release run (`runs/release.rst`); its
 | bench | every run passes, under 40 s | 7 of 7 runs pass (13 of 13 items); the group took 141 s under a loaded machine (52 s on run flow_f), over the 40 s note | sign-off `bench`, `runs/signoff_flow_k.rst` |
 | mutants | 85% of 30 over all modules and 70% of 20 in control logic | 86.7% and 80%, passes | sign-off `mutants`, `runs/signoff_flow_k.rst` |
 | coverage | 90% of lines and branches | 99.0% of lines, 98.1% of branches, passes | sign-off `coverage`, `runs/signoff_flow_i.rst` |
-| real-signal regression | acknowledgment from samples to `host_ack` | passes: 11.1 s of signal, 1.31e9 core cycles in 2,322 s; the wrong identifier fails as it must | `make regress`, `runs/regress.rst` |
+| real-signal regression | acknowledgment from samples to `host_ack` | passes: 11.1 s of signal, 1.31e9 core cycles in 2,207 s on the release's RTL (2,322 s on commit cfcf6b9); the wrong identifier fails as it must | `make regress` in the release run's clone, `runs/regress.rst` |
 | core clock, placed | 8.51 ns, correlated wire estimates | WNS -0.55 ns, TNS -9.7 ns | placement of flow_d (flow of commit 52d46c6), `runs/flow_d.rst` |
 | core clock after the clock tree | 8.51 ns | WNS -0.41 ns, TNS -1.94 ns, hold +0.07 ns (estimated wires) | clock tree stage of flow_d |
 | core clock at global route | no worse than about -0.3 ns before detailed routing | WNS -1.76 ns, TNS -13.0 ns, hold -0.95 ns after repair; no overflow | global route stage of flow_d, `runs/flow_d.rst` |
