@@ -57,7 +57,7 @@ The sign-off command ran in full, beside the own checks, from 11:05 to 13:14 UTC
 
     SIGNOFF OPEN pipewort (not signed off): 26 passed; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The lock group read ``there is no ../shared/lock, so nothing was compared``: the clean clone stood in a folder without the locked limits beside it. With a copy of them put beside the clone, as continuous integration has it, ``signoff run signoff/pipewort.toml --only lock --out build/signoff/lock`` gives ``PASS  lock  2 of 2 items passed``.
+The lock group was not applicable, since it found no locked limits to compare with: the clean clone stood in a folder without them beside it. With a copy of them put beside the clone, as continuous integration has it, ``signoff run signoff/pipewort.toml --only lock --out build/signoff/lock`` gives ``PASS  lock  2 of 2 items passed``.
 
 ``--record`` wrote ``runs/signoff.csv`` again with the same content as run flow_k's record, figure for figure. The figures:
 
