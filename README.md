@@ -10,7 +10,7 @@ The picture is the finished database of run flow_k (flow_d's route through seven
 
 ## Release 1.0
 
-Release 1.0 is commit 4861113, which holds the records of the release run (`runs/release.rst`) and of the regression on its RTL; the commit after it names it here, since a commit cannot name itself. It is **not signed off**: sign-off ends in SIGNOFF OPEN, with the two `tool:` rows of `signoff/pending` open and every other group passing or not applicable. The release run was `make signoff` in a clean clone (last started at commit 8b2f3da, whose flow inputs are the release's), with `--record`; `make handoff` built every hand-off view from its database, and the hand-off check, the pinout (`doc/pinout.rst`), the density (`runs/density.rst`), IR and power excerpts (`runs/release.rst`, `runs/ir_drop.png`) and the integration notes (`doc/integration.rst`) go with it. The real-signal regression ran again on the release's RTL in the release run's clone and passes, with the wrong identifier failing as it must (`runs/regress.rst`, 2,207 s).
+Release 1.0 is commit b926dd5, which holds the records of the release run (`runs/release.rst`) and of the regression on its RTL; the commit after it names it here, since a commit cannot name itself. It is **not signed off**: sign-off ends in SIGNOFF OPEN, with the two `tool:` rows of `signoff/pending` open and every other group passing or not applicable. The release run was `make signoff` in a clean clone (last started at commit 8b2f3da, whose flow inputs are the release's), with `--record`; `make handoff` built every hand-off view from its database, and the hand-off check, the pinout (`doc/pinout.rst`), the density (`runs/density.rst`), IR and power excerpts (`runs/release.rst`, `runs/ir_drop.png`) and the integration notes (`doc/integration.rst`) go with it. The real-signal regression ran again on the release's RTL in the release run's clone and passes, with the wrong identifier failing as it must (`runs/regress.rst`, 2,207 s).
 
 **RTL freeze** is declared at commit e1f565d. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
