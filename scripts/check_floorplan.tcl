@@ -357,36 +357,20 @@ if {$chains != $chain_target} {
 }
 
 # ROUTING LAYERS
-# Signals stay on Metal1 to TopMetal1, and only the supply grid uses TopMetal2.
-set top_signal_layer [lindex [split $signal_layers -] end]
-set top_signal_level [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]
-set high_wires 0
+# Only the supply grid uses TopMetal2. A placed database has no signal wire;
+# scripts/check_wire_layers.tcl holds the routed database's signal wires to
+# Metal1 to TopMetal1.
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    foreach swire [$net getSWires] {
-      foreach wire [$swire getWires] {
-        if {[$wire isVia]} continue
-        set layer [$wire getTechLayer]
-        if {[$layer getName] ni $supply_layers} {
-          fail "supply net [$net getName] has a wire on [$layer getName]"
-        }
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} continue
+      set layer [$wire getTechLayer]
+      if {[$layer getName] ni $supply_layers} {
+        fail "supply net [$net getName] has a wire on [$layer getName]"
       }
     }
-    continue
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_signal_level} {
-      incr high_wires
-    }
-  }
-}
-if {$high_wires} {
-  fail "$high_wires signal wire shapes above $top_signal_layer"
-} else {
-  pass "no signal wire above $top_signal_layer"
 }
 
 if {$failures} {

@@ -33,6 +33,11 @@ check-skew:
 check-bist-ir:
 	$(call layout_check,bist_ir)
 
+# Signal wires of the routed database stay on Metal1 to TopMetal1. This stands
+# in for sign-off's routing layer item, which counts the kit's bond pads.
+check-wire-layers:
+	$(call layout_check,check_wire_layers)
+
 # The pad load check reads the constraints, the chip top and the IO Liberty,
 # not the database.
 check-pad-load:
@@ -85,6 +90,14 @@ check-bist-ir-bad:
 	grep "VDD feed points 1," $(LAYOUT_CHECKS)/bist_ir_bad.log
 	grep "FAIL VDD drop" $(LAYOUT_CHECKS)/bist_ir_bad.log
 
+# Wire layers: one signal net gains a TopMetal2 segment.
+check-wire-layers-bad:
+	@mkdir -p $(LAYOUT_CHECKS)
+	! CHECK_DATABASE=$(LAYOUT_DATABASE) CHECK_EDIT=tests/cases/wire_layers_bad.tcl \
+	  $(OPENROAD) scripts/check_wire_layers.tcl > $(LAYOUT_CHECKS)/check_wire_layers_bad.log 2>&1
+	grep "^FAIL net host_ack has wire on TopMetal2" $(LAYOUT_CHECKS)/check_wire_layers_bad.log
+	grep "wire layer check: FAIL" $(LAYOUT_CHECKS)/check_wire_layers_bad.log
+
 # Pad load: spi_miso carries 12 pF, over the 10 pF tables of its tri-state pad.
 check-pad-load-bad:
 	@mkdir -p $(LAYOUT_CHECKS)
@@ -94,6 +107,8 @@ check-pad-load-bad:
 	grep "^PAD LOAD CHECK FAIL$$" $(LAYOUT_CHECKS)/check_pad_load_bad.log
 
 .PHONY: layout-checks layout-checks-bad check-spares check-utilisation check-skew check-bist-ir \
-  check-spares-bad check-utilisation-bad check-skew-bad check-bist-ir-bad check-pad-load check-pad-load-bad
-layout-checks: check-spares check-utilisation check-skew check-bist-ir check-pad-load
-layout-checks-bad: check-spares-bad check-utilisation-bad check-skew-bad check-bist-ir-bad check-pad-load-bad
+  check-spares-bad check-utilisation-bad check-skew-bad check-bist-ir-bad check-pad-load check-pad-load-bad \
+  check-wire-layers check-wire-layers-bad
+layout-checks: check-spares check-utilisation check-skew check-bist-ir check-pad-load check-wire-layers
+layout-checks-bad: check-spares-bad check-utilisation-bad check-skew-bad check-bist-ir-bad check-pad-load-bad \
+  check-wire-layers-bad
