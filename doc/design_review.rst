@@ -66,8 +66,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - S2
      - A channel reset in mid half-page leaves the deinterleaver block misaligned and old RLM parts stored, so that channel never decodes again.
      - medium
-     - Symbols carry a half-page start flag that restarts the block, and a channel reset clears that channel's partial block, pending half-page and RLM parts in the message unit. Still open: a loss of page sync without a channel reset is not signalled to the message unit, so RLM parts counted before it survive until the next start page, bad page or broken page sequence.
-     - bench run ``test=message`` (reset of a stopped channel in mid half-page, and a loss of page sync after an RLM start page without a channel reset, which checks the loop state and the unchanged message status); the stale RLM part that survives the loss is still open
+     - Symbols carry a half-page start flag that restarts the block, and a channel reset clears that channel's partial block, pending half-page and RLM parts in the message unit. In release 1.0 a loss of page sync without a channel reset is not signalled to the message unit, so RLM parts counted before it survive until the next start page, bad page or broken page sequence. Release 1.1 clears the channel on a loss of CS25 or page sync, as a metal-only ECO (rows S2a to S2i below).
+     - bench run ``test=message`` (reset of a stopped channel in mid half-page, and a loss of page sync after an RLM start page without a channel reset, with the message status unchanged in release 1.0 and cleared in release 1.1); release 1.1's bench run ``test=sync_loss``, which fails on release 1.0's RTL and passes on release 1.1's RTL and final netlist (``runs/eco_s2.rst``)
    * - S3
      - Two neighbouring macros in the BIST ring with the same stuck bit leave each macro with one failing comparator, and ``test_bist_fail`` stays low.
      - high
@@ -112,7 +112,7 @@ The floor plan was changed after the fifth route, so that the search grid row st
      - The BIST ring's longest hop, CM0 to SB0, grows to 2,179 um, and the ring to 8,224 um a bit.
      - low
      - No reorder. The ring is registered where it enters and leaves the band, so the longest unregistered hop ends at the channel.
-     - not yet covered: sign-off timing of a layout of this floor plan has not run
+     - sign-off timing of run flow_k, which has this floor plan (``runs/signoff_flow_k.rst``): in BIST mode setup passes at the slow corner with a worst slack of +0.181 ns, on a path outside the ring, and hold passes at every corner
    * - F5
      - The capture register of the last data bit of SG1 and VS would stand 4.8 um past the core's east edge.
      - low
@@ -123,3 +123,69 @@ The floor plan was changed after the fifth route, so that the search grid row st
      - low
      - None at 430 um, where the region clears the halo. Its empty area remains.
      - not covered
+
+Review of the sync-loss clear (release 1.1)
+===========================================
+
+Release 1.1 clears a channel's message state when the loop unit loses its CS25 or page sync. A review that had only the requirements, the changed text of the message unit's specification and the planned RTL patch worked the cases below through them. Rows S2i and S2j come from the bench run written for the change and from the ECO's own run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S2a
+     - A loss on channel n in the cycle in which the fourth part of a matching message on channel n is checked. The text says the clear wins, but release 1.0's rule for a channel reset did not say that it suppresses an ``ack_match`` of the same cycle.
+     - medium
+     - None in logic. The RLM unit's acknowledgment term already masks a clear of the event's channel in that cycle (``ack_match <= complete_match & ~clear & ~channel_clear[event_channel]``), so the pin does not rise, and the specification now says so for a loss as for a reset.
+     - not covered by a run: the bench cannot time a loss to the core cycle (open item in the verification section)
+   * - S2b
+     - A loss on channel n while ``host_ack`` is raised for channel n.
+     - none
+     - None. ``host_ack``, ``ACK_STATUS`` and ``IRQ_STATUS`` are registers of the register unit and keep their values.
+     - bench run ``test=sync_loss`` (the acknowledgment stays after the loss of CS25 sync on channel 4)
+   * - S2c
+     - A loss on channel n in the cycle in which channel m completes a matching message.
+     - none
+     - None. Only bit n of the clear is set, and the acknowledgment term masks the event's own channel alone.
+     - bench run ``test=sync_loss`` for a loss on one channel with another channel's state kept; the same cycle is not covered
+   * - S2d
+     - A loss on channel n during an SPI read of channel n's ``MESSAGE_STATUS``.
+     - low
+     - The interface specification states that the read returns the whole word from before or after the clear, because the register unit captures it in one core cycle.
+     - not covered by a run
+   * - S2e
+     - A symbol of channel n waits on the port in the pulse cycle and is taken into the emptied channel in the next cycle, so a block after the loss would start with a stale symbol.
+     - high (as reported)
+     - No fault. A loss of page sync sends no symbol. After a loss of CS25 sync alone the update's own symbol is the next in sequence, and it is taken under the cleared state: a start symbol begins a new block at index 0, any other is discarded, because the block index restarts at every start symbol. The specification states this.
+     - not covered by a run
+   * - S2f
+     - A decode, a pending page check or an event of channel n that crosses the pulse edge is counted after the one-cycle clear, where a held channel reset would clear it again.
+     - medium (as reported)
+     - No fault. The decoder tests the clear in every cycle (a start is refused and a decode in progress stops), the page check drops its state while the clear of its channel is high and raises no event, and the RLM unit's clear wins over an event in the same cycle. The specification states this.
+     - not covered by a run
+   * - S2g
+     - A loss on channel n while a symbol of channel m waits on a stalled port, so that ``symbol_channel`` names m and channel m is cleared.
+     - medium (as reported)
+     - No fault. The loop unit serves one channel at a time and stays in its symbol state until the symbol is taken, so no symbol of another channel waits when the pulse comes. The specification states this.
+     - bench run ``test=sync_loss`` (the loss of CS25 sync on channel 4 clears channel 4, not the channel of the last symbol)
+   * - S2h
+     - The text named the loop's signals where the ports table named the unit's ports, and did not say what a channel of 6 or 7 does.
+     - low
+     - The text names ``sync_lost`` and ``symbol_channel`` and the ports they reach, and states that channels 6 and 7 clear nothing.
+     - specification text
+   * - S2i
+     - A loop-unit reset (``RESET`` bit 8) drops the sync of every channel without a ``sync_lost`` pulse, so RLM parts counted before it survive, the S2 hazard by another route.
+     - medium
+     - No logic change in the metal-only ECO. The interface specification asks the host to set ``RESET`` bit 9 with bit 8 when the message state must go too.
+     - not covered by a run
+   * - S2j
+     - The bench's eight runs took about 40.4 s together, over the 40 s budget, once ``test=sync_loss`` (3.1 s) was added.
+     - low
+     - None yet. The message and track runs take most of the time.
+     - sign-off ``bench`` of the ECO configuration (``runs/eco_s2.rst``)
+

@@ -633,6 +633,17 @@ Every write of ``CH_CTRL`` with bit 0 set pulses the channel's load, so the
 channel starts from the initial values that the three init registers hold at
 that moment. A write with bit 0 clear stops the channel.
 
+From release 1.1, a loss of CS25 or page sync on a channel clears its
+``MESSAGE_STATUS`` fields (counters, slot pointer, ``complete``, RLM
+``parts`` and ``matched``, pending even part, block in progress, buffers) in
+the cycle after the loop update that lost it, as a channel reset of one cycle
+would. An RLM part counted before the loss is thus never joined to parts that
+arrive after sync returns. A page of that channel that is checked in the same
+cycle counts no part and raises no acknowledgment. ``host_ack``,
+``ACK_STATUS``, ``IRQ_STATUS`` and the loop and tracking state are not
+touched, and ``IRQ_STATUS.sync_lost`` is set as before. Release 1.0 keeps the
+message state until a channel reset.
+
 Memory windows
 --------------
 
@@ -745,7 +756,7 @@ Resets
      - channel n, its loop state and its message state, a pending test dump or test symbol
    * - ``RESET`` bit 8
      - 8 core cycles
-     - the loop state of every channel, a pending test dump
+     - the loop state of every channel, a pending test dump; the message state stays, since no ``sync_lost`` is raised, so the host sets bit 9 with it to drop RLM parts counted before
    * - ``RESET`` bit 9
      - 8 core cycles
      - the message state of every channel, a pending test symbol
@@ -780,6 +791,9 @@ Requests that meet on one address or resource resolve as follows.
   Refused as described under Registers.
 - **Memory windows in BIST mode.** Refused, because the BIST engine owns the
   macros. Registers stay accessible.
+- **Loss of sync during a read of ``MESSAGE_STATUS``.** The register unit
+  captures the word in one core cycle, so a read returns the whole word from
+  before or after the clear of release 1.1, never a mix.
 - **Event and clearing write in the same cycle.** An ``IRQ_STATUS`` event, or
   an acknowledgment for ``ACK_STATUS``, that arrives in the cycle of a write
   of 1 to its bit leaves the bit set.

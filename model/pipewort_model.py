@@ -486,6 +486,16 @@ class MessageChannel:
     def _broken(self):
         self.parts = 0
 
+    def clear(self):
+        """A channel reset: every field returns to 0, while SF keeps its contents."""
+        store, matches = self.store, self.matches
+        self.__init__()
+        self.store, self.matches = store, matches
+
+    def sync_lost(self):
+        """From release 1.1 a loss of CS25 or page sync clears the channel as a reset does."""
+        self.clear()
+
     def half_page(self, bits, beacon_id, ack_code):
         """Applies one decoded half-page; returns 'ok', 'crc', 'ack' or None."""
         odd = bits[0]

@@ -319,6 +319,40 @@ changes. Memory contents stay as they are.
 Neither needs more than one cycle. The memory contents are not cleared, and
 no rule depends on them before they are written.
 
+From release 1.1, a loss of sync in the loop unit also clears the channel.
+The loop unit pulses ``sync_lost`` for one cycle after the update in which
+channel ``n`` lost CS25 or page sync, with ``symbol_channel`` = ``n`` in that
+cycle. Both reach the message unit's ``sync_lost`` and ``sync_channel``
+ports. The unit takes the pulse as one cycle of ``channel_clear[n]``, with
+every effect listed above: the partial block and
+both buffers, the pending even part, the slot pointer, the counters,
+``complete``, ``parts`` and ``matched`` of channel ``n`` return to 0, and a
+decode of channel ``n`` stops. Without it, an RLM part counted before the
+loss could be joined to parts that arrive after the channel syncs again,
+perhaps on another satellite that the host assigned without a channel reset.
+The register unit opens the message clock gate in the cycle of the pulse.
+
+The clear wins over a page of channel ``n`` that is checked in the same
+cycle: that page's part is not counted and an acknowledgment that it would
+complete is not raised. The other channels are not affected, and a page of
+another channel that completes in the same cycle raises its acknowledgment.
+``host_ack``, ``ACK_STATUS`` and ``IRQ_STATUS`` are registers of the register
+unit and keep their values. A pulse with ``sync_channel`` of 6 or 7 clears
+nothing.
+
+The loop unit serves one channel at a time and stays in its symbol state
+until its symbol is taken, so no symbol of another channel waits on the port
+when the pulse comes. A loss of page sync sends no symbol. After a loss of
+CS25 sync alone, the symbol of the same update can stand on the port in the
+pulse cycle. It waits for that cycle and is then taken under the cleared
+state: a start symbol begins a new block at index 0, and any other symbol is
+discarded. Each step of the decoder and the page check tests the clear in
+every cycle, so a decode, a pending check or an event of channel ``n`` that
+meets the pulse ends without counting a part.
+
+Release 1.0 has no such clear: its message state survives a loss of sync
+until a channel reset.
+
 Status
 ------
 
@@ -376,6 +410,10 @@ Ports
      - in
      - 1, 6
      - synchronous clears
+   * - ``sync_lost``, ``sync_channel``
+     - in
+     - 1, 3
+     - loop unit's ``sync_lost`` and ``symbol_channel`` (release 1.1)
    * - ``beacon_id``, ``ack_code``
      - in
      - 60, 4

@@ -332,7 +332,9 @@ the first chip at bit 24.
   steps on, from 24 back to 0.
 
 Twenty-five dumps whose ``CIP`` signs follow CS25 (or its inverse) thus gain
-sync on the twenty-fifth. Loss of CS25 sync changes nothing else.
+sync on the twenty-fifth. Loss of CS25 sync changes nothing else in the loop
+unit. From release 1.1 the message unit clears the channel on it, as on a
+loss of page sync (see the message unit's Clears and reset).
 
 Page sync
 ~~~~~~~~~

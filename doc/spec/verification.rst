@@ -101,7 +101,7 @@ Runs
      - R6
    * - ``message``
      - 61.09 ns, 20 and 10 ns writes
-     - lock on the eighth agreeing test dump, CS25 sync on the 25th, page sync on the 260th, ``sync_gained``, inverted CS25 sync and its loss on the fourth mismatch with ``sync_lost``, the first loop symbol reaching the message unit; an RLM start page carried by loop symbols (message status with one RLM part and the match, subframe words), ``page_miss`` on the first missed pattern and loss of page sync on the second, with the loop state clear except the epochs, ``sync_lost`` alone and the message status unchanged; a stopped channel's reset in mid half-page clearing its loop and message state and a clean restart; short RLMs on three channels: a CRC failure followed by the matching message, a message for another beacon, a channel reset in mid half-page followed by a good page; ``host_ack`` low after the other beacon's message and high after the match; message status, events and subframe words against the model; every channel's loop status after each dump sequence, with only the dumped channel changed; 15 good pages on channel 4 filling subframe buffer 0, with the slot pointer on buffer 1 and ``complete`` set; a read frame behind a test symbol that waits for a full buffer, whose late words read 0 while the burst goes on with the next addresses
+     - lock on the eighth agreeing test dump, CS25 sync on the 25th, page sync on the 260th, ``sync_gained``, inverted CS25 sync and its loss on the fourth mismatch with ``sync_lost``, the first loop symbol reaching the message unit; an RLM start page carried by loop symbols (message status with one RLM part and the match, subframe words), ``page_miss`` on the first missed pattern and loss of page sync on the second, with the loop state clear except the epochs, ``sync_lost`` alone and the message status unchanged (in release 1.1's bench, cleared to 0); a stopped channel's reset in mid half-page clearing its loop and message state and a clean restart; short RLMs on three channels: a CRC failure followed by the matching message, a message for another beacon, a channel reset in mid half-page followed by a good page; ``host_ack`` low after the other beacon's message and high after the match; message status, events and subframe words against the model; every channel's loop status after each dump sequence, with only the dumped channel changed; 15 good pages on channel 4 filling subframe buffer 0, with the slot pointer on buffer 1 and ``complete`` set; a read frame behind a test symbol that waits for a full buffer, whose late words read 0 while the burst goes on with the next addresses
      - R1, S2, S4
    * - ``track``
      - 19.6 and 17.5 ns, 20 ns writes
@@ -115,6 +115,10 @@ Runs
      - 61.09 ns, 100 ns
      - six channels with closed loops running while searches of one and five passes run; ``FIGURE acq_pass_cycles``, the power window and the idle window
      - pass length, power
+   * - ``sync_loss`` (release 1.1)
+     - 61.09 ns, 20 and 10 ns writes
+     - on channel 3, page sync from test dumps and an RLM start page of this beacon from loop symbols; partial blocks on channels 3 and 5; loss of page sync without a channel reset, after which channel 3's message status reads 0, channel 5 keeps its block, ``sync_lost`` alone is raised and ``host_ack`` stays low; page sync regained and pages 2 to 4 of that message as test symbols, which raise no acknowledgment (``host_ack`` low, ``ACK_STATUS`` 0, no ``ack_match`` event); a whole message after them, with no acknowledgment after its third page and exactly one after its fourth (``ACK_STATUS`` channel 3, only ``ack_match`` and ``page_ok`` raised), and subframe slots 0 to 6 holding pages 2, 3, 4, 1, 2, 3, 4; a loss of CS25 sync on channel 4, which sent no symbol, clearing channel 4 alone while the acknowledgment stays
+     - S2, S2a to S2h
 
 The core clock is 8.51 ns in every run. Together the runs took 34 s of
 simulation on one core in one bench check and 43 s in another, on a shared
@@ -183,11 +187,23 @@ Unreached paths and open items
   while ``rst_n`` is low. With that change the spi run passes from random
   start states and from all ones, and the bist run from a random start state,
   with assertions on.
-- Loss of page sync and the message unit. The loop unit's section clears only
-  the loop state, and the message unit's section has no rule for it, so the
-  message run expects the RLM part counted before the loss to stay. It then
-  counts with the next good page of start 0, as the design review states for
-  finding S2, which is still open.
+- Loss of page sync and the message unit in release 1.0. Its message unit
+  has no rule for a loss of sync, so the release bench's message run expects
+  the RLM part counted before the loss to stay, and it then counts with the
+  next good page of start 0 (finding S2). Release 1.1 clears the channel on
+  the loss, and its bench (the patch in ``eco/``) expects the cleared status
+  and adds the ``sync_loss`` run. That run fails on release 1.0's RTL with 40
+  checks and passes on release 1.1's.
+- Cycle order of the release 1.1 clear. A page of the same channel checked in
+  the cycle of the loss, a page of another channel completing in that cycle,
+  and the symbol of the update that loses CS25 sync are not reached by any
+  run, because the bench cannot time an SPI access or a test dump to the core
+  cycle. Their outcome rests on the RTL's per-cycle tests of the clear, as the
+  message unit's section states.
+- A loop-unit reset (``RESET`` bit 8) drops the sync of every channel without
+  a ``sync_lost`` pulse, so it leaves the message state as it is. The
+  interface specification asks the host to set bit 9 with it when the message
+  state must go too. No run checks that combination.
 
 Figures
 -------
