@@ -6,7 +6,7 @@ STDCELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
 IO_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 export TMPDIR := /tmp
 
-.PHONY: all models lint ci ci-signoff early test-mbist-faults signoff proof-regs-window
+.PHONY: all models lint ci ci-signoff early test-mbist-faults signoff signoff-release proof-regs-window
 
 all: place
 
@@ -29,7 +29,7 @@ lint: models
 	verilator --lint-only -Wall -Wno-fatal --timing --timescale 1ns/1ps -f sim/kit_models.f $(RTL) --top-module $(TOP)
 
 # CONTINUOUS INTEGRATION
-ci: ci-signoff place early check-floorplan check-floorplan-bad check-pad-load check-pad-load-bad
+ci: ci-signoff eco-ci place early check-floorplan check-floorplan-bad check-pad-load check-pad-load-bad
 
 ci-signoff: models
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -38,26 +38,38 @@ early: place
 	signoff run $(CONFIG) --early build/flow/place.odb
 
 # FULL SIGN-OFF
-# Rebuilds the level from a clean checkout to GDS and hand-off views, then runs
-# the sign-off command and, beside it, every own check and its bad input, whose
-# output goes to build/own_checks.log and is printed at the end. The own checks
-# read the finished database and netlists and write under build/flow, away
-# from the sign-off command's folder. Every step runs even
-# after a failure, and the target fails if any of them failed.
+# Release 1.1: rebuilds release 1.0 from a clean checkout to its finished
+# database and GDS, applies the ECO of flow/eco.mk, then runs the ECO's
+# sign-off configuration with --record and, beside it, the ECO's hand-off
+# views, the timing of its paths and every own check and its bad input on
+# its database and netlist, whose output goes to build/own_checks.log and is
+# printed at the end. Every step runs even after
+# a failure, and the target fails if any of them failed.
 # SIGNOFF_ARGS passes options to the sign-off command, such as "-j 8 --record".
-SIGNOFF_ARGS ?=
+SIGNOFF_ARGS ?= --record
 signoff: models
-	$(MAKE) gds handoff
+	$(MAKE) gds eco-gds
 	status=0; \
-	$(MAKE) -k layout-checks layout-checks-bad sim-checks test-mbist-faults-gl check-floorplan check-floorplan-bad \
-	  > build/own_checks.log 2>&1 & checks=$$!; \
-	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k eco-handoff eco-timing eco-checks check-floorplan check-floorplan-bad > build/own_checks.log 2>&1 & checks=$$!; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	wait $$checks || { status=1; echo "own checks: FAIL"; }; \
 	cat build/own_checks.log; \
 	exit $$status
 
+# Release 1.0 alone: its configuration and own checks on its own database.
+signoff-release: models
+	$(MAKE) gds handoff
+	status=0; \
+	$(MAKE) -k layout-checks layout-checks-bad sim-checks test-mbist-faults-gl check-floorplan check-floorplan-bad \
+	  > build/own_checks_release.log 2>&1 & checks=$$!; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	wait $$checks || { status=1; echo "own checks: FAIL"; }; \
+	cat build/own_checks_release.log; \
+	exit $$status
+
 -include flow/flow.mk
 -include flow/finish.mk
+-include flow/eco.mk
 -include scripts/sim_checks.mk
 -include scripts/layout_checks.mk
 -include scripts/regress.mk

@@ -2,12 +2,12 @@
 Own checks
 ==========
 
-The specification's targets that sign-off does not measure are held by short scripts of the project's own, run by ``make signoff`` after the sign-off command. Each is shown to fail on a bad input.
+The specification's targets that sign-off does not measure are held by short scripts of the project's own, run by ``make signoff`` beside the sign-off command, on release 1.1's ECO database and netlist (``make signoff-release`` runs them on release 1.0's). Each is shown to fail on a bad input.
 
 Layout checks
 =============
 
-Four targets of the specification are not measured by sign-off on the layout, so we check them with scripts of our own. Each script reads one database in a fresh OpenROAD session, prints its figures, and exits non-zero on a miss or when it cannot run (a missing database, file, library or report line). ``make layout-checks`` runs all four on the finished layout. ``LAYOUT_DATABASE`` points them at an earlier stage, and no check rebuilds its database.
+Four targets of the specification are not measured by sign-off on the layout, and a fifth stands in for a sign-off item that cannot serve this design, so we check them with scripts of our own. Each script reads one database in a fresh OpenROAD session, prints its figures, and exits non-zero on a miss or when it cannot run (a missing database, file, library or report line). ``make layout-checks`` runs them on the finished layout. ``LAYOUT_DATABASE`` points them at another database, and no check rebuilds its database.
 
 .. list-table::
    :header-rows: 1
@@ -36,11 +36,17 @@ Four targets of the specification are not measured by sign-off on the layout, so
      - ``scripts/check_pad_load.py``
      - board load of each output port (``set_load`` in every mode's SDC) against its pad's delay tables at slow, typical and fast, without the pad pin's own capacitance
      - the largest load index of the tables
+   * - ``check-wire-layers``
+     - ``scripts/check_wire_layers.tcl``
+     - layer of every wire segment and via of every signal net in the routed database
+     - Metal1 to TopMetal1
 
 Spare cells
 -----------
 
 ``flow/spares.tcl`` runs in the placement stage after global placement and scan stitching, ahead of repair and legalisation. A group holds an inverter, a buffer, a NAND2, a NOR2, an A21OI, an O21AI, a MUX2, a scan flop and four tie cells (12 cells). Every input is tied low except the flop's reset, which is tied high, and each tie cell drives at most eight inputs. Outputs are left open. The supplies are joined before the combinational cells and ties are set dont_touch, since ``global_connect`` skips dont_touch cells. The flop is not dont_touch, because a dont_touch flop stops the clock tree builder.
+
+A spare whose output drives a net has been taken into use by a metal-only fix. The check then counts it as a logic cell, which must itself lie within reach of a group, and no longer as a spare, and it reports the spares in use and the groups whose every cell is still free.
 
 Groups stand on a square grid over the rows. The pitch is 184 um, which puts every point of a full row within 130 um of a grid point, so 20 um are left for the moves of repair, legalisation and the clock tree. A grid point on a macro or its halo moves to the nearest row within half a pitch, or is dropped. A second pass then adds groups, each where it brings the most uncovered row points within reach, until no point of the rows is out of reach. Rows rather than cells are covered, because repair and clock buffers later land where no logic stood at placement. A group inside the SPI target's exclusive region joins that region's group. The stage writes the group count and share to ``reports/spares.txt``. The check also fails on a spare whose supply or input pin is unconnected.
 
@@ -60,6 +66,11 @@ Output pad load
 ---------------
 
 Sign-off holds the board-facing pad pins to their delay tables' range, and counts the tri-state ``spi_miso`` pad's own pin capacitance (0.249 pF at slow) into the load, so the 10 pF board load reads 10.25 pF against tables that end at 10 pF. The tables are characterised with the load outside the pad, so this check stands in for that item. It reads the board load of every output from the three modes' SDC, maps each output to its pad in ``rtl/pipewort_chip.sv`` and compares the load with the smallest of the largest load indices of the pad pin's delay and transition tables at each corner. It reads no database and runs in CI.
+
+Signal wire layers
+------------------
+
+Sign-off's routing item counts the kit's bond pads on TopMetal2 as routing of the 28 port nets, so it cannot pass on this design (a ``tool:`` row). This check stands in for it. It reads every signal net's wire in the routed database, segment by segment and via by via, and fails on any shape above TopMetal1, and it fails when the database holds no routed signal net. The floor plan check reads the placed database, where no signal wire exists yet, so it holds only the supply grid's layers.
 
 Bad inputs
 ----------
@@ -87,6 +98,9 @@ Each check is seen to fail on a broken copy of a real database, made by a script
    * - ``check-pad-load-bad``
      - ``tests/cases/pad_load_bad.sdc``, 12 pF on ``spi_miso``
      - ``spi_miso`` over its pad's 10 pF tables
+   * - ``check-wire-layers-bad``
+     - one TopMetal2 segment added to the signal net ``host_ack`` (``tests/cases/wire_layers_bad.tcl``)
+     - ``host_ack`` has wire on TopMetal2
 
 Gate-level checks
 =================

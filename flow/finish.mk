@@ -75,6 +75,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/stream.gds $(FLOW_STAMPS)/fill.hash
 # Logs go to FLOW_BUILD, and what the hand-off check needs to HANDOFF_CHECK.
 HANDOFF_SOURCE ?= $(FLOW_BUILD)
 HANDOFF_CHECK ?= $(FLOW_BUILD)/handoff_check
+HANDOFF_LOGS ?= $(FLOW_BUILD)/logs
 export HANDOFF_SOURCE
 export HANDOFF_CHECK
 
@@ -84,7 +85,10 @@ handoff: $(HANDOFF_SOURCE)/final.gds
 	cp $(HANDOFF_SOURCE)/final.gds $(HANDOFF_DIR)/pipewort_chip.gds
 	cp $(HANDOFF_SOURCE)/final.v $(HANDOFF_DIR)/pipewort_chip.v
 	cp $(HANDOFF_SOURCE)/final_pg.v $(HANDOFF_DIR)/pipewort_chip_pg.v
-	$(call run_stage,handoff,$(FINISH_THREADS))
+	@mkdir -p $(HANDOFF_LOGS)
+	FLOW_THREADS=$(FINISH_THREADS) $(OPENROAD) flow/handoff.tcl > $(HANDOFF_LOGS)/handoff.log 2>&1 \
+	  || (tail -20 $(HANDOFF_LOGS)/handoff.log; exit 1)
+	@! grep -h "Error\|\[ERROR\|\[WARNING STA.*not found" $(HANDOFF_LOGS)/handoff.log
 	for corner in slow typ fast; do \
 	  $(MAKE) --no-print-directory handoff-timing CORNER=$$corner MODE=func || exit 1; \
 	done
@@ -98,10 +102,10 @@ handoff: $(HANDOFF_SOURCE)/final.gds
 # view of their corner and the reference of the Liberty check, and the slow
 # sessions the SDC of their mode.
 handoff-timing:
-	@mkdir -p $(FLOW_BUILD)/logs
+	@mkdir -p $(HANDOFF_LOGS)
 	CORNER=$(CORNER) MODE=$(MODE) FLOW_THREADS=$(FINISH_THREADS) $(OPENROAD) flow/timing_model.tcl \
-	  > $(FLOW_BUILD)/logs/handoff_$(MODE)_$(CORNER).log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/handoff_$(MODE)_$(CORNER).log; exit 1)
-	@! grep -h "Error\|\[ERROR\|\[WARNING STA.*not found" $(FLOW_BUILD)/logs/handoff_$(MODE)_$(CORNER).log
+	  > $(HANDOFF_LOGS)/handoff_$(MODE)_$(CORNER).log 2>&1 || (tail -20 $(HANDOFF_LOGS)/handoff_$(MODE)_$(CORNER).log; exit 1)
+	@! grep -h "Error\|\[ERROR\|\[WARNING STA.*not found" $(HANDOFF_LOGS)/handoff_$(MODE)_$(CORNER).log
 	@if [ $(MODE) = func ]; then test -s $(HANDOFF_DIR)/pipewort_chip_$(CORNER).lib; fi
 	@if [ $(MODE) = func ]; then test -s $(HANDOFF_CHECK)/port_slack_$(CORNER).txt; fi
 	@if [ $(CORNER) = slow ]; then test -s $(HANDOFF_DIR)/$(MODE).sdc; fi

@@ -15,14 +15,30 @@ set reach_limit 150.0
 set share_target 2.0
 
 # GROUPS
+# A spare whose output drives a net, or whose input has left its group's tie
+# nets (an input that adds gate area to a net against an antenna ratio), has
+# been taken into use by a metal-only fix. It counts as a logic cell from then
+# on, and no longer as a spare.
 set groups {}
 set spare_cells 0
 set standard_cells 0
+set used_spares {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isCore] || [$master getType] ne "CORE"} continue
   incr standard_cells
   if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} continue
+  set used 0
+  foreach iterm [$inst getITerms] {
+    if {[string match sg13g2_tie* [$master getName]] || [$iterm getNet] eq "NULL"} continue
+    if {[$iterm isOutputSignal] || ([$iterm isInputSignal] && ![string match spare_${group}_* [[$iterm getNet] getName]])} {
+      set used 1
+    }
+  }
+  if {$used} {
+    dict lappend used_spares $group [$inst getName]
+    continue
+  }
   incr spare_cells
   set box [$inst getBBox]
   dict lappend groups $group [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
@@ -73,7 +89,9 @@ set outside 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isCore] || [$master getType] ne "CORE"} continue
-  if {[string match sg13g2_tie* [$master getName]] || [string match spare_* [$inst getName]]} continue
+  if {[string match sg13g2_tie* [$master getName]]} continue
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> group]
+      && (![dict exists $used_spares $group] || [$inst getName] ni [dict get $used_spares $group])} continue
   incr logic_cells
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
@@ -105,6 +123,12 @@ foreach inst [$block getInsts] {
 set share [expr {100.0 * $spare_cells / $standard_cells}]
 puts [format "spare groups %d, spare cells %d, %.2f%% of %d standard cells (target about %.0f%%)" \
   [dict size $groups] $spare_cells $share $standard_cells $share_target]
+set used_count 0
+dict for {group names} $used_spares {
+  incr used_count [llength $names]
+}
+puts [format "spare cells in use %d, in %d groups; groups with every cell free %d" \
+  $used_count [dict size $used_spares] [expr {[dict size $groups] - [dict size $used_spares]}]]
 puts [format "logic cells %d, farthest %.1f um from a spare group (%s), limit %.0f um" \
   $logic_cells [expr {$worst / $dbu}] $worst_cell $reach_limit]
 if {$outside} {

@@ -7,6 +7,8 @@ SCAN_REPORT ?= $(FLOW_BUILD)/reports/scan_chains.txt
 POWER_DB ?= $(FLOW_BUILD)/final.odb
 POWER_CORNER ?= typ
 SIM_CHECKS ?= $(FLOW_BUILD)/simchecks
+SIM_PACKAGE ?= rtl/pipewort_pkg.sv
+SIM_BENCH ?= tb/pipewort_tb.sv
 
 SIM_NAME = $(basename $(notdir $(SIM_NETLIST)))
 SIM_WORK = $(SIM_CHECKS)/$(SIM_NAME)
@@ -110,10 +112,10 @@ check-reset-x-bad: $(SIM_CHECKS)/xcheck/$(SIM_NAME)_reset_bad.vvp
 # IDLE POWER
 # The bench's workload run on the netlist gives both windows. A first run
 # finds them, and one run for each window records its activity in SAIF.
-$(SIM_WORK)/power/Vpower_window_tb: $(SIM_NETLIST) rtl/pipewort_pkg.sv tb/pipewort_tb.sv \
+$(SIM_WORK)/power/Vpower_window_tb: $(SIM_NETLIST) $(SIM_PACKAGE) $(SIM_BENCH) \
     scripts/power_window_tb.sv $(SIM_MODELS)
 	@mkdir -p $(@D)
-	$(VERILATOR_GATES) --trace-saif --trace-underscore $(SIM_NETLIST) rtl/pipewort_pkg.sv tb/pipewort_tb.sv \
+	$(VERILATOR_GATES) --trace-saif --trace-underscore $(SIM_NETLIST) $(SIM_PACKAGE) $(SIM_BENCH) \
 	  scripts/power_window_tb.sv --top-module power_window_tb -Mdir $(@D) \
 	  > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; exit 1)
 

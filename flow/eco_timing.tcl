@@ -1,0 +1,68 @@
+# Paths through the ECO's logic, with extracted wires, at one corner a
+# session: setup at slow and hold at fast, in the func mode. ECO_TIMING_STEP
+# before reads release 1.0's database and reports the paths through the pins
+# that the plan moves; after reads the ECO's database and reports the paths
+# through the spare cells that the plan takes and through the moved pins.
+set build $::env(FLOW_BUILD)
+set database $::env(ECO_TIMING_DATABASE)
+set step $::env(ECO_TIMING_STEP)
+set corner $::env(ECO_TIMING_CORNER)
+
+# VIEWS
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+switch $corner {
+  slow {
+    set libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+    set macro_corner slow_1p08V_125C
+    set delay max
+  }
+  fast {
+    set libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+    set macro_corner fast_1p32V_m55C
+    set delay min
+  }
+  default {
+    error "unknown corner $corner"
+  }
+}
+foreach master $macro_masters {
+  lappend libs $kit/sg13g2_sram/lib/${master}_$macro_corner.lib
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db $database
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source scripts/extracted_wires.tcl
+read_extracted_wires $corner $build/eco_timing_${step}_$corner.spef
+
+# PINS FROM THE PLAN
+set pins {}
+foreach line [split [string trim [exec cat $::env(ECO_PLAN)]] "\n"] {
+  switch [lindex $line 0] {
+    eco_move {
+      lappend pins {*}[get_pins "[lindex $line 1]/[lindex $line 2]"]
+    }
+    eco_spare {
+      if {$step eq "after"} {
+        lappend pins {*}[get_pins -of_objects [get_cells [lindex $line 1]] -filter "direction == output"]
+      }
+    }
+  }
+}
+if {![llength $pins]} {
+  error "no pin of the plan found in $database"
+}
+
+# REPORT
+set report $build/reports/eco_paths_${step}_$corner.txt
+set file [open $report w]
+puts $file "design_worst_slack_ns [sta::format_time [sta::worst_slack_cmd $delay] 3]"
+close $file
+report_checks -through $pins -path_delay $delay -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
+puts "ECO timing $step at $corner: [exec grep -m1 slack $report]"

@@ -1,0 +1,31 @@
+include = ["signoff/pipewort.limits.toml", "signoff/pipewort.design.toml"]
+design = "build/eco/design.json"
+patience = 4
+
+[vars]
+flow = "build/eco/flow"
+
+[files]
+synth = "build/eco/synth/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
+
+# RELEASE 1.0 AS THE START
+[frozen]
+start = "build/flow/final.odb"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "Release 1.1 is a metal-only change of release 1.0: spare cells are joined and only the changed nets are routed again."
+
+# ECO TARGETS
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
