@@ -227,10 +227,13 @@ def main():
     gate_net = final.instances[gate_name][1][gate_pin]
 
     # NEW GATES
-    # clear n = reset n | (sync_lost & symbol_channel == n), built from
-    # inverters, two-input NORs and one AND-OR-invert per channel; the
-    # message gate's enable gains sync_lost through a multiplexer whose other
-    # input is tied high.
+    # clear n = reset n | (sync_lost & symbol_channel == n). Each channel's
+    # clear is one OAI21 of the inverted channel pair, the inverted sync_lost
+    # term of its parity and the inverted reset bit, so that the loss reaches
+    # the moved pins through two gates. Channels with moved pins on the
+    # inverse get an inverter behind it. The message gate's enable gains
+    # sync_lost through a multiplexer whose other input is tied high, with a
+    # buffer at the register so that the long wire to the gate does not load it.
     lost = final.output_net("u_core.u_loop.sync_lost_reg")
     bits = [final.output_net(f"u_core.u_loop.symbol_channel[{bit}]_reg") for bit in range(3)]
     cells = []
@@ -238,20 +241,21 @@ def main():
     def gate(kind, inputs, output):
         cells.append({"kind": kind, "inputs": inputs, "output": output})
 
-    gate("inv", {"A": lost}, "eco_sync_lost_n")
     for bit in range(3):
         gate("inv", {"A": bits[bit]}, f"eco_sync_channel_n[{bit}]")
-    gate("nor2", {"A": "eco_sync_lost_n", "B": bits[0]}, "eco_sync_even")
-    gate("nor2", {"A": "eco_sync_lost_n", "B": "eco_sync_channel_n[0]"}, "eco_sync_odd")
-    gate("nor2", {"A": bits[2], "B": bits[1]}, "eco_sync_pair[0]")
-    gate("nor2", {"A": bits[2], "B": "eco_sync_channel_n[1]"}, "eco_sync_pair[1]")
-    gate("nor2", {"A": "eco_sync_channel_n[2]", "B": bits[1]}, "eco_sync_pair[2]")
+    gate("nand2", {"A": lost, "B": "eco_sync_channel_n[0]"}, "eco_sync_even_n")
+    gate("nand2", {"A": lost, "B": bits[0]}, "eco_sync_odd_n")
+    gate("nand2", {"A": "eco_sync_channel_n[2]", "B": "eco_sync_channel_n[1]"}, "eco_sync_pair_n[0]")
+    gate("nand2", {"A": "eco_sync_channel_n[2]", "B": bits[1]}, "eco_sync_pair_n[1]")
+    gate("nand2", {"A": bits[2], "B": "eco_sync_channel_n[1]"}, "eco_sync_pair_n[2]")
     for channel in range(CHANNELS):
-        parity = "eco_sync_odd" if channel % 2 else "eco_sync_even"
-        gate("a21oi", {"A1": f"eco_sync_pair[{channel // 2}]", "A2": parity, "B1": "reset"},
-             f"eco_channel_clear_n[{channel}]")
-        gate("inv", {"A": f"eco_channel_clear_n[{channel}]"}, f"eco_channel_clear[{channel}]")
-    gate("mux2", {"A0": gate_net, "A1": "high", "S": lost}, "eco_message_gate_enable")
+        parity = "eco_sync_odd_n" if channel % 2 else "eco_sync_even_n"
+        gate("o21ai", {"A1": f"eco_sync_pair_n[{channel // 2}]", "A2": parity, "B1": "reset_n"},
+             f"eco_channel_clear[{channel}]")
+        if any(polarity for name, pin, polarity in moves[channel]):
+            gate("inv", {"A": f"eco_channel_clear[{channel}]"}, f"eco_channel_clear_n[{channel}]")
+    gate("buf", {"A": lost}, "eco_sync_lost_gate")
+    gate("mux2", {"A0": gate_net, "A1": "high", "S": "eco_sync_lost_gate"}, "eco_message_gate_enable")
 
     # Positions of existing cells behind each net
     def net_points(net):
@@ -261,69 +265,127 @@ def main():
                 points.append(locations[name][1:])
         return points
 
+    # Loads of an existing net after the change, against the kit's fanout
+    # limit of 8
+    moved_from = {}
+    for channel, moved in moves.items():
+        for name, pin, polarity in moved:
+            net = final.instances[name][1][pin]
+            moved_from[net] = moved_from.get(net, 0) + 1
+    added_to = {}
+
+    def fanout_after(net):
+        return len(final.loads.get(net, [])) - moved_from.get(net, 0) + added_to.get(net, 0)
+
+    # The inverted reset bit of each channel: an inverter output of the
+    # reset bit's tree with room for one more load, nearest the channel's
+    # moved pins, or else a spare inverter on the tree's nearest net.
+    def centroid(points):
+        return (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+
+    for channel in range(CHANNELS):
+        centre = centroid([locations[name][1:] for name, pin, polarity in moves[channel]])
+        choices = []
+        for polarity in (1, 0):
+            for net in reset_nets[channel][polarity]:
+                if fanout_after(net) >= 8:
+                    continue
+                for point in net_points(net):
+                    choices.append((polarity == 0, math.hypot(point[0] - centre[0], point[1] - centre[1]), net))
+        if not choices:
+            sys.exit(f"FAIL no net of channel {channel}'s reset tree has room for one more load")
+        spare_inverter, distance, net = min(choices)
+        if spare_inverter:
+            gate("inv", {"A": net}, f"eco_reset_n[{channel}]")
+            net = f"eco_reset_n[{channel}]"
+        added_to[net] = added_to.get(net, 0) + 1
+        for cell in cells:
+            if cell["output"] == f"eco_channel_clear[{channel}]":
+                cell["inputs"]["B1"] = net
+    for cell in cells:
+        for net in cell["inputs"].values():
+            if not net.startswith("eco_") and net != "high":
+                added_to[net] = added_to.get(net, 0) + 1
+    for net, count in added_to.items():
+        if not net.startswith("eco_") and fanout_after(net) > 8:
+            sys.exit(f"FAIL {net} would drive {fanout_after(net)} loads, over the limit of 8")
+
     # SPARE MAPPING
-    # Each gate takes the nearest free spare of its kind to the cells it
-    # joins; an inverter may also be a NAND with both inputs joined.
+    # Each gate takes the free spare of a kind that serves nearest the
+    # centre of what it joins: the existing cells on its nets, the moved pins
+    # that it drives and the spares already placed on its nets. The spare must
+    # lie within 150 um of an existing cell that it joins.
     spares = {}
     for name, (master, x, y) in locations.items():
         match = re.match(r"spare_(\d+)_\d+_(\w+)$", name)
         if match:
             spares.setdefault(match.group(2), []).append((name, x, y, int(match.group(1))))
-    kinds = {"inv": ["inv_1", "nand2_1", "nor2_1"], "nor2": ["nor2_1", "o21ai_1"], "a21oi": ["a21oi_1"],
+    kinds = {"inv": ["inv_1", "nand2_1", "nor2_1"], "nand2": ["nand2_1"], "o21ai": ["o21ai_1"], "buf": ["buf_1"],
              "mux2": ["mux2_1"]}
     # Pins of each spare master for a gate's inputs; a NAND or NOR with its
-    # inputs joined inverts, and an OAI with B1 tied high is a NOR.
+    # inputs joined inverts.
     pin_maps = {
         ("inv", "inv_1"): {"A": "A"},
         ("inv", "nand2_1"): {"A": "A", "B": "A"},
         ("inv", "nor2_1"): {"A": "A", "B": "A"},
-        ("nor2", "nor2_1"): {"A": "A", "B": "B"},
-        ("nor2", "o21ai_1"): {"A1": "A", "A2": "B", "B1": "high"},
-        ("a21oi", "a21oi_1"): {"A1": "A1", "A2": "A2", "B1": "B1"},
+        ("nand2", "nand2_1"): {"A": "A", "B": "B"},
+        ("o21ai", "o21ai_1"): {"A1": "A1", "A2": "A2", "B1": "B1"},
+        ("buf", "buf_1"): {"A": "A"},
         ("mux2", "mux2_1"): {"A0": "A0", "A1": "A1", "S": "S"},
     }
     used = set()
     placed = {}
-    # Each cell's joined existing cells: the moved loads for the channel
-    # clears, the source registers for the decode, the clock gate for the mux.
+
     def joined(cell):
-        output = cell["output"]
-        points = []
-        channel_match = re.match(r"eco_channel_clear(_n)?\[(\d)\]", output)
+        existing = []
+        partners = []
+        for net in list(cell["inputs"].values()) + [cell["output"]]:
+            if net == "high":
+                continue
+            if net.startswith("eco_"):
+                for other in cells:
+                    if other is not cell and (other["output"] == net or net in other["inputs"].values()) \
+                            and other["output"] in placed:
+                        partners.append(placed[other["output"]][1:3])
+            else:
+                existing += net_points(net) if net != gate_net else [locations[gate_name][1:]]
+        channel_match = re.match(r"eco_channel_clear(_n)?\[(\d)\]", cell["output"])
         if channel_match:
             channel = int(channel_match.group(2))
-            points = [locations[name][1:] for name, pin, polarity in moves[channel] if name in locations]
-            if not channel_match.group(1):
-                return points, [placed.get(f"eco_channel_clear_n[{channel}]")]
-            return points, []
-        if output == "eco_message_gate_enable":
-            return [locations[gate_name][1:]], []
-        for pin, net in cell["inputs"].items():
-            if net.startswith("eco_"):
-                points.append(placed[net][1:3])
-            else:
-                points += net_points(net)
-        return points, []
+            wanted = 1 if channel_match.group(1) else 0
+            existing += [locations[name][1:] for name, pin, polarity in moves[channel] if polarity == wanted]
+        if cell["output"] == "eco_message_gate_enable":
+            existing = [locations[gate_name][1:]]
+        if cell["output"] == "eco_sync_lost_gate":
+            existing = [locations["u_core.u_loop.sync_lost_reg"][1:]]
+        # A gate between two new gates joins the registers behind its inputs.
+        if not existing:
+            for net in cell["inputs"].values():
+                for other in cells:
+                    if other["output"] == net:
+                        for source in other["inputs"].values():
+                            if not source.startswith("eco_") and source != "high":
+                                existing += net_points(source)
+        return existing, partners
 
-    # The channel gates go first, since their kind is the scarce one near the
-    # message unit, then the rest in the order of their inputs.
-    order = [cell for cell in cells if cell["kind"] == "a21oi"] + [cell for cell in cells if cell["kind"] != "a21oi"]
+    # Channel gates first, since they join the moved pins, then their
+    # inverters and the decode towards the loop unit's registers.
+    rank = {"o21ai": 0, "inv": 1, "nand2": 2, "buf": 3, "mux2": 4}
+    order = sorted(cells, key=lambda cell: (rank[cell["kind"]] if not cell["output"].startswith("eco_sync_channel_n")
+                                            else 3, cell["output"]))
     for cell in order:
-        points, partners = joined(cell)
-        partners = [partner for partner in partners if partner]
-        if partners:
-            anchor = partners[0][1:3]
-        else:
-            anchor = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+        existing, partners = joined(cell)
+        if not existing:
+            sys.exit(f"FAIL {cell['output']} joins no existing cell")
+        anchor = centroid(existing + partners)
         candidates = []
         for master in kinds[cell["kind"]]:
             for name, x, y, group in spares.get(master, []):
                 if name in used:
                     continue
-                distance = math.hypot(x - anchor[0], y - anchor[1])
-                nearest = min(math.hypot(x - px, y - py) for px, py in points) if points else distance
+                nearest = min(math.hypot(x - px, y - py) for px, py in existing)
                 if nearest <= SPARE_REACH:
-                    candidates.append((distance, nearest, name, x, y, group, master))
+                    candidates.append((math.hypot(x - anchor[0], y - anchor[1]), nearest, name, x, y, group, master))
         if not candidates:
             print("\n".join(report))
             sys.exit(f"FAIL no free spare for {cell['output']} within {SPARE_REACH:.0f} um of the cells it joins")
@@ -333,7 +395,7 @@ def main():
         cell["spare"] = name
         cell["master"] = master
         report.append(f"{cell['output']}: {cell['kind']} on {name} at ({x:.1f}, {y:.1f}) um, "
-                      f"{nearest:.1f} um from the nearest cell it joins")
+                      f"{nearest:.1f} um from the nearest existing cell it joins, {distance:.1f} um from the centre")
 
     # COMMANDS
     with open(args.plan, "w") as plan:
@@ -343,21 +405,13 @@ def main():
             plan.write(f"eco_spare {cell['spare']} {cell['output']}\n")
         for cell in cells:
             pin_map = pin_maps[(cell["kind"], cell["master"])]
-            inputs = {pin: ("high" if logical == "high" else cell["inputs"][logical]) for pin, logical in pin_map.items()}
-            for pin, net in inputs.items():
-                if net == "reset":
-                    channel = int(re.search(r"\[(\d)\]", cell["output"]).group(1))
-                    points = [locations[name][1:] for name, pin_, polarity in moves[channel] if name in locations]
-                    spare_x, spare_y = placed[cell["output"]][1:3]
-                    # The reset bit joins at the nearest net of its tree.
-                    best = min(reset_nets[channel][0], key=lambda net_name: min(
-                        (math.hypot(px - spare_x, py - spare_y) for px, py in net_points(net_name)), default=1e9))
-                    net = best
-                elif net == "high":
+            for pin, logical in pin_map.items():
+                net = "high" if logical == "high" else cell["inputs"][logical]
+                if net == "high":
                     net = f"spare_{placed[cell['output']][3]}_high"
                 plan.write(f"eco_connect {cell['spare']} {pin} {{{net}}}\n")
-            plan.write(f"eco_connect {cell['spare']} Y {{{cell['output']}}}\n" if cell["kind"] != "mux2"
-                       else f"eco_connect {cell['spare']} X {{{cell['output']}}}\n")
+            output_pin = "X" if cell["kind"] in ("mux2", "buf") else "Y"
+            plan.write(f"eco_connect {cell['spare']} {output_pin} {{{cell['output']}}}\n")
         for channel, moved in moves.items():
             for name, pin, polarity in moved:
                 net = f"eco_channel_clear_n[{channel}]" if polarity else f"eco_channel_clear[{channel}]"
