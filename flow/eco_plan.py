@@ -227,35 +227,68 @@ def main():
     gate_net = final.instances[gate_name][1][gate_pin]
 
     # NEW GATES
-    # clear n = reset n | (sync_lost & symbol_channel == n). Each channel's
-    # clear is one OAI21 of the inverted channel pair, the inverted sync_lost
-    # term of its parity and the inverted reset bit, so that the loss reaches
-    # the moved pins through two gates. Channels with moved pins on the
-    # inverse get an inverter behind it. The message gate's enable gains
-    # sync_lost through a multiplexer whose other input is tied high, with a
-    # buffer at the register so that the long wire to the gate does not load it.
+    # clear n = reset n | (sync_lost & symbol_channel == n). A channel's
+    # moved pins on the clear take an OAI21 of the inverted channel pair, the
+    # inverted sync_lost term of its parity and the inverted reset bit; its
+    # pins on the inverse take an AOI21 of the pair, the term and the reset
+    # bit. Neither waits for the other, so the loss reaches every moved pin
+    # through two gates. Inverted channel bits come from the inverters that
+    # the netlist already has at the registers where they have room. The
+    # message gate's enable gains sync_lost through a multiplexer whose other
+    # input is tied high, with a buffer at the register so that the long wire
+    # to the gate does not load it.
     lost = final.output_net("u_core.u_loop.sync_lost_reg")
     bits = [final.output_net(f"u_core.u_loop.symbol_channel[{bit}]_reg") for bit in range(3)]
+    lost_n = None
+    inverted = {}
+    for name, pin in final.loads.get(lost, []):
+        if is_inverter(final.instances[name][0]) and len(final.loads.get(final.output_nets(name)[0], [])) < 6:
+            lost_n = final.output_nets(name)[0]
+    for bit in range(3):
+        for name, pin in final.loads.get(bits[bit], []):
+            if is_inverter(final.instances[name][0]) and len(final.loads.get(final.output_nets(name)[0], [])) < 6:
+                inverted[bit] = final.output_nets(name)[0]
     cells = []
 
     def gate(kind, inputs, output):
         cells.append({"kind": kind, "inputs": inputs, "output": output})
 
+    channel_n = {}
     for bit in range(3):
-        gate("inv", {"A": bits[bit]}, f"eco_sync_channel_n[{bit}]")
-    gate("nand2", {"A": lost, "B": "eco_sync_channel_n[0]"}, "eco_sync_even_n")
-    gate("nand2", {"A": lost, "B": bits[0]}, "eco_sync_odd_n")
-    gate("nand2", {"A": "eco_sync_channel_n[2]", "B": "eco_sync_channel_n[1]"}, "eco_sync_pair_n[0]")
-    gate("nand2", {"A": "eco_sync_channel_n[2]", "B": bits[1]}, "eco_sync_pair_n[1]")
-    gate("nand2", {"A": bits[2], "B": "eco_sync_channel_n[1]"}, "eco_sync_pair_n[2]")
+        if bit in inverted:
+            channel_n[bit] = inverted[bit]
+        else:
+            gate("inv", {"A": bits[bit]}, f"eco_sync_channel_n[{bit}]")
+            channel_n[bit] = f"eco_sync_channel_n[{bit}]"
+    if lost_n is None:
+        gate("inv", {"A": lost}, "eco_sync_lost_n")
+        lost_n = "eco_sync_lost_n"
+    pair_bits = [(bits[2], bits[1]), (bits[2], channel_n[1]), (channel_n[2], bits[1])]
+    pair_bits_n = [(channel_n[2], channel_n[1]), (channel_n[2], bits[1]), (bits[2], channel_n[1])]
+    need_true = any(polarity == 0 for moved in moves.values() for name, pin, polarity in moved)
+    need_inverse = any(polarity == 1 for moved in moves.values() for name, pin, polarity in moved)
+    for parity, bit_value in ((0, channel_n[0]), (1, bits[0])):
+        name = "even" if parity == 0 else "odd"
+        gate("nand2", {"A": lost, "B": bit_value}, f"eco_sync_{name}_n")
+        gate("nor2", {"A": lost_n, "B": bits[0] if parity == 0 else channel_n[0]}, f"eco_sync_{name}")
+    for pair in range(3):
+        gate("nand2", {"A": pair_bits_n[pair][0], "B": pair_bits_n[pair][1]}, f"eco_sync_pair_n[{pair}]")
+        gate("nor2", {"A": pair_bits[pair][0], "B": pair_bits[pair][1]}, f"eco_sync_pair[{pair}]")
     for channel in range(CHANNELS):
-        parity = "eco_sync_odd_n" if channel % 2 else "eco_sync_even_n"
-        gate("o21ai", {"A1": f"eco_sync_pair_n[{channel // 2}]", "A2": parity, "B1": "reset_n"},
-             f"eco_channel_clear[{channel}]")
-        if any(polarity for name, pin, polarity in moves[channel]):
-            gate("inv", {"A": f"eco_channel_clear[{channel}]"}, f"eco_channel_clear_n[{channel}]")
+        parity = "odd" if channel % 2 else "even"
+        if any(polarity == 0 for name, pin, polarity in moves[channel]):
+            gate("o21ai", {"A1": f"eco_sync_pair_n[{channel // 2}]", "A2": f"eco_sync_{parity}_n", "B1": "reset_n"},
+                 f"eco_channel_clear[{channel}]")
+        if any(polarity == 1 for name, pin, polarity in moves[channel]):
+            gate("a21oi", {"A1": f"eco_sync_pair[{channel // 2}]", "A2": f"eco_sync_{parity}", "B1": "reset"},
+                 f"eco_channel_clear_n[{channel}]")
     gate("buf", {"A": lost}, "eco_sync_lost_gate")
     gate("mux2", {"A0": gate_net, "A1": "high", "S": "eco_sync_lost_gate"}, "eco_message_gate_enable")
+
+    # Decode terms that no channel gate reads are left out.
+    read = {net for cell in cells for net in cell["inputs"].values()}
+    cells = [cell for cell in cells if cell["output"] in read or not cell["output"].startswith("eco_sync")
+             or cell["output"] == "eco_sync_lost_gate"]
 
     # Positions of existing cells behind each net
     def net_points(net):
@@ -277,31 +310,33 @@ def main():
     def fanout_after(net):
         return len(final.loads.get(net, [])) - moved_from.get(net, 0) + added_to.get(net, 0)
 
-    # The inverted reset bit of each channel: an inverter output of the
-    # reset bit's tree with room for one more load, nearest the channel's
-    # moved pins, or else a spare inverter on the tree's nearest net.
+    # The reset bit of each channel, true for the AOI21 and inverted for the
+    # OAI21: a net of the reset bit's tree of that polarity with room for one
+    # more load, nearest the channel's moved pins, or else a spare inverter
+    # on the tree's nearest net.
     def centroid(points):
         return (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
 
     for channel in range(CHANNELS):
         centre = centroid([locations[name][1:] for name, pin, polarity in moves[channel]])
-        choices = []
-        for polarity in (1, 0):
-            for net in reset_nets[channel][polarity]:
-                if fanout_after(net) >= 8:
-                    continue
-                for point in net_points(net):
-                    choices.append((polarity == 0, math.hypot(point[0] - centre[0], point[1] - centre[1]), net))
-        if not choices:
-            sys.exit(f"FAIL no net of channel {channel}'s reset tree has room for one more load")
-        spare_inverter, distance, net = min(choices)
-        if spare_inverter:
-            gate("inv", {"A": net}, f"eco_reset_n[{channel}]")
-            net = f"eco_reset_n[{channel}]"
-        added_to[net] = added_to.get(net, 0) + 1
-        for cell in cells:
-            if cell["output"] == f"eco_channel_clear[{channel}]":
-                cell["inputs"]["B1"] = net
+        for cell in list(cells):
+            if cell["output"] not in (f"eco_channel_clear[{channel}]", f"eco_channel_clear_n[{channel}]"):
+                continue
+            wanted = 1 if cell["kind"] == "o21ai" else 0
+            choices = []
+            for polarity in (wanted, 1 - wanted):
+                for net in reset_nets[channel][polarity]:
+                    if fanout_after(net) >= 8:
+                        continue
+                    for point in net_points(net):
+                        choices.append((polarity != wanted, math.hypot(point[0] - centre[0], point[1] - centre[1]), net))
+            if not choices:
+                sys.exit(f"FAIL no net of channel {channel}'s reset tree has room for one more load")
+            needs_inverter, distance, net = min(choices)
+            if needs_inverter:
+                gate("inv", {"A": net}, f"eco_reset_{'n' if wanted else 'p'}[{channel}]")
+                net = f"eco_reset_{'n' if wanted else 'p'}[{channel}]"
+            cell["inputs"]["B1"] = net
     for cell in cells:
         for net in cell["inputs"].values():
             if not net.startswith("eco_") and net != "high":
@@ -320,8 +355,8 @@ def main():
         match = re.match(r"spare_(\d+)_\d+_(\w+)$", name)
         if match:
             spares.setdefault(match.group(2), []).append((name, x, y, int(match.group(1))))
-    kinds = {"inv": ["inv_1", "nand2_1", "nor2_1"], "nand2": ["nand2_1"], "o21ai": ["o21ai_1"], "buf": ["buf_1"],
-             "mux2": ["mux2_1"]}
+    kinds = {"inv": ["inv_1", "nand2_1", "nor2_1"], "nand2": ["nand2_1"], "nor2": ["nor2_1"], "o21ai": ["o21ai_1"],
+             "a21oi": ["a21oi_1"], "buf": ["buf_1"], "mux2": ["mux2_1"]}
     # Pins of each spare master for a gate's inputs; a NAND or NOR with its
     # inputs joined inverts.
     pin_maps = {
@@ -329,6 +364,8 @@ def main():
         ("inv", "nand2_1"): {"A": "A", "B": "A"},
         ("inv", "nor2_1"): {"A": "A", "B": "A"},
         ("nand2", "nand2_1"): {"A": "A", "B": "B"},
+        ("nor2", "nor2_1"): {"A": "A", "B": "B"},
+        ("a21oi", "a21oi_1"): {"A1": "A1", "A2": "A2", "B1": "B1"},
         ("o21ai", "o21ai_1"): {"A1": "A1", "A2": "A2", "B1": "B1"},
         ("buf", "buf_1"): {"A": "A"},
         ("mux2", "mux2_1"): {"A0": "A0", "A1": "A1", "S": "S"},
@@ -368,9 +405,9 @@ def main():
                                 existing += net_points(source)
         return existing, partners
 
-    # Channel gates first, since they join the moved pins, then their
-    # inverters and the decode towards the loop unit's registers.
-    rank = {"o21ai": 0, "inv": 1, "nand2": 2, "buf": 3, "mux2": 4}
+    # Channel gates first, since they join the moved pins, then the decode
+    # towards the loop unit's registers.
+    rank = {"o21ai": 0, "a21oi": 0, "inv": 1, "nand2": 2, "nor2": 2, "buf": 3, "mux2": 4}
     order = sorted(cells, key=lambda cell: (rank[cell["kind"]] if not cell["output"].startswith("eco_sync_channel_n")
                                             else 3, cell["output"]))
     for cell in order:

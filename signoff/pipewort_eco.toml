@@ -14,8 +14,8 @@ gds = "$flow/final.gds"
 [frozen]
 start = "build/flow/final.odb"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "Release 1.1 is a metal-only change of release 1.0: spare cells are joined and only the changed nets are routed again."
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "Release 1.1 is a metal-only change of release 1.0: spare cells are joined and only the changed nets are routed again, below TopMetal1, so the top layers and the grid on them stay as well."
 
 # ECO TARGETS
 [[goal]]
