@@ -10,6 +10,7 @@ gates are mapped onto the nearest free spare cells, and the plan is written
 as OpenROAD commands for flow/eco_sync_loss.tcl.
 """
 import argparse
+import itertools
 import math
 import re
 import sys
@@ -410,6 +411,39 @@ def main():
     rank = {"o21ai": 0, "a21oi": 0, "inv": 1, "nand2": 2, "nor2": 2, "buf": 3, "mux2": 4}
     order = sorted(cells, key=lambda cell: (rank[cell["kind"]] if not cell["output"].startswith("eco_sync_channel_n")
                                             else 3, cell["output"]))
+    # The channel gates of one kind are assigned together, so that the
+    # longest reach from a gate to one of its moved pins is as short as the
+    # spares allow: a gate's delay grows with the wire to its farthest pin.
+    for kind in ("o21ai", "a21oi"):
+        group_cells = [cell for cell in cells if cell["kind"] == kind]
+        if not group_cells:
+            continue
+        pins = []
+        for cell in group_cells:
+            channel_match = re.match(r"eco_channel_clear(_n)?\[(\d)\]", cell["output"])
+            wanted = 1 if channel_match.group(1) else 0
+            pins.append([locations[name][1:] for name, pin, polarity in moves[int(channel_match.group(2))]
+                         if polarity == wanted])
+        joins = [joined(cell)[0] for cell in group_cells]
+        overall = centroid([point for points in pins for point in points])
+        pool = sorted((math.hypot(x - overall[0], y - overall[1]), name, x, y)
+                      for name, x, y, group in spares.get(kinds[kind][0], []) if name not in used)[:12]
+        best = None
+        for choice in itertools.permutations(pool, len(group_cells)):
+            if any(min(math.hypot(x - px, y - py) for px, py in points) > SPARE_REACH
+                   for (distance, name, x, y), points in zip(choice, joins)):
+                continue
+            reaches = [max(math.hypot(x - px, y - py) for px, py in points)
+                       for (distance, name, x, y), points in zip(choice, pins)]
+            key = (max(reaches), sum(reaches))
+            if best is None or key < best[0]:
+                best = (key, choice)
+        if best is None:
+            sys.exit(f"FAIL no assignment of the {kind} channel gates within {SPARE_REACH:.0f} um")
+        for cell, (distance, name, x, y) in zip(group_cells, best[1]):
+            cell["assigned"] = name
+        report.append(f"{kind} channel gates: longest reach to a moved pin {best[0][0]:.1f} um")
+
     for cell in order:
         existing, partners = joined(cell)
         if not existing:
@@ -418,7 +452,7 @@ def main():
         candidates = []
         for master in kinds[cell["kind"]]:
             for name, x, y, group in spares.get(master, []):
-                if name in used:
+                if name in used or ("assigned" in cell and name != cell["assigned"]):
                     continue
                 nearest = min(math.hypot(x - px, y - py) for px, py in existing)
                 if nearest <= SPARE_REACH:

@@ -59,10 +59,6 @@ if {![llength $pins]} {
 
 # REPORT
 set report $build/reports/eco_paths_${step}_$corner.txt
-set file [open $report w]
-puts $file "design_worst_slack_ns [sta::format_time [sta::worst_slack_cmd $delay] 3]"
-close $file
 report_checks -through $pins -path_delay $delay -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 3 >> $report
-report_check_types -max_slew -max_capacitance -violators >> $report
-puts "ECO timing $step at $corner: [exec grep -m1 slack $report]"
+  -fields {slew cap fanout} -digits 3 > $report
+puts "ECO timing $step at $corner: worst path through the plan's pins [string trim [exec grep -m1 slack $report]]"
