@@ -67,7 +67,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A channel reset in mid half-page leaves the deinterleaver block misaligned and old RLM parts stored, so that channel never decodes again.
      - medium
      - Symbols carry a half-page start flag that restarts the block, and a channel reset clears that channel's partial block, pending half-page and RLM parts in the message unit. In release 1.0 a loss of page sync without a channel reset is not signalled to the message unit, so RLM parts counted before it survive until the next start page, bad page or broken page sequence. Release 1.1 clears the channel on a loss of CS25 or page sync, as a metal-only ECO (rows S2a to S2i below).
-     - bench run ``test=message`` (reset of a stopped channel in mid half-page, and a loss of page sync after an RLM start page without a channel reset, with the message status unchanged in release 1.0 and cleared in release 1.1); release 1.1's bench run ``test=sync_loss``, which fails on release 1.0's RTL and passes on release 1.1's RTL and final netlist (``runs/eco_s2.rst``)
+     - bench run ``test=message`` (reset of a stopped channel in mid half-page, and a loss of page sync after an RLM start page without a channel reset, with the message status unchanged in release 1.0 and cleared in release 1.1); release 1.1's bench run ``test=sync_loss``, which fails on release 1.0's RTL and passes on release 1.1's RTL (``runs/eco_s2.rst``); its gate-level run on the ECO's netlist has not run, and the ECO misses setup
    * - S3
      - Two neighbouring macros in the BIST ring with the same stuck bit leave each macro with one failing comparator, and ``test_bist_fail`` stays low.
      - high

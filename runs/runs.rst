@@ -286,3 +286,30 @@ Runs
      - 0
      - 0 router markers, 0 antenna nets; sign-off DRC clean
      - 1,015,413
+   * - release 1.1 ECO, first plan: ``make signoff`` in the release run's clean clone, resumed from its stamps (``runs/eco_s2.rst``)
+     - ce8d226
+     - ECO on release 1.0's finished database (23 spares, 62 nets routed again), GDS, hand-off views, own checks; sign-off stopped by the kernel for memory after 402 s
+     - -2.722 (sign-off)
+     - -508.5 (sign-off, 308 endpoints)
+     - every hold item passes (sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets; sign-off DRC not run
+     - 1,015,413
+   * - release 1.1 ECO, third plan (``runs/eco_s2.rst``)
+     - 9e19750
+     - ECO routed (26 spares, 62 nets routed again); timed with ``make eco-timing``
+     - -0.796 (paths through the change)
+     - not measured
+     - +0.527 (paths through the change)
+     - 0
+     - 0 router markers, 0 antenna nets; sign-off DRC not run
+     - 1,015,413
+   * - release 1.1 ECO, fourth plan (``runs/eco_s2.rst``)
+     - 8ec3ad4
+     - ECO routed (25 spares, 64 nets routed again); timed with ``make eco-timing``; sign-off of slack, electrical, frozen, antenna and routing
+     - -0.446 ns
+     - not measured
+     - +0.486 ns
+     - 0
+     - 0 router markers, 0 antenna nets; sign-off DRC not run
+     - 1,015,413

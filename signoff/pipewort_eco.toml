@@ -14,8 +14,8 @@ gds = "$flow/final.gds"
 [frozen]
 start = "build/flow/final.odb"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "Release 1.1 is a metal-only change of release 1.0: spare cells are joined and only the changed nets are routed again, below TopMetal1, so the top layers and the grid on them stay as well."
+layers = ["TopVia2", "TopMetal2"]
+reason = "Release 1.1 is a metal-only change of release 1.0: spare cells are joined and only the changed nets are routed again, on the signal layers Metal1 to TopMetal1, so TopMetal2 with the grid and bond pads stays as well."
 
 # ECO TARGETS
 [[goal]]

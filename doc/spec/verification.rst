@@ -193,7 +193,7 @@ Unreached paths and open items
   next good page of start 0 (finding S2). Release 1.1 clears the channel on
   the loss, and its bench (the patch in ``eco/``) expects the cleared status
   and adds the ``sync_loss`` run. That run fails on release 1.0's RTL with 40
-  checks and passes on release 1.1's.
+  checks and passes on release 1.1's RTL.
 - Cycle order of the release 1.1 clear. A page of the same channel checked in
   the cycle of the loss, a page of another channel completing in that cycle,
   and the symbol of the update that loses CS25 sync are not reached by any

@@ -1,0 +1,261 @@
+====================================
+Release 1.1: the sync-loss clear ECO
+====================================
+
+Release 1.1 is to clear a channel's message state when the loop unit loses that channel's CS25 or page sync (design review row S2), as a metal-only ECO on release 1.0's finished database. The RTL and bench change, the derivation of the gate-level change, its mapping onto spare cells and the routing of the changed nets alone work: no cell is added, removed or moved. Setup does not close. The spare cells are the kit's smallest, and the clear must cross the message unit's spread of loads within one core cycle; four attempts reached -0.446 ns at the slow corner with extracted wires, against 0. Release 1.1 is therefore not released, and the miss is listed in ``signoff/pending``.
+
+What was run
+============
+
+- The release run: ``make signoff ROUTE_THREADS=8 SIGNOFF_ARGS="-j 10 --record"`` in the clean clone of release 1.0's run (``runs/release.rst``), checked out at commit ce8d226 (the first attempt) and resumed from its content stamps. Release 1.0's stages were up to date; the ECO's stages ran from the patched copy to the whole sign-off and the own checks. It started at 19:59. Its sign-off process was stopped by the kernel at about 21:18 for want of memory (below); the own checks ran on and ended, and make ended at 22:09 with status 2.
+- The later attempts changed only ``flow/eco_plan.py`` (commits a08b85f, 9e19750 and 8ec3ad4). Each ran ``make eco-sync-loss eco-timing`` with its own ``ECO_BUILD`` in the working tree, on the same release 1.0 database. The second attempt's database was overwritten before it was timed, by a make of the third attempt's plan into its folder, so its extracted figure was not kept.
+
+The RTL and bench change
+========================
+
+``eco/sync_loss.patch`` is applied by make to a copy of ``rtl/``, ``tb/`` and ``design.json`` under ``build/eco/src``. The release files stay as they are, so make still rebuilds release 1.0's database exactly.
+
+- ``message.sv``: two new inputs, ``sync_lost`` and ``sync_channel``. A one-hot decode of the channel, gated by ``sync_lost``, is ORed into ``channel_clear`` before it reaches the five parts of the unit.
+- ``pipewort_core.sv``: the loop unit's ``sync_lost`` and ``symbol_channel`` reach the message unit.
+- ``regs.sv``: the message clock gate's enable gains ``loop_sync_lost``, so that the gate is open for the clear.
+- ``tb/pipewort_tb.sv``: the new run ``test=sync_loss``, and the message run's check after a loss of page sync expects the channel's status cleared instead of unchanged.
+- ``design.json``: the new run in the bench's list.
+
+The test came first. On release 1.0's RTL the ``sync_loss`` run fails with 40 checks; the stale start page joins pages 2 to 4 of the same message and raises the acknowledgment::
+
+    BENCH FAIL 1926727.7 ns: channel 3 message status after the loss of page sync: read 0000000005410001, expected 0000000000000000
+    BENCH FAIL 3535606.4 ns: channel 3 message status after the rest of the cleared message: read 0000000001040004, expected 0000000000030003
+    BENCH FAIL 3548706.4 ns: host_ack high after the rest of the cleared message
+    BENCH FAIL 3555256.4 ns: ACK_STATUS after the rest of the cleared message: read 0000000000000031, expected 0000000000000000
+    40 checks failed
+    BENCH FAIL
+
+On the patched RTL it ends ``BENCH PASS`` (5 ms simulated, 3.1 s), and the other seven runs pass too; sign-off's ``bench`` group passed 14 of 14 items on the patched copy in the release run and in CI. Its gate-level run on the ECO's netlist, in sign-off's ``gatesim``, has not run (below).
+
+Gate-level change of the first attempt
+======================================
+
+``flow/eco_plan.py`` synthesises nothing itself. ``make eco-synth`` runs the release's synthesis script on the patched copy (60,739 logic cells against the release's 60,397, since ABC maps the whole netlist again), and the plan compares the registers' fan-in cones of the two syntheses. A register pin whose cone gains the loop unit's ``sync_lost`` or ``symbol_channel`` registers is a changed one: 327 pins, of which 319 in the message unit, six in the loop unit's state and symbol registers and one in the register unit (all through ``symbol_ready`` and ``test_symbol_ready``, which the message unit's clear holds), and the message clock gate's enable.
+
+In release 1.0's final netlist, the loads of each channel's reset bit (``RESET`` bit 2 + n, through its buffers and through inverters whose loads are mixed) are sorted by the registers that their cones reach. A load that reaches changed registers only moves to the new clear, and a load that also reaches unchanged registers stays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - pins moved to the new clear (on its inverse)
+     - loads kept on the reset bit that also reach changed registers
+   * - 0
+     - 7 (3)
+     - 3: the loop unit's channel mux and arbiter, and the message and loop gate enable
+   * - 1
+     - 7 (0)
+     - 3
+   * - 2
+     - 7 (1)
+     - 3
+   * - 3
+     - 7 (1)
+     - 3
+   * - 4
+     - 7 (2)
+     - 3
+   * - 5
+     - 7 (2)
+     - 3
+
+The new logic is the patch's function written in the spare groups' cells:
+
+- the inverse of ``sync_lost`` and of the three ``symbol_channel`` bits;
+- ``sync_lost`` with an even or an odd channel, and the three channel pairs (two-input NORs; an O21AI with B1 tied high serves as a NOR);
+- for each channel, an A21OI of its pair, its parity and its reset bit, which gives the inverse of the clear, and an inverter behind it (a NAND2 or NOR2 with both inputs joined where the group's inverter was taken);
+- a MUX2 in front of the message clock gate's enable, whose select is ``sync_lost`` and whose second input is the group's tie-high.
+
+Each gate takes the nearest free spare of a kind that serves, and the plan refuses a spare more than 150 um from every cell that it joins. 22 spares in eight groups were taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - spare cell
+     - at (um)
+     - nearest cell joined (um)
+   * - inverse of ``sync_lost``
+     - ``spare_102_3_nor2_1``
+     - 2114.9, 1553.6
+     - 64.7
+   * - inverse of channel bit 0, 1, 2
+     - ``spare_91_3_nor2_1``, ``spare_91_2_nand2_1``, ``spare_115_2_nand2_1``
+     - 1931.0, 1553.6; 1929.1, 1553.6; 2296.8, 1735.0
+     - 117.3, 107.8, 83.5
+   * - ``sync_lost`` and even, odd channel
+     - ``spare_102_5_o21ai_1``, ``spare_91_5_o21ai_1``
+     - 2121.6, 1553.6; 1935.4, 1557.4
+     - 6.7, 5.7
+   * - channel pairs 0, 1, 2
+     - ``spare_103_5_o21ai_1``, ``spare_114_3_nor2_1``, ``spare_103_3_nor2_1``
+     - 2119.2, 1738.8; 2298.7, 1557.4; 2118.2, 1746.4
+     - 142.1, 98.0, 146.5
+   * - inverse clear, channels 0 to 5
+     - A21OI of groups 115, 103, 102, 114, 156, 154
+     - 2300 to 2410, 1557 to 1814
+     - 43.3 to 133.4
+   * - clear, channels 0 to 5
+     - ``spare_115_3_nor2_1``, ``spare_103_2_nand2_1``, ``spare_102_0_inv_1``, ``spare_114_2_nand2_1``, ``spare_156_3_nor2_1``, ``spare_154_3_nor2_1``
+     - beside each A21OI
+     - 50.3 to 131.5
+   * - message gate enable
+     - ``spare_71_6_mux2_1``
+     - 1570.1, 1557.4
+     - 68.9
+
+The full list with every distance is ``reports/eco_plan.txt`` of the ECO's build folder.
+
+Routing of the first attempt
+============================
+
+``flow/eco_sync_loss.tcl`` opens release 1.0's finished database, joins the spares and moves the 43 pins, then routes again the 62 nets whose pins changed (the 22 new nets, the reset-bit nets and their inverses that lost loads, the three loop registers' nets that gained loads, the gate's old enable and the spare groups' tie nets). Every other wire stays. Global routing found the 62 nets 19,634 um of route, and detailed routing on 8 threads went:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - markers after it
+   * - first route, iterations 0 to 3
+     - 295, 53, 40, 0
+   * - antenna round, iterations 0 to 3
+     - 5, 2, 2, 0
+
+Four things needed care, each found in an earlier run of the stage in the working tree:
+
+- The database keeps the brackets of a flattened name escaped, so the first run found no net named ``u_core.u_loop.symbol_channel[0]`` and made a new, undriven one for each channel bit. The stage now looks a name up in both forms and makes a new net only for the ECO's own names.
+
+- The router read the tapered ends of 128 clock nets with their rule's double spacing and marked 209 Metal1 to Metal3 spacing faults against the rails, which sign-off's DRC finds clean, and then routed those clock nets again. The stage now sets each clock rule's spacing to the layer's own while the router runs and back after. The router still writes the clock nets back without their TAPER marks, so a kept net whose shapes are release 1.0's gets release 1.0's wire back from a second copy of that database: 128 nets.
+- Extraction before the change reordered the kept wires, and the router then stopped on them (``DRT-1010 Unsupported non-orthogonal wire``), so the paths before the change are reported in a session of their own (``flow/eco_timing.tcl``).
+- One new net, the even-channel term, was over Metal4's cumulative antenna ratio (205.85 against 200) at channel 0's A21OI. Two rounds of layer jumpers in the global route (``repair_antennas -jumper_only``) left it, and no diode may be added. The input of the buffer in the same group (``spare_115_1_buf_1``, 6.7 um away) joins the net instead and adds its gate area; its output stays open. The check then finds no antenna fault.
+
+The router also moved parts of 23 kept nets to make room for the new wires: its repair passes tear up whatever stands in a marked region. Their pins are unchanged. Against release 1.0's DEF, the routing of 63 existing nets differs (the 40 changed ones that existed before and the 23 moved), and 22 nets are new. In all, 23 spare cells are in use and the wires of 85 nets differ from release 1.0.
+
+Timing and the later attempts
+=============================
+
+``make eco-timing`` times the paths through the change with extracted wires, each corner in a session of its own: before the change through the pins that move (release 1.0's database), after it through the spare cells' outputs. On the first attempt its worst setup path is the one that sign-off reports, to the picosecond::
+
+    Startpoint: u_core.u_loop.sync_lost_reg
+    Endpoint: u_core.u_message.u_viterbi.step[6]_reg
+       6.1783 v u_core.u_loop.sync_lost_reg/Q (sg13g2_sdfrbpq_1)       164 fF
+       7.0803 ^ spare_102_3_nor2_1/Y (sg13g2_nor2_1)
+       8.4124 v spare_91_5_o21ai_1/Y (sg13g2_o21ai_1)                  128 fF, slew 1.26 ns
+       9.8466 ^ spare_114_4_a21oi_1/Y (sg13g2_a21oi_1)
+      11.2003 v spare_114_2_nand2_1/Y (sg13g2_nand2_1)                 97 fF
+      15.7646   data arrival time, 13.0429 required
+      -2.7217   slack (VIOLATED)
+
+Before the change the same endpoints were reached from the reset bits with +1.499 ns. The clear crosses four spare stages of 0.9 to 1.4 ns each, because each spare is the kit's smallest cell and drives wires of 100 to 400 um: the channels' moved pins spread over about 270 by 170 um of the message unit and its register-unit corner, and the groups stand 184 um apart. The later plans attack that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt (commit)
+     - plan
+     - spares
+     - nets routed again, kept nets moved
+     - worst setup through the change, slow, extracted
+     - worst hold, fast
+   * - 1 (ce8d226)
+     - NORs and an AOI21 and inverter per channel; spares at their inputs
+     - 23 (one for antenna)
+     - 62, 23
+     - -2.722 ns (sign-off: -2.7217 ns, 308 endpoints)
+     - +0.624 ns
+   * - 2 (a08b85f)
+     - one OAI21 per channel, two gates from ``sync_lost``; spares at the centre of what they join; a buffer for the gate's select; fanout held to 8
+     - 21
+     - 57, 27
+     - not kept (global-route estimate +0.28 ns against -0.48 ns for attempt 1)
+     - not kept
+   * - 3 (9e19750)
+     - OAI21 for pins on the clear and AOI21 for pins on its inverse, in parallel; existing inverters at the channel registers
+     - 26 (two for antenna)
+     - 62, 22
+     - -0.796 ns
+     - +0.527 ns
+   * - 4 (8ec3ad4)
+     - as 3, with the channel gates of each kind assigned together so that the longest reach to a moved pin is shortest
+     - 25 (one for antenna)
+     - 64, 27
+     - -0.446 ns
+     - +0.486 ns
+
+Sign-off's own groups on attempt 4's database (``signoff run signoff/pipewort_eco.toml -D flow=build/eco_v4/flow --only slack,electrical,frozen,antenna,routing``, its own ``--out``) agree::
+
+    OPEN  slack        55 of 57 items passed
+            fail setup/func/slow_1p08V_125C: -0.44566 ns (at least 0), u_core.u_loop.sync_lost_reg/Q to u_core.u_message.u_deinterleave.column[27]_reg/D; 84 of 25025 endpoints miss, by 17.53 ns in all
+    OPEN  electrical   19 of 28 items passed      (the spi_miso pad's tool: row alone)
+    PASS  antenna      1 of 1 items passed
+    FAIL  frozen       7 of 9 items passed
+            fail layer/TopVia1: 2 changes: _19979_ (TopVia1EWNS new at 2123.8 1562.4), eco_channel_clear_n[0] (TopVia1EWNS new at 2120.52 1562.4)
+
+Every hold item passes. The base layers, pins, pin order, outline and ports hold, and no cell was added, removed or moved. Two of the new routes climb to TopMetal1, a signal layer, which the table had named among the held layers; it now names TopVia2 and TopMetal2, with the grid and the bond pads, alone.
+
+On attempt 3 the worst path runs from ``symbol_channel[2]`` through the existing inverter, a spare NAND2 and channel 3's OAI21, which stood at group 92, 270 to 370 um from its pins, and drove 169 fF with a 2.53 ns slew (2.24 ns). On attempt 4 the worst path runs from ``sync_lost`` through the even or odd term's NAND2 (124 fF) and channel 1's OAI21 at group 103, which drives seven pins, one of them 100 um west in the register unit's corner and the rest across the message unit, on 150 fF with a 2.28 ns slew (2.33 ns). Five paths through the change miss, all through that gate. A plan that splits the far pins off onto a gate of their own needs more gates in the four groups round the message unit than they have left.
+
+Sign-off of the release run (attempt 1)
+=======================================
+
+``signoff run signoff/pipewort_eco.toml -j 10 --record`` did not finish. After 402 s the machine's memory ran out (the sign-off's own process held 16 GB while the later attempts' routers, 6 GB each, ran beside it), and the kernel stopped the sign-off process (``Out of memory: Killed process ... (python3)``). No verdict was written, ``runs/signoff.csv`` has no ``pipewort_eco`` rows, and DRC, LVS, equivalence, the RTL comparison, gate-level simulation, mutants, power, IR, clocks and the record were not run on the ECO. The groups that ended before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result
+   * - lock, design, size, structure, bench (14 of 14), antenna, crossings, placement, parasitics, grid, corners, coverage
+     - pass
+   * - slack
+     - fail: ``setup/func/slow_1p08V_125C: -2.7217 ns ... u_core.u_loop.sync_lost_reg/Q to u_core.u_message.u_viterbi.step[6]_reg/D; 308 of 25025 endpoints miss``, the same in bist mode; every hold item passes
+   * - electrical
+     - fail: ``fanout15500/X 9 (at most 8)`` in every mode and corner (the first plan joined channel 1's AOI21 to a reset-tree buffer that already drove 8), and the ``tool:`` row of the ``spi_miso`` pad
+   * - frozen
+     - 7 of 16: base layers, pins, pin order, outline and ports hold, so no cell moved and no pin changed; the nine Metal1 to Metal5 layer items fail because the first configuration named those layers under ``layers``, which the table holds unchanged, where the ECO changes them. The configuration now names TopVia1 to TopMetal2, which the ECO leaves alone.
+
+Own checks on the release run's database
+========================================
+
+They ran beside the sign-off and all ended; each passes, and each bad input fails as it must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - spares
+     - 23 spare cells in use in 8 groups, 159 groups with every cell free, 1,981 free spares (2.13%); farthest logic cell 130.6 um from a group
+   * - utilisation
+     - 54.30%, as release 1.0
+   * - skew
+     - core clock 0.581 ns slow, 0.451 ns fast; ``sample_clk`` 0.009 ns, ``spi_sck`` 0.030 ns; as release 1.0
+   * - BIST-mode IR
+     - 20.24 mV VDD, 15.08 mV VSS
+   * - idle power
+     - 12.02% (``idle_power_ratio 0.1202``)
+   * - pad load, signal wire layers, floor plan, scan shift, four-state reset
+     - pass
+   * - BIST fault bench on the ECO's netlist
+     - 7 of 7 faults detected (``MBIST GL PASS``)
+   * - hand-off views and check
+     - every view written; LEF against GDS passes; each corner's Liberty within 0.000008 ns of the flat layout
+
+The GDS keeps release 1.0's Activ, Metal1 and TopMetal fill cell for cell (``fill_active 41276``, ``fill_metal1 211431``, ``fill_topmetal1 49281`` in both fill logs); Metal2 to Metal5 fill changed by up to 183 cells a kind near the new wires.
+
+Real-signal regression on release 1.1's RTL
+===========================================
+
+``make regress RTL="<the patched copy's files>" REGRESS_DIR=build/eco/regress`` ran the 11.1 s of signal on the patched RTL and passes with the figures and events of release 1.0 (``REGRESS PASS``, ``regress_signal_seconds 11.143``, ``regress_core_cycles 1309434155``, channels 2 and 3 acknowledged), in 2,693 s on a loaded machine. The signal loses no sync, so it does not reach the new clear; the bench's ``sync_loss`` run does.
+
+What stands open
+================
+
+- Setup through the clear: -0.446 ns at best (``pipewort_eco:slack`` in ``signoff/pending``). The metal-only means left are short: every group near the message unit already gives its OAI21, AOI21 and NAND2. A next attempt can register the decoded clear in the groups' spare flops, one cycle after the loss, which leaves the clear a whole cycle to reach the flops and one gate from them to the moved pins; that changes the patch (the clear one cycle later), needs the flops' clocks from nearby leaves of the message unit's tree, and needs the review and the bench again.
+- The whole ECO sign-off (DRC, LVS, equivalence, RTL comparison, gate-level simulation including ``test=sync_loss`` on the netlist, mutants, power, IR) has not run on any attempt.
+- ``make signoff`` from a clean checkout has not run on the final plan.

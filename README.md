@@ -4,9 +4,19 @@ Pipewort-RLR is the Galileo E1 return-link acknowledgment receiver of a 406 MHz 
 
 ![Layout](runs/route.png)
 
-The picture is the finished database of run flow_k (flow_d's route through seven ECO rounds, commit 6be4e86), with the cells coloured by unit (`make picture`). The congestion map of its global route is in `runs/congestion.png` (`make congestion-map`).
+The picture is the finished database of release 1.1's ECO as the release run built it (release 1.0's database of run flow_k with 23 spare cells joined and 62 nets routed again, `runs/eco_s2.rst`), with the cells coloured by unit (`make picture`); the spare cells in use are grey like the other spares. The congestion map of release 1.0's global route is in `runs/congestion.png` (`make congestion-map`).
 
-**The design is not signed off.** The flow runs from RTL through routing, seven ECO rounds on the routed database, GDS and hand-off views (`make signoff`). The last whole sign-off run (`runs/signoff_flow_k.rst`, recorded in `runs/signoff.csv`) is on run flow_k and ends in SIGNOFF OPEN with no failing group: setup +0.181 ns at the slow corner, hold, slew, clock-pin slew, antenna, LVS, DRC with density (825 markers inside the kit's pad cells not counted by sign-off), power, IR drop, gate-level simulation, mutants and equivalence pass. Two items stay open, and both are faults of the sign-off command rather than of the design (`tool:` rows in `signoff/pending`): the port nets counted on TopMetal2, where only the kit's bond pads stand (`runs/routing.rst`), and the `spi_miso` tri-state pad's own pin capacitance counted into its 10 pF board load, for which `make check-pad-load` stands in. While they stand, sign-off cannot end in SIGNOFF PASS. Every own check passes on run flow_k, clock skew included (0.581 ns at slow against 0.6 ns, `runs/eco_clock.rst`). One `make signoff` from a clean checkout has run to its end with `--record` (`runs/release.rst`, the release run): it rebuilt run flow_k's database byte for byte, its sign-off ends as flow_k's did, in SIGNOFF OPEN on the two `tool:` rows, and every own check passes. The figures below from run flow_k hold for it.
+**The design is not signed off.** Release 1.0 (below) ends in SIGNOFF OPEN on two `tool:` rows. Release 1.1, a metal-only ECO that clears a channel's message state when it loses sync, is built and checked by `make signoff`, but it misses setup and its sign-off has not run to the end: the clear crosses the message unit in one core cycle through the kit's smallest cells, the spare cells, and the best of four attempts reads -0.446 ns at the slow corner with extracted wires. The miss is listed in `signoff/pending` with its figure and cause, and release 1.1 is not released.
+
+## Release 1.1 (not released)
+
+Release 1.1 is to fix design review row S2. In release 1.0 a channel that loses page sync or CS25 sync without a channel reset keeps its message state, so an RLM part counted before the loss can be joined to parts that arrive after the channel syncs again, perhaps on another satellite: a missed acknowledgment, or one built from two unrelated pages. In release 1.1 a loss of sync clears the channel's message state as a channel reset does (the message unit's section of the specification, the interface specification's channel registers, the reference model's `MessageChannel.sync_lost`, and review rows S2a to S2j of `doc/design_review.rst`).
+
+- **Frozen release.** `rtl/`, `tb/` and release 1.0's scripts stay as they are, so `make` still rebuilds release 1.0's database exactly, and `make signoff-release` signs it off alone. The RTL and bench change is `eco/sync_loss.patch`, which make applies to a copy under `build/eco`.
+- **Test first.** The patch's bench run `test=sync_loss` loses page sync after an RLM start page and then sends the rest of that message and a whole one. On release 1.0's RTL it fails with 40 checks (the stale part completes an acknowledgment); on the patched RTL it passes. Sign-off's gate-level simulation, which would run it on the ECO's netlist, has not run yet.
+- **Metal only.** `flow/eco_plan.py` finds the registers whose fan-in gains the loop unit's sync registers in a synthesis of the patched RTL (327 register pins), moves the 42 reset-bit loads whose cones reach only those and the message clock gate's enable, and maps the new gates onto spare cells within 150 um of what they join. `flow/eco_sync_loss.tcl` joins them on release 1.0's finished database and routes the changed nets with every other wire kept; an antenna miss takes a spare input's gate area instead of a diode. Sign-off's `[frozen]` check holds the base layers, pins, pin order, outline and ports (`signoff/pipewort_eco.toml`).
+- **Result.** The release run (`make signoff` in a clean clone at commit ce8d226, the first attempt) built the ECO and ran every own check on it: all pass, and each bad input fails. Its sign-off process was stopped by the kernel when the machine ran out of memory, with other runs beside it, so it wrote no verdict; by then setup had failed at -2.72 ns (308 endpoints, all through the clear), one reset-tree buffer stood at a fanout of 9, the `[frozen]` table had named the changed layers among the held ones, and the other twelve groups that had ended passed. Three later plans shortened the clear's path to -0.446 ns, measured with the same extraction and timer (`make eco-timing`, which gives sign-off's figure to the picosecond on the first attempt). DRC, LVS, equivalence, gate-level simulation and the rest of sign-off have not run on the ECO.
+- **Review of release 1.0 fixed on the way.** The routing `tool:` row's stand-in is now `make check-wire-layers` on the finished database (it passes on release 1.0 and on the ECO); the floor plan check's own wire loop had never run on wires. Row F4 of the design review points at run flow_k's sign-off timing. `.ci/run` was rehearsed on a clean checkout with an empty HOME at commits 6634707 (24 min) and ce8d226 (23 min 22 s); both passed.
 
 ## Release 1.0
 
@@ -15,6 +25,8 @@ Release 1.0 is commit b926dd5, which holds the records of the release run (`runs
 **RTL freeze** is declared at commit e1f565d. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
 ## Targets and results
+
+The table is release 1.0's, the database of run flow_k that its release run rebuilt. Release 1.1's figures are in `runs/eco_s2.rst`.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -53,9 +65,10 @@ Figures marked as estimates rest on placement wire estimates or on the SRAMs' Li
 - `tb/`: the self-checking top-level testbench `pipewort_tb`.
 - `model/`: the Python reference model and the generator of the bench's vectors in `tests/cases/`.
 - `constraints/`: the SDC of each mode (`func`, `shift`, `bist`).
-- `flow/`: the Yosys and OpenROAD scripts, one per stage (synthesis, floor plan and pads, scan, power grid, placement with spare cells, clock tree, global and detailed routing, seven ECO rounds on the routed database, finishing), the GDS stream and fill, driven by `flow/flow.mk` and `flow/finish.mk`.
-- `scripts/`: the project's own checks (floor plan and scan targets, scan shift, four-state reset, idle power, spare cells, utilisation, clock skew, BIST-mode IR drop, output pad load).
-- `signoff/`: the sign-off configuration, the locked limits and the pending list.
+- `flow/`: the Yosys and OpenROAD scripts, one per stage (synthesis, floor plan and pads, scan, power grid, placement with spare cells, clock tree, global and detailed routing, seven ECO rounds on the routed database, finishing), the GDS stream and fill, driven by `flow/flow.mk` and `flow/finish.mk`; release 1.1's metal-only ECO (`flow/eco_plan.py`, `flow/eco_sync_loss.tcl`, `flow/eco_timing.tcl`), driven by `flow/eco.mk`.
+- `eco/`: release 1.1's RTL and bench patch.
+- `scripts/`: the project's own checks (floor plan and scan targets, scan shift, four-state reset, idle power, spare cells, utilisation, clock skew, BIST-mode IR drop, output pad load, signal wire layers).
+- `signoff/`: the sign-off configurations of release 1.0 (`pipewort.toml`) and release 1.1 (`pipewort_eco.toml`), the settings they share, the locked limits and the pending list.
 - `doc/`: the specification, the interface specification, the integration notes, the own checks and the design review.
 - `runs/`: the table of runs, their records and the layout picture.
 
@@ -74,10 +87,10 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/pipewort.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement (`make place`), `signoff run --early` on the placed database, the floor plan check and the output pad load check, each also shown to fail on a bad input (`make check-floorplan-bad`, `make check-pad-load-bad`).
+It runs `signoff run signoff/pipewort.toml --only lock,design,bench,coverage,mutants`, release 1.1's configuration's `design` and `bench` on the patched copy (`make eco-ci`), the flow through detailed placement (`make place`), `signoff run --early` on the placed database, the floor plan check and the output pad load check, each also shown to fail on a bad input (`make check-floorplan-bad`, `make check-pad-load-bad`).
 
     make signoff
 
-rebuilds the level from a clean checkout to the GDS and the hand-off views, then runs `signoff run signoff/pipewort.toml` and, beside it, every own check with its bad input (their output goes to `build/own_checks.log` and is printed at the end). It takes hours.
+rebuilds release 1.0 from a clean checkout to its finished database and GDS, applies release 1.1's ECO (`make eco-gds`), then runs `signoff run signoff/pipewort_eco.toml --record` and, beside it, the ECO's hand-off views, the timing of the paths through the change and every own check with its bad input on the ECO's database and netlist (their output goes to `build/own_checks.log` and is printed at the end). It takes hours. `make signoff-release` does the same for release 1.0 alone, with its own configuration.
 
-Other targets: `make models` (cell models for the project's own simulations), `make lint`, `make picture`, `make congestion-map` and `make drop-map` (the layout picture, the global route's congestion map and the IR drop map), `make density-report` (whole-die, lowest and highest 800 um window density of each layer of the finished GDS, a report beside sign-off's density deck; `make density-report-bad` shows it refusing a GDS without a die boundary), the stages `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `eco5`, `finish`, `gds`, `handoff` with `handoff-check` and `pinout`, the own checks `layout-checks`, `sim-checks` and their parts, `make wire-correlation` (wire estimates against extraction on a routed layout), `make test-mbist-faults` and `make test-mbist-faults-gl` (the directed BIST fault bench on the RTL and on the final netlist), `make proof-regs-window` (a SymbiYosys proof) and `make regress` (the real-signal regression, about 40 minutes, outside CI).
+Other targets: `make models` (cell models for the project's own simulations), `make lint`, `make picture`, `make congestion-map` and `make drop-map` (the layout picture, the global route's congestion map and the IR drop map), `make density-report` (whole-die, lowest and highest 800 um window density of each layer of the finished GDS, a report beside sign-off's density deck; `make density-report-bad` shows it refusing a GDS without a die boundary), the stages `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `eco5`, `finish`, `gds`, `handoff` with `handoff-check` and `pinout`, the own checks `layout-checks`, `sim-checks` and their parts (among them `check-wire-layers`), release 1.1's stages `eco-source`, `eco-synth`, `eco-plan`, `eco-sync-loss`, `eco-timing`, `eco-gds`, `eco-handoff` and `eco-checks` (with `ECO_BUILD` for another folder), `make wire-correlation` (wire estimates against extraction on a routed layout), `make test-mbist-faults` and `make test-mbist-faults-gl` (the directed BIST fault bench on the RTL and on the final netlist), `make proof-regs-window` (a SymbiYosys proof) and `make regress` (the real-signal regression, about 40 minutes, outside CI).
