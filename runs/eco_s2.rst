@@ -203,6 +203,14 @@ Every hold item passes. The base layers, pins, pin order, outline and ports hold
 
 The 91 nets are the 64 that the plan changed (24 of them new) and the 27 kept nets that the router moved.
 
+Equivalence with the resynthesised patched RTL (``--only equiv``, 150 s) fails on register matching, not on a difference found in logic::
+
+    FAIL  equiv        5 of 6 items passed
+            fail registers: 258 of 11637 registers' next states differ from the synthesised netlist: u_core.u_regs.test_symbol_valid_reg, _97051_, u_core.u_regs.ack_code[0]_reg, ...
+            note: 1 registers of the final netlist have no partner: _97050_
+
+``_97050_`` and ``_97051_`` are two flops of the register unit's bridge copy that release 1.0's synthesis left unnamed. The resynthesis of the patched RTL gives those two names to an inverter and a NOR2 and numbers its own copies of the flops otherwise, so the check pairs nothing with them, and the registers that they feed lose their partners too (``points.txt`` lists them as unmatched). A next run can name those flops in the ECO's resynthesis after the release netlist's, or compare against a netlist that keeps them; the release's synthesis script may not change.
+
 On attempt 3 the worst path runs from ``symbol_channel[2]`` through the existing inverter, a spare NAND2 and channel 3's OAI21, which stood at group 92, 270 to 370 um from its pins, and drove 169 fF with a 2.53 ns slew (2.24 ns). On attempt 4 the worst path runs from ``sync_lost`` through the even or odd term's NAND2 (124 fF) and channel 1's OAI21 at group 103, which drives seven pins, one of them 100 um west in the register unit's corner and the rest across the message unit, on 150 fF with a 2.28 ns slew (2.33 ns). Five paths through the change miss, all through that gate. A plan that splits the far pins off onto a gate of their own needs more gates in the four groups round the message unit than they have left.
 
 Sign-off of the release run (attempt 1)
@@ -262,5 +270,5 @@ What stands open
 ================
 
 - Setup through the clear: -0.446 ns at best (``pipewort_eco:slack`` in ``signoff/pending``). The metal-only means left are short: every group near the message unit already gives its OAI21, AOI21 and NAND2. A next attempt can register the decoded clear in the groups' spare flops, one cycle after the loss, which leaves the clear a whole cycle to reach the flops and one gate from them to the moved pins; that changes the patch (the clear one cycle later), needs the flops' clocks from nearby leaves of the message unit's tree, and needs the review and the bench again.
-- The whole ECO sign-off (DRC, LVS, equivalence, RTL comparison, gate-level simulation including ``test=sync_loss`` on the netlist, mutants, power, IR) has not run on any attempt.
+- The whole ECO sign-off (DRC, LVS, RTL comparison, gate-level simulation including ``test=sync_loss`` on the netlist, mutants, power, IR) has not run on any attempt, and equivalence fails on the two unnamed flops above.
 - ``make signoff`` from a clean checkout has not run on the final plan.
