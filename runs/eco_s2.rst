@@ -193,6 +193,7 @@ Sign-off's own groups on attempt 4's database (``signoff run signoff/pipewort_ec
             fail setup/func/slow_1p08V_125C: -0.44566 ns (at least 0), u_core.u_loop.sync_lost_reg/Q to u_core.u_message.u_deinterleave.column[27]_reg/D; 84 of 25025 endpoints miss, by 17.53 ns in all
     OPEN  electrical   19 of 28 items passed      (the spi_miso pad's tool: row alone)
     PASS  antenna      1 of 1 items passed
+    OPEN  routing      5 of 6 items passed        (the 28 port nets' tool: row alone; no open or short)
     FAIL  frozen       7 of 9 items passed
             fail layer/TopVia1: 2 changes: _19979_ (TopVia1EWNS new at 2123.8 1562.4), eco_channel_clear_n[0] (TopVia1EWNS new at 2120.52 1562.4)
 

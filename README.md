@@ -15,8 +15,8 @@ Release 1.1 is to fix design review row S2. In release 1.0 a channel that loses 
 - **Frozen release.** `rtl/`, `tb/` and release 1.0's scripts stay as they are, so `make` still rebuilds release 1.0's database exactly, and `make signoff-release` signs it off alone. The RTL and bench change is `eco/sync_loss.patch`, which make applies to a copy under `build/eco`.
 - **Test first.** The patch's bench run `test=sync_loss` loses page sync after an RLM start page and then sends the rest of that message and a whole one. On release 1.0's RTL it fails with 40 checks (the stale part completes an acknowledgment); on the patched RTL it passes. Sign-off's gate-level simulation, which would run it on the ECO's netlist, has not run yet.
 - **Metal only.** `flow/eco_plan.py` finds the registers whose fan-in gains the loop unit's sync registers in a synthesis of the patched RTL (327 register pins), moves the 42 reset-bit loads whose cones reach only those and the message clock gate's enable, and maps the new gates onto spare cells within 150 um of what they join. `flow/eco_sync_loss.tcl` joins them on release 1.0's finished database and routes the changed nets with every other wire kept; an antenna miss takes a spare input's gate area instead of a diode. Sign-off's `[frozen]` check holds the base layers, pins, pin order, outline and ports (`signoff/pipewort_eco.toml`).
-- **Result.** The release run (`make signoff` in a clean clone at commit ce8d226, the first attempt) built the ECO and ran every own check on it: all pass, and each bad input fails. Its sign-off process was stopped by the kernel when the machine ran out of memory, with other runs beside it, so it wrote no verdict; by then setup had failed at -2.72 ns (308 endpoints, all through the clear), one reset-tree buffer stood at a fanout of 9, the `[frozen]` table had named the changed layers among the held ones, and the other twelve groups that had ended passed. Three later plans shortened the clear's path to -0.446 ns, measured with the same extraction and timer (`make eco-timing`, which gives sign-off's figure to the picosecond on the first attempt). On the fourth plan's database sign-off's `frozen` group passes (no cell added, removed, resized or moved; 91 nets rerouted) and `equiv` fails on register matching: two flops that release 1.0's synthesis left unnamed get other names in the resynthesis. DRC, LVS, gate-level simulation and the rest of sign-off have not run on the ECO.
-- **Review of release 1.0 fixed on the way.** The routing `tool:` row's stand-in is now `make check-wire-layers` on the finished database (it passes on release 1.0 and on the ECO); the floor plan check's own wire loop had never run on wires. Row F4 of the design review points at run flow_k's sign-off timing. `.ci/run` was rehearsed on a clean checkout with an empty HOME at commits 6634707 (24 min) and ce8d226 (23 min 22 s); both passed.
+- **Result.** The release run (`make signoff` in a clean clone at commit ce8d226, the first attempt) built the ECO and ran every own check on it: all pass, and each bad input fails. Its sign-off process was stopped by the kernel when the machine ran out of memory, with other runs beside it, so it wrote no verdict; by then setup had failed at -2.72 ns (308 endpoints, all through the clear), one reset-tree buffer stood at a fanout of 9, the `[frozen]` table had named the changed layers among the held ones, and the other twelve groups that had ended passed. Three later plans shortened the clear's path to -0.446 ns, measured with the same extraction and timer (`make eco-timing`, which gives sign-off's figure to the picosecond on the first attempt). On the fourth plan's database sign-off's `routing`, `electrical` and `antenna` groups leave only the two `tool:` rows open, its `frozen` group passes (no cell added, removed, resized or moved; 91 nets rerouted) and `equiv` fails on register matching: two flops that release 1.0's synthesis left unnamed get other names in the resynthesis. DRC, LVS, gate-level simulation and the rest of sign-off have not run on the ECO.
+- **Review of release 1.0 fixed on the way.** The routing `tool:` row's stand-in is now `make check-wire-layers` on the finished database (it passes on release 1.0 and on the ECO); the floor plan check's own wire loop had never run on wires. Row F4 of the design review points at run flow_k's sign-off timing. `.ci/run` was rehearsed on a clean checkout with an empty HOME at commits 6634707 (24 min), ce8d226 (23 min 22 s) and 28955bd (25 min 48 s); all passed.
 
 ## Release 1.0
 
