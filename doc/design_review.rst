@@ -127,7 +127,7 @@ The floor plan was changed after the fifth route, so that the search grid row st
 Review of the sync-loss clear (release 1.1)
 ===========================================
 
-Release 1.1 clears a channel's message state when the loop unit loses its CS25 or page sync. A review that had only the requirements, the changed text of the message unit's specification and the planned RTL patch worked the cases below through them. Rows S2i and S2j come from the bench run written for the change and from the ECO's own run.
+Release 1.1 clears a channel's message state when the loop unit loses its CS25 or page sync. A review that had only the requirements, the changed text of the message unit's specification and the planned RTL patch worked the cases below through them. Rows S2i and S2j come from the bench run written for the change and from the ECO's own run, and row S2k from sign-off's equivalence check of the ECO's netlist.
 
 .. list-table::
    :header-rows: 1
@@ -188,4 +188,9 @@ Release 1.1 clears a channel's message state when the loop unit loses its CS25 o
      - low
      - None yet. The message and track runs take most of the time.
      - sign-off ``bench`` of the ECO configuration (``runs/eco_s2.rst``)
+   * - S2k
+     - The ECO's netlist cancelled a pending test symbol of channel n on a loss of channel n's sync, where the patch let the symbol wait one cycle and then be taken into the cleared channel. Synthesis merges the register unit's cancel (the channel resets selected by the symbol's channel) with the message unit's hold of the same symbol, and the plan moved that shared logic onto the new clear. Sign-off's equivalence of the fourth plan's netlist against the resynthesised patch found it (``test_symbol_valid_reg``), and also found that the patch left the cancel of a symbol for channel 6 or 7 undefined.
+     - low
+     - The patch now cancels a pending test symbol on a loss of its channel's sync, as a channel reset does, and a symbol of channel 6 or 7 only on ``message_clear``; the control and message sections and the interface specification say so. The gate-level change is unchanged.
+     - sign-off ``equiv`` of the ECO configuration on the fourth plan's database (passes, ``runs/eco_s2.rst``); no bench run has a test symbol pending at a loss
 

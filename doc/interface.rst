@@ -641,7 +641,7 @@ would. An RLM part counted before the loss is thus never joined to parts that
 arrive after sync returns. A page of that channel that is checked in the same
 cycle counts no part and raises no acknowledgment. ``host_ack``,
 ``ACK_STATUS``, ``IRQ_STATUS`` and the loop and tracking state are not
-touched, and ``IRQ_STATUS.sync_lost`` is set as before. Release 1.0 keeps the
+touched, a pending test symbol of the channel is cancelled, and ``IRQ_STATUS.sync_lost`` is set as before. Release 1.0 keeps the
 message state until a channel reset.
 
 Memory windows
@@ -712,6 +712,8 @@ in bits 3:0 and 8, and bit 16 = a test symbol is pending.
 The symbol stays pending until the message unit takes it. A write to any
 ``TEST_SYMBOL`` while one is pending waits in the core until it is taken.
 Setting ``RESET[9]`` or the channel's bit cancels a pending test symbol.
+From release 1.1 a loss of CS25 or page sync on the symbol's channel cancels
+it too.
 
 BIST
 ====

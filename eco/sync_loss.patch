@@ -87,10 +87,44 @@ diff -ru a/rtl/pipewort_core.sv b/rtl/pipewort_core.sv
      .beacon_id         (beacon_id),
      .ack_code          (ack_code),
      .symbol_valid      (symbol_valid),
+@@ -669,6 +671,7 @@
+     .loop_busy         (loop_busy),
+     .loop_sync_gained  (loop_sync_gained),
+     .loop_sync_lost    (loop_sync_lost),
++    .loop_sync_channel (symbol_channel),
+     .test_dump_valid   (test_dump_valid),
+     .test_dump_taken   (test_dump_taken),
+     .test_dump_data    (test_dump_data),
 diff -ru a/rtl/regs.sv b/rtl/regs.sv
 --- a/rtl/regs.sv
 +++ b/rtl/regs.sv
-@@ -820,7 +820,7 @@
+@@ -54,6 +54,7 @@
+   input  logic                  loop_busy,
+   input  logic                  loop_sync_gained,
+   input  logic                  loop_sync_lost,
++  input  logic [2:0]            loop_sync_channel,
+   output logic [5:0]            test_dump_valid,
+   input  logic [5:0]            test_dump_taken,
+   output logic [DUMP_WIDTH-1:0] test_dump_data,
+@@ -696,7 +697,16 @@
+   // TEST SYMBOL
+   logic symbol_cancel;
+ 
+-  assign symbol_cancel = message_clear | message_channel_clear[test_symbol_channel];
++  // From release 1.1 a loss of sync on the pending symbol's channel cancels
++  // it too, as the channel's reset does, since it clears the channel's
++  // message state. Channels 6 and 7 do not exist, and no reset or loss
++  // cancels a symbol for them.
++  logic symbol_channel_known;
++
++  assign symbol_channel_known = test_symbol_channel < 3'd6;
++  assign symbol_cancel = message_clear
++                       | (symbol_channel_known & (message_channel_clear[test_symbol_channel]
++                          | (loop_sync_lost & (loop_sync_channel == test_symbol_channel))));
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -820,7 +830,7 @@
    end
  
    assign gate_enable[7] = bist_mode_q | loop_busy | (|dump_valid) | (|test_dump_valid) | loop_clear | (|track_clear);
@@ -111,6 +145,7 @@ diff -ru a/rtl/regs.sv b/rtl/regs.sv
      ]
    },
    "spec": "doc/specification.rst",
+diff -ru a/tb/pipewort_tb.sv b/tb/pipewort_tb.sv
 --- a/tb/pipewort_tb.sv
 +++ b/tb/pipewort_tb.sv
 @@ -1297,12 +1297,12 @@

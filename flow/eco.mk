@@ -39,11 +39,21 @@ $(ECO_BUILD)/design.json: $(ECO_STAMPS)/source.hash
 	  $(ECO_SOURCE)/design.json $(ECO_SOURCE)/ $@
 
 # RESYNTHESIS
-$(ECO_SYNTH)/synth.v: $(ECO_BUILD)/design.json $(FLOW_STAMPS)/synth.hash
+# The release's synthesis script on the patched copy; flow/eco_synth_names.py
+# then names the flops that synthesis leaves numbered after the release
+# netlist's, since equivalence pairs registers by name.
+$(ECO_STAMPS)/names.hash: flow/eco_synth_names.py FORCE
+	$(content_stamp)
+
+$(ECO_SYNTH)/synth.v: $(ECO_BUILD)/design.json $(FLOW_STAMPS)/synth.hash $(FLOW_BUILD)/synth.v $(ECO_STAMPS)/names.hash
 	@mkdir -p $(ECO_SYNTH)/logs
 	FLOW_BUILD=$(ECO_SYNTH) DESIGN_JSON=$(ECO_BUILD)/design.json TMPDIR=/tmp $(YOSYS) -c flow/synth.tcl \
 	  > $(ECO_SYNTH)/logs/synth.log 2>&1 || (tail -20 $(ECO_SYNTH)/logs/synth.log; exit 1)
 	@grep logic_cells $(ECO_SYNTH)/reports/synth_cells.txt
+	mv $@ $(ECO_SYNTH)/synth_numbered.v
+	python3 flow/eco_synth_names.py $(FLOW_BUILD)/synth.v $(ECO_SYNTH)/synth_numbered.v $@ \
+	  > $(ECO_SYNTH)/reports/synth_names.txt || (cat $(ECO_SYNTH)/reports/synth_names.txt; rm -f $@; exit 1)
+	@tail -1 $(ECO_SYNTH)/reports/synth_names.txt
 
 # GATE-LEVEL CHANGE
 $(ECO_FLOW)/plan.tcl: $(ECO_SYNTH)/synth.v $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/synth.v $(ECO_STAMPS)/plan.hash

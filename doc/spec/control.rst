@@ -110,7 +110,12 @@ it is raised when no other channel is pending, so the wait is far shorter than
 the 25 ``spi_sck`` periods that the next word of a burst allows. A test dump is taken when ``test_dump_taken``
 pulses, and ``test_dump_valid`` falls in the next cycle. A test symbol is
 taken at an edge where ``test_symbol_valid`` and ``test_symbol_ready`` are
-both high.
+both high. A pending test symbol of channel n is cancelled by
+``message_clear`` or ``message_channel_clear[n]`` and, from release 1.1, by a
+``loop_sync_lost`` pulse with the loop unit's ``symbol_channel`` = n, since
+that pulse clears the channel's message state as its reset does. From release
+1.1 a pending symbol of channel 6 or 7 is cancelled by ``message_clear``
+alone.
 
 Status, events and window answers from the acquisition band (``acq_busy``,
 ``acq_done``, ``acq_passes_done``, ``acq_peak_value``, ``acq_peak_phase``,

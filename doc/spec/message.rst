@@ -330,7 +330,9 @@ both buffers, the pending even part, the slot pointer, the counters,
 decode of channel ``n`` stops. Without it, an RLM part counted before the
 loss could be joined to parts that arrive after the channel syncs again,
 perhaps on another satellite that the host assigned without a channel reset.
-The register unit opens the message clock gate in the cycle of the pulse.
+The register unit opens the message clock gate in the cycle of the pulse,
+and cancels a test symbol of channel ``n`` that is pending in that cycle, as
+a channel reset does (control section).
 
 The clear wins over a page of channel ``n`` that is checked in the same
 cycle: that page's part is not counted and an acknowledgment that it would

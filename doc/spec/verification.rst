@@ -200,6 +200,10 @@ Unreached paths and open items
   run, because the bench cannot time an SPI access or a test dump to the core
   cycle. Their outcome rests on the RTL's per-cycle tests of the clear, as the
   message unit's section states.
+- A test symbol pending at a loss of its channel's sync is cancelled in
+  release 1.1 (design review row S2k). No run holds a test symbol pending at
+  a loss; equivalence of the ECO's netlist against the resynthesised patch
+  covers the logic, not the intent.
 - A loop-unit reset (``RESET`` bit 8) drops the sync of every channel without
   a ``sync_lost`` pulse, so it leaves the message state as it is. The
   interface specification asks the host to set bit 9 with it when the message
