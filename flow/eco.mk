@@ -17,8 +17,14 @@ ECO_CONFIG := signoff/pipewort_eco.toml
 $(ECO_STAMPS)/source.hash: $(ECO_PATCH) design.json $(RTL_FILES) $(wildcard tb/*) FORCE
 	$(content_stamp)
 
+# ECO_PLAN_ARGS passes options to flow/eco_plan.py (such as
+# "--buffer-clears 0,1,2,3,5"); they are part of the plan's stamp.
+ECO_PLAN_ARGS ?=
+
 $(ECO_STAMPS)/plan.hash: flow/eco_plan.py FORCE
-	$(content_stamp)
+	@mkdir -p $(dir $@)
+	@(cat flow/eco_plan.py; echo "$(ECO_PLAN_ARGS)") | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_STAMPS)/eco.hash: flow/eco_sync_loss.tcl flow/eco_kept_wires.py flow/libraries.tcl FORCE
 	$(content_stamp)
@@ -59,7 +65,7 @@ $(ECO_SYNTH)/synth.v: $(ECO_BUILD)/design.json $(FLOW_STAMPS)/synth.hash $(FLOW_
 $(ECO_FLOW)/plan.tcl: $(ECO_SYNTH)/synth.v $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/synth.v $(ECO_STAMPS)/plan.hash
 	@mkdir -p $(ECO_FLOW)/reports
 	python3 flow/eco_plan.py --final $(FLOW_BUILD)/final.v --synth $(FLOW_BUILD)/synth.v \
-	  --patched $(ECO_SYNTH)/synth.v --def $(FLOW_BUILD)/final.def --plan $@ \
+	  --patched $(ECO_SYNTH)/synth.v --def $(FLOW_BUILD)/final.def --plan $@ $(ECO_PLAN_ARGS) \
 	  > $(ECO_FLOW)/reports/eco_plan.txt || (cat $(ECO_FLOW)/reports/eco_plan.txt; rm -f $@; exit 1)
 	@tail -2 $(ECO_FLOW)/reports/eco_plan.txt
 

@@ -149,7 +149,12 @@ def main():
     parser.add_argument("--patched", required=True, help="patched RTL's synthesised netlist")
     parser.add_argument("--def", dest="def_path", required=True, help="release final DEF")
     parser.add_argument("--plan", required=True, help="OpenROAD commands written here")
+    parser.add_argument("--buffer-clears", default="",
+                        help="channels, such as 1,2,3, whose clear the buffer of its OAI21's spare group drives")
     args = parser.parse_args()
+    buffered = {int(channel) for channel in args.buffer_clears.split(",") if channel}
+    if not buffered <= set(range(CHANNELS)):
+        sys.exit(f"FAIL --buffer-clears names a channel outside 0 to {CHANNELS - 1}: {args.buffer_clears}")
 
     final = Netlist(args.final)
     synth = Netlist(args.synth)
@@ -277,9 +282,17 @@ def main():
         gate("nor2", {"A": pair_bits[pair][0], "B": pair_bits[pair][1]}, f"eco_sync_pair[{pair}]")
     for channel in range(CHANNELS):
         parity = "odd" if channel % 2 else "even"
+        # With --buffer-clears the OAI21 drives only the buffer beside it in
+        # its spare group, and the buffer drives the moved pins: the OAI21's
+        # two series p-channel transistors rise slowly into the long net
+        # (2.28 ns slew on 150 fF for the fourth plan's worst path), where
+        # the buffer's output stage is a single inverter.
         if any(polarity == 0 for name, pin, polarity in moves[channel]):
+            clear = f"eco_channel_clear_pre[{channel}]" if channel in buffered else f"eco_channel_clear[{channel}]"
             gate("o21ai", {"A1": f"eco_sync_pair_n[{channel // 2}]", "A2": f"eco_sync_{parity}_n", "B1": "reset_n"},
-                 f"eco_channel_clear[{channel}]")
+                 clear)
+            if channel in buffered:
+                gate("buf", {"A": clear}, f"eco_channel_clear[{channel}]")
         if any(polarity == 1 for name, pin, polarity in moves[channel]):
             gate("a21oi", {"A1": f"eco_sync_pair[{channel // 2}]", "A2": f"eco_sync_{parity}", "B1": "reset"},
                  f"eco_channel_clear_n[{channel}]")
@@ -321,7 +334,8 @@ def main():
     for channel in range(CHANNELS):
         centre = centroid([locations[name][1:] for name, pin, polarity in moves[channel]])
         for cell in list(cells):
-            if cell["output"] not in (f"eco_channel_clear[{channel}]", f"eco_channel_clear_n[{channel}]"):
+            if cell["output"] not in (f"eco_channel_clear[{channel}]", f"eco_channel_clear_n[{channel}]",
+                                      f"eco_channel_clear_pre[{channel}]") or cell["kind"] == "buf":
                 continue
             wanted = 1 if cell["kind"] == "o21ai" else 0
             choices = []
@@ -387,10 +401,10 @@ def main():
                         partners.append(placed[other["output"]][1:3])
             else:
                 existing += net_points(net) if net != gate_net else [locations[gate_name][1:]]
-        channel_match = re.match(r"eco_channel_clear(_n)?\[(\d)\]", cell["output"])
+        channel_match = re.match(r"eco_channel_clear(_n|_pre)?\[(\d)\]", cell["output"])
         if channel_match:
             channel = int(channel_match.group(2))
-            wanted = 1 if channel_match.group(1) else 0
+            wanted = 1 if channel_match.group(1) == "_n" else 0
             existing += [locations[name][1:] for name, pin, polarity in moves[channel] if polarity == wanted]
         if cell["output"] == "eco_message_gate_enable":
             existing = [locations[gate_name][1:]]
@@ -420,8 +434,8 @@ def main():
             continue
         pins = []
         for cell in group_cells:
-            channel_match = re.match(r"eco_channel_clear(_n)?\[(\d)\]", cell["output"])
-            wanted = 1 if channel_match.group(1) else 0
+            channel_match = re.match(r"eco_channel_clear(_n|_pre)?\[(\d)\]", cell["output"])
+            wanted = 1 if channel_match.group(1) == "_n" else 0
             pins.append([locations[name][1:] for name, pin, polarity in moves[int(channel_match.group(2))]
                          if polarity == wanted])
         joins = [joined(cell)[0] for cell in group_cells]
@@ -442,6 +456,14 @@ def main():
             sys.exit(f"FAIL no assignment of the {kind} channel gates within {SPARE_REACH:.0f} um")
         for cell, (distance, name, x, y) in zip(group_cells, best[1]):
             cell["assigned"] = name
+            # The clear's buffer stands in the OAI21's own group.
+            for other in cells:
+                if other["kind"] == "buf" and other["inputs"].get("A") == cell["output"]:
+                    group = re.match(r"spare_(\d+)_", name).group(1)
+                    buffers = [spare for spare, bx, by, number in spares.get("buf_1", []) if number == int(group)]
+                    if not buffers:
+                        sys.exit(f"FAIL spare group {group} has no buffer for {other['output']}")
+                    other["assigned"] = buffers[0]
         report.append(f"{kind} channel gates: longest reach to a moved pin {best[0][0]:.1f} um")
 
     for cell in order:

@@ -62,3 +62,38 @@ set report $build/reports/eco_paths_${step}_$corner.txt
 report_checks -through $pins -path_delay $delay -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $report
 puts "ECO timing $step at $corner: worst path through the plan's pins [string trim [exec grep -m1 slack $report]]"
+
+# WORST PATH THROUGH EACH SPARE CELL
+# After the change, the worst slack through each spare cell's output and
+# through each moved pin, with the pin's place, so that a plan can see which
+# channel gate and which loads miss.
+if {$step eq "after"} {
+  set gates $build/reports/eco_gates_$corner.txt
+  set out [open $gates w]
+  set block [ord::get_db_block]
+  foreach line [split [string trim [exec cat $::env(ECO_PLAN)]] "\n"] {
+    set kind [lindex $line 0]
+    if {$kind eq "eco_spare"} {
+      set through [get_pins -of_objects [get_cells [lindex $line 1]] -filter "direction == output"]
+      set what "spare [lindex $line 1] [lindex $line 2]"
+    } elseif {$kind eq "eco_move"} {
+      set through [get_pins "[lindex $line 1]/[lindex $line 2]"]
+      set inst [$block findInst [lindex $line 1]]
+      if {$inst eq "NULL"} {
+        error "moved pin's cell [lindex $line 1] not in $database"
+      }
+      set at [$inst getLocation]
+      set what [format "moved %s/%s %s at %.1f %.1f" [lindex $line 1] [lindex $line 2] [lindex $line 3] \
+        [expr {[lindex $at 0] / 1000.0}] [expr {[lindex $at 1] / 1000.0}]]
+    } else {
+      continue
+    }
+    set path [find_timing_paths -through $through -path_delay $delay]
+    if {![llength $path]} {
+      error "no path through $what"
+    }
+    puts $out [format "%8.3f %s" [get_property $path slack] $what]
+  }
+  close $out
+  puts "ECO timing after at $corner: slack through each spare cell and moved pin in $gates"
+}
