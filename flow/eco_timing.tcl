@@ -51,6 +51,22 @@ foreach line [split [string trim [exec cat $::env(ECO_PLAN)]] "\n"] {
         lappend pins {*}[get_pins -of_objects [get_cells [lindex $line 1]] -filter "direction == output"]
       }
     }
+    eco_connect {
+      # An existing net that the plan loads with a spare's input is slower
+      # after the change on every path through it, not only on those through
+      # the spare, so its driver counts too.
+      set net_name [lindex $line 3]
+      if {$step eq "after" && ![string match eco_* $net_name] && ![string match spare_* $net_name]} {
+        set net [get_nets -quiet $net_name]
+        if {![llength $net]} {
+          set net [get_nets -quiet [string map {[ \\[ ] \\]} $net_name]]
+        }
+        if {![llength $net]} {
+          error "net $net_name of the plan not found in $database"
+        }
+        lappend pins {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+      }
+    }
   }
 }
 if {![llength $pins]} {
