@@ -256,14 +256,14 @@ Spare cells
 
 167 spare groups (2.15% of the standard cells) stand on run flow_k, and the farthest logic cell is 129.8 um from the centre of one, against 150 um. Most groups were placed on a grid of about 184 um at placement, and the ECO rounds added eight where repair and legalisation had left logic cells beyond 130 um of every group. A group holds an inverter, a buffer, a NAND2, a NOR2, an A21OI, an O21AI, a MUX2, a scan flop with reset and four tie cells. Its cells are named ``spare_G_K_CELL`` (group G, place K), every input is tied low through the group's ``spare_G_low_N`` nets, the flop's reset is tied high (``spare_G_high``) and its clock low, and every output is open.
 
-Release 1.1's ECO takes 23 to 26 spares, depending on the attempt, in eight or nine groups around the message unit (``runs/eco_s2.rst``); the release run's database has 159 groups with every cell free, and the farthest logic cell stands 130.6 um from a group with a free cell. ``make check-spares`` counts a spare whose output drives a net, or whose input has left its group's tie nets, as a logic cell.
+Release 1.1's ECO (the fourth plan) takes 25 spares in nine groups around the message unit, and its release run's database has 158 groups with every cell free (``runs/eco_s2.rst``); the five plans took 23 to 31. ``make check-spares`` counts a spare whose output drives a net, or whose input has left its group's tie nets, as a logic cell.
 
 A metal-only fix picks a group within 150 um of the logic it changes, cuts the chosen cells' inputs from the tie nets and wires them and the outputs into the design on the metal and via layers alone, so that every base layer stays as it is. A flop taken into use needs its clock from a nearby leaf buffer of its domain's tree, and the fix is timed again with extracted wires. The combinational spare cells and ties are dont_touch in the database, so the fix's script releases the cells that it uses.
 
 Known limitations
 =================
 
-The design is not signed off. Release 1.1's ECO misses setup through the sync-loss clear, -0.446 ns at the slow corner at best (``pipewort_eco:slack``), and its whole sign-off has not run, so release 1.1 is not released and the views to integrate are release 1.0's. These items of the pending list are open on run flow_k (``runs/signoff_flow_k.rst``):
+The design is not signed off. Release 1.1's release run (commit 6bf887c) ends in SIGNOFF OPEN on the two ``tool:`` rows below and on setup through the sync-loss clear, -0.446 ns at the slow corner (``pipewort_eco:slack``, 84 endpoints, every path through the new clear; -0.420 ns on a fifth plan). Its views carry that miss: a loss of sync on a channel at the slow corner can leave the clear late at the message unit's registers. Release 1.0's views have no such path. These items of the pending list are open on run flow_k (``runs/signoff_flow_k.rst``):
 
 .. list-table::
    :header-rows: 1

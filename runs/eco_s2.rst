@@ -2,12 +2,13 @@
 Release 1.1: the sync-loss clear ECO
 ====================================
 
-Release 1.1 is to clear a channel's message state when the loop unit loses that channel's CS25 or page sync (design review row S2), as a metal-only ECO on release 1.0's finished database. The RTL and bench change, the derivation of the gate-level change, its mapping onto spare cells and the routing of the changed nets alone work: no cell is added, removed or moved. Setup does not close. The spare cells are the kit's smallest, and the clear must cross the message unit's spread of loads within one core cycle; four attempts reached -0.446 ns at the slow corner with extracted wires, against 0. Release 1.1 is therefore not released, and the miss is listed in ``signoff/pending``.
+Release 1.1 is to clear a channel's message state when the loop unit loses that channel's CS25 or page sync (design review row S2), as a metal-only ECO on release 1.0's finished database. The RTL and bench change, the derivation of the gate-level change, its mapping onto spare cells and the routing of the changed nets alone work: no cell is added, removed or moved. Release 1.1 is the fourth plan, whose release run (``make signoff`` in a clean clone at commit 6bf887c) ends in ``SIGNOFF OPEN`` on the two ``tool:`` rows and on setup: every other group passes, DRC, LVS, equivalence, gate-level simulation (``test=sync_loss`` on the ECO's netlist included), mutants, power and IR among them. Setup misses by 0.446 ns at the slow corner on the paths of the new clear. The spare cells are the kit's smallest, and the clear must cross the message unit's spread of loads within one core cycle; a fifth plan, which gives the long clears their spare groups' buffers, passes on every path through the spare cells but reads -0.420 ns in sign-off's timing, since its decode loads an existing inverter on an older path of the message unit. The miss is listed in ``signoff/pending`` with its figure and cause.
 
 What was run
 ============
 
 - The release run: ``make signoff ROUTE_THREADS=8 SIGNOFF_ARGS="-j 10 --record"`` in the clean clone of release 1.0's run (``runs/release.rst``), checked out at commit ce8d226 (the first attempt) and resumed from its content stamps. Release 1.0's stages were up to date; the ECO's stages ran from the patched copy to the whole sign-off and the own checks. It started at 19:59. Its sign-off process was stopped by the kernel at about 21:18 for want of memory (below); the own checks ran on and ended, and make ended at 22:09 with status 2.
+- The second release run: the same command in the same clone, checked out at commit 6bf887c (the fourth plan, with the equivalence fixes below) and resumed from its content stamps. A first start on 2026-12-27 at 00:08 UTC was stopped at once, since the commit checked out then (e12c2a6, amended to 6bf887c before it landed) held only one of its files; the second start at 00:09 built the patched copy, the resynthesis, the plan, the ECO, its GDS and hand-off views, and its sign-off process was stopped by the kernel at about 01:44 for want of memory, again because an ECO attempt ran beside it (the fifth, below): the sign-off held 15.6 GB and its DRC decks 7.7, 6.8 and 3.6 GB. The third start, at 02:29 with nothing beside it, found every stage up to date and ran the sign-off command and the own checks alone; make ended at 04:25 with status 0 (115 min).
 - The later attempts changed only ``flow/eco_plan.py`` (commits a08b85f, 9e19750 and 8ec3ad4). Each ran ``make eco-sync-loss eco-timing`` with its own ``ECO_BUILD`` in the working tree, on the same release 1.0 database. The second attempt's database was overwritten before it was timed, by a make of the third attempt's plan into its folder, so its extracted figure was not kept.
 
 The RTL and bench change
@@ -186,6 +187,12 @@ Before the change the same endpoints were reached from the reset bits with +1.49
      - 64, 27
      - -0.446 ns
      - +0.486 ns
+   * - 5 (33ca176, ``ECO_PLAN_ARGS="--buffer-clears 0,1,2,3,5"``)
+     - as 4, with the OAI21 of channels 0, 1, 2, 3 and 5 driving only its group's buffer, which drives the moved pins
+     - 31 (two for antenna)
+     - 70, 30
+     - -0.420 ns (sign-off); -0.095 ns through the spares
+     - +0.492 ns
 
 Sign-off's own groups on attempt 4's database (``signoff run signoff/pipewort_eco.toml -D flow=build/eco_v4/flow --only slack,electrical,frozen,antenna,routing``, its own ``--out``) agree::
 
@@ -204,15 +211,89 @@ Every hold item passes. The base layers, pins, pin order, outline and ports hold
 
 The 91 nets are the 64 that the plan changed (24 of them new) and the 27 kept nets that the router moved.
 
-Equivalence with the resynthesised patched RTL (``--only equiv``, 150 s) fails on register matching, not on a difference found in logic::
+The fifth attempt follows from the fourth's paths. ``make eco-timing`` now also writes the worst slack through each spare cell and each moved pin with the pin's place (``reports/eco_gates_slow.txt``). On the fourth plan's database (the same script, run on ``build/eco_v4``) three channel clears miss: channel 1 by 0.446 ns, channel 3 by 0.413 ns and channel 2 by 0.385 ns, each at the pins of the deinterleaver's accept logic (about 2,200 to 2,290 um by 1,710 to 1,790 um), and in each case the OAI21 rises into 95 to 150 fF with a slew of 1.4 to 2.3 ns: its two series p-channel transistors drive the whole net. The pins of the same nets in the register unit's corner and in the row at y = 1,621 um have 2 to 3.4 ns of slack. With ``--buffer-clears``, the OAI21 drives only the buffer of its own spare group, a few microns away, and the buffer, whose output stage is a single inverter, drives the moved pins. Channel 4's group gives its buffer to the message gate's enable, which must stand within 150 um of the ``sync_lost`` register, so channel 4's clear (+0.576 ns on the fourth plan) stays unbuffered. ``make eco-sync-loss eco-timing ECO_BUILD=build/eco_v5 ECO_PLAN_ARGS="--buffer-clears 0,1,2,3,5" ROUTE_THREADS=4`` in the working tree:
+
+- the router's first pass ended with 283, 57, 31 and 0 markers, and its antenna round with 18, 4, 1 and 0; two nets took a spare buffer's input for antenna (``spare_91_1_buf_1`` at 96.8 um from the offending pin, ``spare_92_1_buf_1`` at 6.0 um);
+- 31 spare cells in use (29 by the plan), 70 nets routed again, 30 kept nets moved by the router, 129 given their release 1.0 wire back;
+- worst setup through the spare cells and the moved pins -0.095 ns at the slow corner, worst hold +0.492 ns at the fast corner. The buffered clears now pass (channel 1 +0.041 ns, channel 3 +0.203 ns, channel 2 +0.327 ns), and the worst paths run through the AOI21 of channel 0's inverse clear (-0.095 ns) and of channel 5's (-0.053 ns), which rise into about 100 fF: they stood at +0.107 and +0.142 ns on the fourth plan, and the longer routes of the buffered nets now load the ``sync_lost`` decode before them.
+
+Sign-off's groups on the fifth plan's database (``signoff run signoff/pipewort_eco.toml -D flow=build/eco_v5/flow --only slack,frozen,antenna,routing,electrical,equiv``, its own ``--out``, after the release run) read otherwise: antenna, equivalence and frozen pass, electrical and routing are open on their ``tool:`` rows alone, and slack fails::
+
+    OPEN  slack        55 of 57 items passed
+            fail setup/func/slow_1p08V_125C: -0.42002 ns (at least 0), u_core.u_loop.symbol_channel[1]_reg/Q to u_core.u_message.u_deinterleave.row[14]_reg/D; 62 of 25025 endpoints miss, by 12.51 ns in all
+
+That path does not pass through a spare cell. The plan takes the existing inverter of ``symbol_channel[1]`` (``_85134_``) for the decode's inverted channel bit, and the fifth plan's routes load it with 118.6 fF, so it takes 0.907 ns on an older path of the deinterleaver. ``make eco-timing`` had timed only the paths through the spare cells and the moved pins, which the fourth plan's worst path happened to be; it now also times the paths through the driver of every existing net that the plan loads, and on the fifth plan's database it reads -0.420 ns at the slow corner, as sign-off does. So the fifth plan gains 0.026 ns on sign-off's figure, not 0.35 ns.
+
+Buffering those two AOI21s too needs their groups' buffers, which channel 2's clear (group 102) and the message gate's enable (group 114) hold. Two variants of the planner were judged on a global-route estimate only (a working-tree script that joins the plan's spares on release 1.0's database, routes the changed nets globally and times them; it reads about 1.6 to 1.9 ns above the extracted figure): buffering the two inverse clears as well, which moves their AOI21s to groups with a free buffer, estimated 1.44 ns; counting a gate's reach only to the pins that the fifth attempt timed under 1 ns of slack estimated 1.02 to 1.35 ns; the fifth plan estimated 1.83 ns. Neither variant was routed, and neither the variants' code nor the estimate script was kept.
+
+Equivalence with the resynthesised patched RTL (``--only equiv``, 150 s) first failed on register matching::
 
     FAIL  equiv        5 of 6 items passed
             fail registers: 258 of 11637 registers' next states differ from the synthesised netlist: u_core.u_regs.test_symbol_valid_reg, _97051_, u_core.u_regs.ack_code[0]_reg, ...
             note: 1 registers of the final netlist have no partner: _97050_
 
-``_97050_`` and ``_97051_`` are two flops of the register unit's bridge copy that release 1.0's synthesis left unnamed. The resynthesis of the patched RTL gives those two names to an inverter and a NOR2 and numbers its own copies of the flops otherwise, so the check pairs nothing with them, and the registers that they feed lose their partners too (``points.txt`` lists them as unmatched). A next run can name those flops in the ECO's resynthesis after the release netlist's, or compare against a netlist that keeps them; the release's synthesis script may not change.
+``_97050_`` and ``_97051_`` are two flops of the register unit's bridge copy that release 1.0's synthesis left unnamed. The resynthesis of the patched RTL gives those two names to an inverter and a NOR2 and numbers its own copies of the flops otherwise, so the check pairs nothing with them, and the registers that they feed lose their partners too (``points.txt`` lists them as unmatched).
+
+Commit 6bf887c fixes both causes that the check then showed, and sign-off's equivalence on the fourth plan's database passes (``--only equiv``, its own ``--out``, 36 s)::
+
+    FAIL  equiv        6 of 7 items passed
+            fail pending/registers: nothing fails under the pending row pipewort_eco:equiv:registers: remove the row
+
+and the row is removed.
+
+- ``flow/eco_synth_names.py`` runs after the ECO's resynthesis (``make eco-synth``) and names the flops that synthesis leaves numbered after the release netlist's, pairing them by cell type and clock net in netlist order; a cell of the resynthesis that held one of those names takes a new one (``_eco_97050_``). It fails when the pairing is not one to one, as it did on a release netlist with one of the two flops renamed. With it, 1 of 11,636 registers still differed: ``u_core.u_regs.test_symbol_valid_reg``.
+- That difference is in the function, and row S2k of the design review records it. Synthesis merges the register unit's cancel of a pending test symbol (the channel resets selected by the symbol's channel) with the message unit's hold of that symbol, and the plan, which moves every reset-bit load whose cone reaches only changed registers, moved that shared logic onto the new clear. The ECO's netlist therefore cancels a pending test symbol of a channel that loses sync, as a channel reset does, where the first patch let it wait one cycle and be taken into the cleared channel. The patch now states the netlist's behaviour: ``regs.sv`` cancels the pending symbol on a loss of its channel's sync (a new port, ``loop_sync_channel``), and a symbol of channel 6 or 7 only on ``message_clear``, which is what release 1.0's netlist does for those channels where the RTL left them undefined. The plan is the same, line for line, and the bench passes 14 of 14 on the new patch. No bench run holds a test symbol pending at a loss.
 
 On attempt 3 the worst path runs from ``symbol_channel[2]`` through the existing inverter, a spare NAND2 and channel 3's OAI21, which stood at group 92, 270 to 370 um from its pins, and drove 169 fF with a 2.53 ns slew (2.24 ns). On attempt 4 the worst path runs from ``sync_lost`` through the even or odd term's NAND2 (124 fF) and channel 1's OAI21 at group 103, which drives seven pins, one of them 100 um west in the register unit's corner and the rest across the message unit, on 150 fF with a 2.28 ns slew (2.33 ns). Five paths through the change miss, all through that gate. A plan that splits the far pins off onto a gate of their own needs more gates in the four groups round the message unit than they have left.
+
+Release run of the fourth plan (commit 6bf887c)
+===============================================
+
+The ECO stage gave the same change as the fourth plan's run in the working tree, report for report (25 spare cells in use, 64 nets routed again, 27 kept nets moved by the router, 128 given their release 1.0 wire back, no antenna fault after one round). The sign-off command (``signoff run signoff/pipewort_eco.toml -j 10 --record``, 1.6d) ended::
+
+    SIGNOFF OPEN pipewort_eco (not signed off): 27 passed; open: routing, slack, electrical; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result
+   * - lock, design, size, structure, placement, crossings, parasitics, corners, grid, exceptions, constrained, clocks, sdc, macros, goals
+     - pass
+   * - bench
+     - 14 of 14 items on the patched copy; the eight runs took 47 s, over the 40 s note (row S2j)
+   * - equiv
+     - 6 of 6: the ECO's final netlist against the resynthesised patched RTL, every register paired
+   * - rtl
+     - 6 of 6
+   * - frozen
+     - 7 of 7: base layers, pins, pin order, outline and ports of release 1.0 held
+   * - goals
+     - 5 of 5: no cell added, removed or moved
+   * - gatesim
+     - 16 of 16: every bench run on the ECO's final netlist from all-ones and three random start states, 32 simulations, each ending ``BENCH PASS``; ``test=sync_loss`` took 333 s a start state
+   * - mutants
+     - 26 of 30 over all modules (86.7%) and 16 of 20 in control logic (80%), passes; the eight survivors are listed in the run's notes
+   * - coverage
+     - passes
+   * - antenna
+     - 1 of 1
+   * - drc
+     - 3 of 3, density included, 6,905 s; 825 Pad.fR markers inside the kit's pad cells are not counted
+   * - lvs
+     - 27 of 27
+   * - ir
+     - passes: worst static drop 0.72% (VSS), 0.70% (VDD)
+   * - power
+     - 5 of 5: 115.14 mW
+   * - slack
+     - open on ``pipewort_eco:slack:setup/*``: ``setup/func/slow_1p08V_125C: -0.44566 ns``, ``u_core.u_loop.sync_lost_reg/Q`` to ``u_core.u_message.u_deinterleave.column[27]_reg/D``, 84 of 25,025 endpoints, 17.53 ns in all, and the same in BIST mode; every hold item passes (least 7.1 ps)
+   * - electrical
+     - open on the ``spi_miso`` pad's ``tool:`` row alone
+   * - routing
+     - open on the 28 port nets' ``tool:`` row alone; no open or short
+
+``runs/signoff.csv`` holds its 18 figures (``pipewort_eco`` rows). The own checks ran beside it and pass, each bad input failing as it must: spares 25 in use in 9 groups, 158 groups with every cell free, 2.13%; utilisation 54.30%; skew 0.581 ns slow and 0.451 ns fast in the func and shift modes; BIST-mode IR 20.24 mV VDD and 15.09 mV VSS; pad load; signal wire layers; scan shift; four-state reset; the BIST fault bench on the ECO's netlist (7 of 7 faults, and fault-free before and after); the hand-off views (LEF against GDS passes, each corner's Liberty within 0.000015 ns of the flat layout); ``make eco-timing`` -0.446 ns slow and +0.486 ns fast through the change. ``runs/route.png`` is this database.
 
 Sign-off of the release run (attempt 1)
 =======================================
@@ -265,11 +346,12 @@ The GDS keeps release 1.0's Activ, Metal1 and TopMetal fill cell for cell (``fil
 Real-signal regression on release 1.1's RTL
 ===========================================
 
-``make regress RTL="<the patched copy's files>" REGRESS_DIR=build/eco/regress`` ran the 11.1 s of signal on the patched RTL and passes with the figures and events of release 1.0 (``REGRESS PASS``, ``regress_signal_seconds 11.143``, ``regress_core_cycles 1309434155``, channels 2 and 3 acknowledged), in 2,693 s on a loaded machine. The signal loses no sync, so it does not reach the new clear; the bench's ``sync_loss`` run does.
+``make regress RTL="<the patched copy's files>" REGRESS_DIR=build/eco/regress`` ran the 11.1 s of signal on the patched RTL and passes with the figures and events of release 1.0 (``REGRESS PASS``, ``regress_signal_seconds 11.143``, ``regress_core_cycles 1309434155``, channels 2 and 3 acknowledged), in 2,693 s on a loaded machine, and again on the patch of commit 6bf887c (with the test-symbol cancel) in 2,563 s, with the same figures and events. The signal loses no sync, so it does not reach the new clear; the bench's ``sync_loss`` run does.
 
 What stands open
 ================
 
-- Setup through the clear: -0.446 ns at best (``pipewort_eco:slack`` in ``signoff/pending``). The metal-only means left are short: every group near the message unit already gives its OAI21, AOI21 and NAND2. A next attempt can register the decoded clear in the groups' spare flops, one cycle after the loss, which leaves the clear a whole cycle to reach the flops and one gate from them to the moved pins; that changes the patch (the clear one cycle later), needs the flops' clocks from nearby leaves of the message unit's tree, and needs the review and the bench again.
-- The whole ECO sign-off (DRC, LVS, RTL comparison, gate-level simulation including ``test=sync_loss`` on the netlist, mutants, power, IR) has not run on any attempt, and equivalence fails on the two unnamed flops above.
-- ``make signoff`` from a clean checkout has not run on the final plan.
+- Setup through the clear: -0.446 ns on release 1.1 (the fourth plan, signed off in the release run), -0.420 ns on the fifth plan, listed as ``pipewort_eco:slack:setup/*``. On the fifth plan the worst path runs through the existing inverter of ``symbol_channel[1]``, which the decode loads, and among the spares through the AOI21s of channels 0 and 5's inverse clears, whose groups' buffers serve channel 2's clear and the message gate's enable. Ways left: spare inverters for the decode instead of the registers' own; a planner that places the channel gates and their buffers together by the slack of each pin, with groups farther out for the decode; or the decoded clear registered in the groups' spare flops one cycle after the loss, which changes the patch and needs the flops' clocks from the message unit's tree, the review and the bench again.
+- The fifth plan has had sign-off's slack, frozen, antenna, routing, electrical and equivalence groups only (below), not a whole sign-off; make builds the fourth unless ``ECO_PLAN_ARGS="--buffer-clears 0,1,2,3,5"`` is given.
+- The eight surviving mutants of the sign-off's draw have no better test yet.
+- No bench run holds a test symbol pending at a loss of sync (row S2k), and no run times a loss to the core cycle of a completing page (rows S2a, S2c).

@@ -313,3 +313,21 @@ Runs
      - 0
      - 0 router markers, 0 antenna nets; sign-off DRC not run
      - 1,015,413
+   * - release 1.1: the fourth plan, ``make signoff`` in the release run's clean clone, resumed from its stamps (``runs/eco_s2.rst``)
+     - 6bf887c
+     - ECO (25 spares, 64 nets routed again), GDS, hand-off views, own checks, whole sign-off with ``--record``: SIGNOFF OPEN on the two ``tool:`` rows and setup
+     - -0.446 (sign-off)
+     - -17.53 (sign-off, 84 endpoints)
+     - every hold item passes, least 7.1 ps (sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets; sign-off DRC clean
+     - 1,015,413
+   * - release 1.1 ECO, fifth plan, ``ECO_PLAN_ARGS="--buffer-clears 0,1,2,3,5"`` (``runs/eco_s2.rst``)
+     - 33ca176
+     - ECO routed (31 spares, 70 nets routed again); timed with ``make eco-timing``
+     - -0.420 (sign-off slack group); -0.095 through the spare cells
+     - not measured
+     - +0.492 (paths through the change)
+     - 0
+     - 0 router markers, 0 antenna nets; sign-off DRC not run
+     - 1,015,413

@@ -4,19 +4,21 @@ Pipewort-RLR is the Galileo E1 return-link acknowledgment receiver of a 406 MHz 
 
 ![Layout](runs/route.png)
 
-The picture is the finished database of release 1.1's ECO as the release run built it (release 1.0's database of run flow_k with 23 spare cells joined and 62 nets routed again, `runs/eco_s2.rst`), with the cells coloured by unit (`make picture`); the spare cells in use are grey like the other spares. The congestion map of release 1.0's global route is in `runs/congestion.png` (`make congestion-map`).
+The picture is the finished database of release 1.1's ECO as its release run built it (release 1.0's database of run flow_k with 25 spare cells joined and 64 nets routed again, `runs/eco_s2.rst`), with the cells coloured by unit (`make picture`); the spare cells in use are grey like the other spares. The congestion map of release 1.0's global route is in `runs/congestion.png` (`make congestion-map`).
 
-**The design is not signed off.** Release 1.0 (below) ends in SIGNOFF OPEN on two `tool:` rows. Release 1.1, a metal-only ECO that clears a channel's message state when it loses sync, is built and checked by `make signoff`, but it misses setup and its sign-off has not run to the end: the clear crosses the message unit in one core cycle through the kit's smallest cells, the spare cells, and the best of four attempts reads -0.446 ns at the slow corner with extracted wires. The miss is listed in `signoff/pending` with its figure and cause, and release 1.1 is not released.
+**The design is not signed off.** Release 1.0 (below) ends in SIGNOFF OPEN on two `tool:` rows. Release 1.1, a metal-only ECO of it that clears a channel's message state when the channel loses sync, ends in SIGNOFF OPEN on the same two `tool:` rows and on setup: its release run (`make signoff` in a clean clone at commit 6bf887c) passes every other group, DRC, LVS, equivalence, gate-level simulation, mutants, power and IR among them, but the new clear misses setup by 0.446 ns at the slow corner. The clear crosses the message unit in one core cycle through the kit's smallest cells, the spare cells; five plans were tried; the fifth reads -0.420 ns in sign-off's timing, since its decode loads an existing inverter on an older path of the message unit. The miss is listed in `signoff/pending` with its figure and cause.
 
-## Release 1.1 (not released)
+## Release 1.1 (not signed off)
 
-Release 1.1 is to fix design review row S2. In release 1.0 a channel that loses page sync or CS25 sync without a channel reset keeps its message state, so an RLM part counted before the loss can be joined to parts that arrive after the channel syncs again, perhaps on another satellite: a missed acknowledgment, or one built from two unrelated pages. In release 1.1 a loss of sync clears the channel's message state as a channel reset does (the message unit's section of the specification, the interface specification's channel registers, the reference model's `MessageChannel.sync_lost`, and review rows S2a to S2j of `doc/design_review.rst`).
+Release 1.1 is to fix design review row S2. In release 1.0 a channel that loses page sync or CS25 sync without a channel reset keeps its message state, so an RLM part counted before the loss can be joined to parts that arrive after the channel syncs again, perhaps on another satellite: a missed acknowledgment, or one built from two unrelated pages. In release 1.1 a loss of sync clears the channel's message state as a channel reset does (the message unit's section of the specification, the interface specification's channel registers, the reference model's `MessageChannel.sync_lost`, and review rows S2a to S2k of `doc/design_review.rst`). A pending test symbol of the channel is cancelled too, as a channel reset cancels it (row S2k).
 
 - **Frozen release.** `rtl/`, `tb/` and release 1.0's scripts stay as they are, so `make` still rebuilds release 1.0's database exactly, and `make signoff-release` signs it off alone. The RTL and bench change is `eco/sync_loss.patch`, which make applies to a copy under `build/eco`.
-- **Test first.** The patch's bench run `test=sync_loss` loses page sync after an RLM start page and then sends the rest of that message and a whole one. On release 1.0's RTL it fails with 40 checks (the stale part completes an acknowledgment); on the patched RTL it passes. Sign-off's gate-level simulation, which would run it on the ECO's netlist, has not run yet.
+- **Test first.** The patch's bench run `test=sync_loss` loses page sync after an RLM start page and then sends the rest of that message and a whole one. On release 1.0's RTL it fails with 40 checks (the stale part completes an acknowledgment); on the patched RTL it passes, and in the release run's gate-level simulation it passes on the ECO's final netlist from four start states.
 - **Metal only.** `flow/eco_plan.py` finds the registers whose fan-in gains the loop unit's sync registers in a synthesis of the patched RTL (327 register pins), moves the 42 reset-bit loads whose cones reach only those and the message clock gate's enable, and maps the new gates onto spare cells within 150 um of what they join. `flow/eco_sync_loss.tcl` joins them on release 1.0's finished database and routes the changed nets with every other wire kept; an antenna miss takes a spare input's gate area instead of a diode. Sign-off's `[frozen]` check holds the base layers, pins, pin order, outline and ports (`signoff/pipewort_eco.toml`).
-- **Result.** The release run (`make signoff` in a clean clone at commit ce8d226, the first attempt) built the ECO and ran every own check on it: all pass, and each bad input fails. Its sign-off process was stopped by the kernel when the machine ran out of memory, with other runs beside it, so it wrote no verdict; by then setup had failed at -2.72 ns (308 endpoints, all through the clear), one reset-tree buffer stood at a fanout of 9, the `[frozen]` table had named the changed layers among the held ones, and the other twelve groups that had ended passed. Three later plans shortened the clear's path to -0.446 ns, measured with the same extraction and timer (`make eco-timing`, which gives sign-off's figure to the picosecond on the first attempt). On the fourth plan's database sign-off's `routing`, `electrical` and `antenna` groups leave only the two `tool:` rows open, its `frozen` group passes (no cell added, removed, resized or moved; 91 nets rerouted) and `equiv` fails on register matching: two flops that release 1.0's synthesis left unnamed get other names in the resynthesis. DRC, LVS, gate-level simulation and the rest of sign-off have not run on the ECO.
-- **Review of release 1.0 fixed on the way.** The routing `tool:` row's stand-in is now `make check-wire-layers` on the finished database (it passes on release 1.0 and on the ECO); the floor plan check's own wire loop had never run on wires. Row F4 of the design review points at run flow_k's sign-off timing. `.ci/run` was rehearsed on a clean checkout with an empty HOME at commits 6634707 (24 min), ce8d226 (23 min 22 s) and 28955bd (25 min 48 s); all passed.
+- **Result.** Release 1.1 is the fourth plan: 25 spare cells in use, 64 nets routed again and 27 kept nets moved by the router; no cell added, removed, resized or moved (sign-off `frozen` and `goals`). Its release run, `make signoff ROUTE_THREADS=8 SIGNOFF_ARGS="-j 10 --record"` in the clean clone of release 1.0's run at commit 6bf887c, resumed from the content stamps, ends `SIGNOFF OPEN pipewort_eco (not signed off): 27 passed; open: routing, slack, electrical` (`runs/eco_s2.rst`): routing and electrical on their `tool:` rows alone, slack on setup at -0.44566 ns (84 endpoints, every path through the new clear). Every own check passes on its database. Two earlier starts of release runs had their sign-off process stopped by the kernel for want of memory, each time because an ECO attempt ran beside it; the third start ran alone.
+- **Equivalence.** The ECO's resynthesis now names the two flops that synthesis leaves numbered after release 1.0's netlist (`flow/eco_synth_names.py`), and the check then found one real difference, which the patch now states (row S2k); sign-off's `equiv` passes 6 of 6.
+- **The fifth plan.** `make eco-timing` now writes the slack through every spare cell and moved pin, and since this release run also times the paths through every existing net that the plan loads. On the fourth plan three OAI21 channel gates miss, each rising slowly into 95 to 150 fF; with `ECO_PLAN_ARGS="--buffer-clears 0,1,2,3,5"` the OAI21 drives its group's buffer and the buffer drives the clear. The paths through the spares then read -0.095 ns, but sign-off's `slack` reads -0.42002 ns (62 endpoints): the plan takes the existing inverter of `symbol_channel[1]` for the decode, and its routes now load that inverter with 119 fF on an older path of the deinterleaver. It is not the default.
+- **Review of release 1.0 fixed on the way.** The routing `tool:` row's stand-in is now `make check-wire-layers` on the finished database (it passes on release 1.0 and on the ECO); the floor plan check's own wire loop had never run on wires. Row F4 of the design review points at run flow_k's sign-off timing. `.ci/run` was rehearsed on a clean checkout with an empty HOME at commits 6634707 (24 min), ce8d226 (23 min 22 s), 28955bd (25 min 48 s), 6bf887c (36 min 21 s, beside the release run) and 33ca176 (34 min 14 s, beside a sign-off of the fifth plan); all passed. The later commits change records and `flow/eco_timing.tcl`, which CI does not run.
 
 ## Release 1.0
 
@@ -26,7 +28,31 @@ Release 1.0 is commit b926dd5, which holds the records of the release run (`runs
 
 ## Targets and results
 
-The table is release 1.0's, the database of run flow_k that its release run rebuilt. Release 1.1's figures are in `runs/eco_s2.rst`.
+The first table is release 1.1's: the ECO database of its release run, `make signoff` in a clean clone at commit 6bf887c (`runs/eco_s2.rst`), with sign-off 1.6d and the own checks beside it. The second is release 1.0's, the database of run flow_k that its release run rebuilt; the figures that the ECO leaves as they were (die, scan chains, pad ring) are only there.
+
+| target | specification | measured, release 1.1 | source |
+|---|---|---|---|
+| metal-only change | no cell added, removed or moved; base layers, pins, outline and ports of release 1.0 | 0 added, 0 removed, 0 moved, and the held layers, pins, outline and ports unchanged; 25 spare cells in use; 91 nets routed again (64 of the plan, 27 moved by the router) and none resized, as the `frozen` group counted them on the same change in the working tree | sign-off `frozen` and `goals`, `runs/eco_s2.rst` |
+| bench | every run passes, under 40 s | 8 of 8 runs on the patched RTL (14 of 14 items), 47 s, over the 40 s note | sign-off `bench` |
+| the new run on release 1.0's RTL | fails | `test=sync_loss` fails with 40 checks | `runs/eco_s2.rst` |
+| mutants | 85% of 30 over all modules and 70% of 20 in control logic | 86.7% and 80%, passes | sign-off `mutants` |
+| coverage | 90% of lines and branches | passes | sign-off `coverage` |
+| equivalence | the final netlist is the RTL | passes, every register paired; the RTL comparison passes | sign-off `equiv` and `rtl` |
+| gate-level simulation | passes, `test=bist` and the new run included | every run from four start states on the ECO's netlist (32 simulations); the BIST fault bench detects 7 of 7 faults | sign-off `gatesim`, `make test-mbist-faults-gl` |
+| real-signal regression | acknowledgment from samples to `host_ack` | passes on the patched RTL, 2,563 s, release 1.0's figures | `make regress` in the working tree, `runs/eco_s2.rst` |
+| core clock after routing | 8.51 ns, no violation | setup -0.446 ns at the slow corner, 84 endpoints, all through the new clear (listed; -0.420 ns on the fifth plan); hold passes in every mode at every corner, least 7.1 ps | sign-off `slack` |
+| clock skew | 0.6 ns | 0.581 ns slow, 0.451 ns fast (func and shift) | `make check-skew` |
+| core utilisation | 53% +/- 2 | 54.30% | `make check-utilisation` |
+| spare cells | about 2%, every cell within 150 um | 25 in use in 9 groups, 158 groups whole, 2.13% free | `make check-spares` |
+| static IR drop, BIST mode | 2% (24 mV) | 20.24 mV VDD, 15.09 mV VSS | `make check-bist-ir` |
+| static IR at full load | 1.6% | 0.72% (VSS) | sign-off `ir` |
+| power | | 115.14 mW | sign-off `power` |
+| idle standard-cell power | at most 15% of full load | 12.02% | `make check-idle-power` |
+| routing | no router marker | none; the 28 port nets on TopMetal2 are the kit's bond pads (`tool:` row) | `runs/eco_s2.rst`, sign-off `routing` |
+| antenna, LVS | clean | clean | sign-off `antenna` and `lvs` |
+| DRC, density | clean | clean, density included, 6,905 s | sign-off `drc` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from the ECO database; the LEF matches the GDS; the Liberty's port slack agrees with the flat layout within 0.015 ps at every corner | `make eco-handoff` |
+
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -65,7 +91,7 @@ Figures marked as estimates rest on placement wire estimates or on the SRAMs' Li
 - `tb/`: the self-checking top-level testbench `pipewort_tb`.
 - `model/`: the Python reference model and the generator of the bench's vectors in `tests/cases/`.
 - `constraints/`: the SDC of each mode (`func`, `shift`, `bist`).
-- `flow/`: the Yosys and OpenROAD scripts, one per stage (synthesis, floor plan and pads, scan, power grid, placement with spare cells, clock tree, global and detailed routing, seven ECO rounds on the routed database, finishing), the GDS stream and fill, driven by `flow/flow.mk` and `flow/finish.mk`; release 1.1's metal-only ECO (`flow/eco_plan.py`, `flow/eco_sync_loss.tcl`, `flow/eco_timing.tcl`), driven by `flow/eco.mk`.
+- `flow/`: the Yosys and OpenROAD scripts, one per stage (synthesis, floor plan and pads, scan, power grid, placement with spare cells, clock tree, global and detailed routing, seven ECO rounds on the routed database, finishing), the GDS stream and fill, driven by `flow/flow.mk` and `flow/finish.mk`; release 1.1's metal-only ECO (`flow/eco_synth_names.py`, `flow/eco_plan.py`, `flow/eco_sync_loss.tcl`, `flow/eco_timing.tcl`), driven by `flow/eco.mk`.
 - `eco/`: release 1.1's RTL and bench patch.
 - `scripts/`: the project's own checks (floor plan and scan targets, scan shift, four-state reset, idle power, spare cells, utilisation, clock skew, BIST-mode IR drop, output pad load, signal wire layers).
 - `signoff/`: the sign-off configurations of release 1.0 (`pipewort.toml`) and release 1.1 (`pipewort_eco.toml`), the settings they share, the locked limits and the pending list.
@@ -93,4 +119,4 @@ It runs `signoff run signoff/pipewort.toml --only lock,design,bench,coverage,mut
 
 rebuilds release 1.0 from a clean checkout to its finished database and GDS, applies release 1.1's ECO (`make eco-gds`), then runs `signoff run signoff/pipewort_eco.toml --record` and, beside it, the ECO's hand-off views, the timing of the paths through the change and every own check with its bad input on the ECO's database and netlist (their output goes to `build/own_checks.log` and is printed at the end). It takes hours. `make signoff-release` does the same for release 1.0 alone, with its own configuration.
 
-Other targets: `make models` (cell models for the project's own simulations), `make lint`, `make picture`, `make congestion-map` and `make drop-map` (the layout picture, the global route's congestion map and the IR drop map), `make density-report` (whole-die, lowest and highest 800 um window density of each layer of the finished GDS, a report beside sign-off's density deck; `make density-report-bad` shows it refusing a GDS without a die boundary), the stages `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `eco5`, `finish`, `gds`, `handoff` with `handoff-check` and `pinout`, the own checks `layout-checks`, `sim-checks` and their parts (among them `check-wire-layers`), release 1.1's stages `eco-source`, `eco-synth`, `eco-plan`, `eco-sync-loss`, `eco-timing`, `eco-gds`, `eco-handoff` and `eco-checks` (with `ECO_BUILD` for another folder), `make wire-correlation` (wire estimates against extraction on a routed layout), `make test-mbist-faults` and `make test-mbist-faults-gl` (the directed BIST fault bench on the RTL and on the final netlist), `make proof-regs-window` (a SymbiYosys proof) and `make regress` (the real-signal regression, about 40 minutes, outside CI).
+Other targets: `make models` (cell models for the project's own simulations), `make lint`, `make picture`, `make congestion-map` and `make drop-map` (the layout picture, the global route's congestion map and the IR drop map), `make density-report` (whole-die, lowest and highest 800 um window density of each layer of the finished GDS, a report beside sign-off's density deck; `make density-report-bad` shows it refusing a GDS without a die boundary), the stages `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `eco5`, `finish`, `gds`, `handoff` with `handoff-check` and `pinout`, the own checks `layout-checks`, `sim-checks` and their parts (among them `check-wire-layers`), release 1.1's stages `eco-source`, `eco-synth`, `eco-plan`, `eco-sync-loss`, `eco-timing`, `eco-gds`, `eco-handoff` and `eco-checks` (with `ECO_BUILD` for another folder and `ECO_PLAN_ARGS` for the planner's options), `make wire-correlation` (wire estimates against extraction on a routed layout), `make test-mbist-faults` and `make test-mbist-faults-gl` (the directed BIST fault bench on the RTL and on the final netlist), `make proof-regs-window` (a SymbiYosys proof) and `make regress` (the real-signal regression, about 40 minutes, outside CI).
