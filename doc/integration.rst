@@ -164,7 +164,7 @@ Memory BIST:
 
 #. Run ``core_clk`` at 117.5 MHz, release ``rst_n`` and set ``test_mode`` to 10.
 #. Raise ``test_bist_start`` for at least three core cycles.
-#. ``test_bist_done`` rises at most 5,128 core cycles (43.6 us) later. ``test_bist_fail`` is valid while it is high, and 1 when any macro failed. ``BIST_STATUS`` gives the map of failing macros over SPI.
+#. ``test_bist_done`` rises at most 5,130 core cycles (43.7 us) later. ``test_bist_fail`` is valid while it is high, and 1 when any macro failed. ``BIST_STATUS`` gives the map of failing macros over SPI.
 #. The run overwrites every macro.
 
 Port timing

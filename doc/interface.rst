@@ -369,7 +369,7 @@ Register map
    * - 0x0200 + 16n + i, i = 0 to 11
      - ``DUMP_VALUE`` i of channel n
      - RW
-     - 0
+     - none (kept over ``rst_n``)
      - never
    * - 0x020C + 16n
      - ``DUMP_COMMIT`` of channel n
@@ -746,7 +746,7 @@ Resets
      - effect
    * - ``rst_n`` low
      - 200 ns
-     - every register except those of the SPI target takes its reset value, every engine stops, memory contents are kept. The core domain leaves reset two ``core_clk`` edges after ``rst_n`` rises, the sample domain two ``sample_clk`` edges after.
+     - every register except those of the SPI target and ``DUMP_VALUE`` takes its reset value, every engine stops, memory contents are kept. The core domain leaves reset two ``core_clk`` edges after ``rst_n`` rises, the sample domain two ``sample_clk`` edges after.
    * - ``RESET`` bit 0
      - 200 ns
      - the sample port and both sides of its FIFO, the live stream is invalid (``STATUS`` bit 1 low) until the domain is out of reset
@@ -772,9 +772,10 @@ After ``rst_n`` the first SPI frame may start at once, since its first
 request comes at least 24 ``spi_sck`` edges later.
 
 The core side of the SPI bridge ignores a request that is already high when
-its reset ends. A frame that is in progress while ``rst_n`` is low therefore
-loses its current word and every later word of the frame, and the next frame
-works normally.
+its reset ends. If a word's request is still high when the core's reset ends,
+the target never sees its acknowledge, and the rest of the frame is lost. The
+word itself takes effect only if the core carried it out before ``rst_n``
+fell. Otherwise the frame goes on, and the next frame works normally.
 
 Concurrent requests
 ===================

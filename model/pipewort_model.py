@@ -524,6 +524,7 @@ class MessageChannel:
             self.matched = int(data == (beacon_id >> 40) & 0xFFFFF)
         elif start:
             self.parts = 0
+            self.matched = 0
         elif self.parts in (1, 2):
             expected = (beacon_id >> 20) & 0xFFFFF if self.parts == 1 else beacon_id & 0xFFFFF
             self.matched = int(self.matched and data == expected)

@@ -77,9 +77,14 @@ from = ["rst_n"]
 reason = "rst_n asserts asynchronously and is released through the reset synchronisers of the core and sample domains."
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_sample_port.running_reg"]
+reason = "The sample domain's running flag is a level that passes the two-flop synchroniser u_running_sync into the core domain, where it becomes stream_valid."
+
+[[crossing]]
 scheme = "reset"
-from = ["u_core.u_regs.reset_bits[0]_reg", "u_core.u_sample_port.running_reg"]
-reason = "The sample-domain soft reset from the register unit, and the sample domain's running flag that resets the FIFO's read side, reach only reset synchronisers."
+from = ["u_core.u_regs.reset_bits[0]_reg"]
+reason = "The sample-domain soft reset from the register unit reaches only reset synchronisers."
 
 [[crossing]]
 scheme = "qualified"

@@ -200,8 +200,8 @@ each broken sequence:
 - good page with start 1 and long 0: ``parts`` becomes 1, and ``matched`` is
   set when the RLM data equal ``beacon_id[59:40]``. This also ends any
   message in progress.
-- good page with start 1 and long 1: ``parts`` returns to 0, because long
-  RLMs are not handled.
+- good page with start 1 and long 1: ``parts`` returns to 0 and ``matched``
+  is cleared, because long RLMs are not handled.
 - good page with start 0 and ``parts`` of 1 or 2: ``parts`` counts up, and
   ``matched`` stays set only when the data equal ``beacon_id[39:20]``
   (second page) or ``beacon_id[19:0]`` (third page).

@@ -266,7 +266,7 @@ Loop filters
 ~~~~~~~~~~~~
 
 The ``gains`` register gives five left shifts of 4 bits each. Bits 31:20 are
-unused.
+stored and read back, and the loop ignores them.
 
 .. list-table::
    :header-rows: 1
@@ -328,8 +328,9 @@ the first chip at bit 24.
 - With sync, ``s`` is compared with chip ``cs_position`` of CS25 (counted from
   the first chip) XOR ``cs_polarity``. A mismatch counts in ``cs_misses``,
   which restarts from this update's result when ``cs_position`` is 0. The
-  fourth mismatch within one period of 25 loses sync. ``cs_position`` then
-  steps on, from 24 back to 0.
+  fourth mismatch within one period of 25 loses sync and sets ``cs_position``
+  and ``cs_misses`` to 0. Otherwise ``cs_position`` steps on, from 24 back to
+  0.
 
 Twenty-five dumps whose ``CIP`` signs follow CS25 (or its inverse) thus gain
 sync on the twenty-fifth. Loss of CS25 sync changes nothing else in the loop
@@ -345,12 +346,12 @@ shifted into ``page_history`` at the low end. The sync pattern
 ``page_state`` is search (0), confirm (1) or sync (2). ``page_count`` counts the
 symbols after the last pattern.
 
-- Search: when ``page_history`` equals the pattern (``page_polarity`` 0) or its
-  inverse (``page_polarity`` 1), the state moves to confirm with
-  ``page_count`` 0.
+- Search: ``page_count`` stays 0. When ``page_history`` equals the pattern
+  (``page_polarity`` 0) or its inverse (``page_polarity`` 1), the state moves
+  to confirm with ``page_count`` 0.
 - Confirm: ``page_count`` counts up. When it reaches 250, the state moves to
   sync with ``page_count`` 0 if ``page_history`` XOR ``page_polarity`` equals
-  the pattern, and back to search otherwise.
+  the pattern, and back to search with ``page_count`` 0 otherwise.
 - Sync: ``page_count`` counts up. The updates at counts 1 to 240 send a soft
   symbol. At count 250 the pattern is checked as in confirm and
   ``page_count`` returns to 0. A mismatch sets ``page_miss``, a match clears
