@@ -38,6 +38,21 @@ check-bist-ir:
 check-wire-layers:
 	$(call layout_check,check_wire_layers)
 
+# Capacitance of every pin in every mode at the slow, typical and fast
+# corners. It stands in for sign-off's capacitance items, which are on the
+# pending list whole because of one pad. Each mode and corner runs in a
+# session of its own, and all run before the verdict.
+check-capacitance:
+	@mkdir -p $(LAYOUT_CHECKS)
+	status=0; for corner in slow typ fast; do for mode in func shift bist; do \
+	  CHECK_DATABASE=$(LAYOUT_DATABASE) CHECK_REPORTS=$(LAYOUT_CHECKS) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	    $(OPENROAD) -threads 2 scripts/check_capacitance.tcl > $(LAYOUT_CHECKS)/check_capacitance_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E "^($$mode mode|FAIL|capacitance check)" $(LAYOUT_CHECKS)/check_capacitance_$${mode}_$$corner.log \
+	    || tail -20 $(LAYOUT_CHECKS)/check_capacitance_$${mode}_$$corner.log; \
+	done; done; \
+	if [ $$status = 0 ]; then echo "capacitance check, every mode and corner: PASS"; else echo "capacitance check, every mode and corner: FAIL"; fi; \
+	exit $$status
+
 # The pad load check reads the constraints, the chip top and the IO Liberty,
 # not the database.
 check-pad-load:
@@ -98,6 +113,20 @@ check-wire-layers-bad:
 	grep "^FAIL net host_ack has wire on TopMetal2" $(LAYOUT_CHECKS)/check_wire_layers_bad.log
 	grep "wire layer check: FAIL" $(LAYOUT_CHECKS)/check_wire_layers_bad.log
 
+# Capacitance: a 1 pF wire load on the net of the SPI request flop, and in a
+# second run a 16 pF board load on host_ack, whose pad's tables end at 15 pF.
+check-capacitance-bad:
+	@mkdir -p $(LAYOUT_CHECKS)
+	! CHECK_DATABASE=$(LAYOUT_DATABASE) CHECK_REPORTS=$(LAYOUT_CHECKS) CHECK_EDIT=tests/cases/capacitance_bad.tcl \
+	  $(OPENROAD) -threads 2 scripts/check_capacitance.tcl > $(LAYOUT_CHECKS)/check_capacitance_bad.log 2>&1
+	grep "^FAIL u_core.u_spi.req_reg/Q .* (max_capacitance)$$" $(LAYOUT_CHECKS)/check_capacitance_bad.log
+	grep "^capacitance check: FAIL$$" $(LAYOUT_CHECKS)/check_capacitance_bad.log
+	! CHECK_DATABASE=$(LAYOUT_DATABASE) CHECK_REPORTS=$(LAYOUT_CHECKS) CHECK_EDIT=tests/cases/capacitance_bad.tcl \
+	  BAD_PORT=host_ack $(OPENROAD) -threads 2 scripts/check_capacitance.tcl > $(LAYOUT_CHECKS)/check_capacitance_bad_pad.log 2>&1
+	grep "^FAIL u_pad_host_ack/pad 16\.[0-9]* pF over 15\.0000 pF (sg13g2_IOPadOut16mA tables)$$" \
+	  $(LAYOUT_CHECKS)/check_capacitance_bad_pad.log
+	grep "^capacitance check: FAIL$$" $(LAYOUT_CHECKS)/check_capacitance_bad_pad.log
+
 # Pad load: spi_miso carries 12 pF, over the 10 pF tables of its tri-state pad.
 check-pad-load-bad:
 	@mkdir -p $(LAYOUT_CHECKS)
@@ -108,7 +137,8 @@ check-pad-load-bad:
 
 .PHONY: layout-checks layout-checks-bad check-spares check-utilisation check-skew check-bist-ir \
   check-spares-bad check-utilisation-bad check-skew-bad check-bist-ir-bad check-pad-load check-pad-load-bad \
-  check-wire-layers check-wire-layers-bad
-layout-checks: check-spares check-utilisation check-skew check-bist-ir check-pad-load check-wire-layers
+  check-wire-layers check-wire-layers-bad check-capacitance check-capacitance-bad
+layout-checks: check-spares check-utilisation check-skew check-bist-ir check-pad-load check-wire-layers \
+  check-capacitance
 layout-checks-bad: check-spares-bad check-utilisation-bad check-skew-bad check-bist-ir-bad check-pad-load-bad \
-  check-wire-layers-bad
+  check-wire-layers-bad check-capacitance-bad
