@@ -194,3 +194,43 @@ Release 1.1 clears a channel's message state when the loop unit loses its CS25 o
      - The patch now cancels a pending test symbol on a loss of its channel's sync, as a channel reset does, and a symbol of channel 6 or 7 only on ``message_clear``; the control and message sections and the interface specification say so. The gate-level change is unchanged.
      - sign-off ``equiv`` of the ECO configuration on the fourth plan's database (passes, ``runs/eco_s2.rst``); no bench run has a test symbol pending at a loss
 
+
+Faults found after release 1.1 (release 1.2)
+============================================
+
+Two faults were found in use of release 1.1's RTL, and a review of every root clock gate for the second one's pattern found two more. Release 1.2 mends the first three in the patch ``eco/restart_and_stop.patch``, which applies after release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - A short-RLM start page that arrives while the channel's ``parts`` is 1 or 2 is compared with ``beacon_id[39:20]`` or ``beacon_id[19:0]``, because the compared slice follows ``parts`` whatever the start bit. ``matched`` stays clear, and the whole message that follows is not acknowledged.
+     - high
+     - A start page is always compared with ``beacon_id[59:40]``.
+     - bench run ``test=rlm_restart`` (restarts from one and from two parts; fails on release 1.1's RTL with 14 checks, passes on release 1.2's)
+   * - B2
+     - A channel stopped while its code fetch is in flight freezes, because its clock gate closes in the cycle that ``enable`` falls. Frozen with its request raised, the round robin grants it every cycle and the host's code window access waits for ever, so the register unit hangs. Frozen waiting for the word, the word is lost and the channel never runs again without ``rst_n``.
+     - high
+     - The channel's gate also stays open while ``track_busy[n]``: the channel saw ``enable`` high at its last edge, or its fetch is not idle.
+     - bench run ``test=channel_stop`` (stops in each cycle of the E1-B and E1-C fetches, then the code window, ``ID``, a clear and a restart; fails on release 1.1's RTL with 15 checks, passes on release 1.2's)
+   * - B3
+     - After an abort the acquisition gate closes one cycle after ``busy`` falls, which freezes a dump word that the grid has taken in the middle of its read, add and write, and a peak scan in progress, against the acquisition section's abort rule.
+     - medium
+     - ``grid_pending`` ends only on a clear, and it and the peak unit's scan flag keep enable 0 open through input registers in the register unit (two flops).
+     - no bench run yet
+   * - B4
+     - An abort that reaches the dump unit while it shifts leaves its count of packed entries one step off, so every later dump word of a search is packed out of step until the next acquisition reset.
+     - medium
+     - None in release 1.2, which mends only the faults above. The host resets acquisition (``RESET`` bit 1) after an abort before the next search.
+     - not covered by a run; found by reading the RTL
+   * - B5
+     - The bench's ten runs take 53 s together on a loaded machine, over the 40 s budget.
+     - low
+     - None yet.
+     - sign-off ``bench`` of release 1.2's configuration

@@ -91,7 +91,7 @@ Clocks
      - 40 ns
      - every register in scan mode
 
-The functional clocks are asynchronous to each other. Each passes a clock multiplexer (``u_core_clk_mux``, ``u_sample_clk_mux``, ``u_spi_clk_mux``) that selects ``test_clk`` in scan mode. The core clock then feeds ten root clock gates: ``u_gate_acq`` (acquisition with the grid), ``g_track_gate[0..5].u_gate_track``, ``u_gate_loop``, ``u_gate_message`` and ``u_gate_mbist``. The register unit opens a gate while its engine runs, while a register access to it is pending and while its reset bit is set, and every gate is open in BIST and scan mode. The sample buffer, code memory, register unit and FIFO read side run on the ungated root, except the register unit's configuration banks and the sample buffer's BIST read data registers, which sit behind gates of their own (see the control section).
+The functional clocks are asynchronous to each other. Each passes a clock multiplexer (``u_core_clk_mux``, ``u_sample_clk_mux``, ``u_spi_clk_mux``) that selects ``test_clk`` in scan mode. The core clock then feeds ten root clock gates: ``u_gate_acq`` (acquisition with the grid), ``g_track_gate[0..5].u_gate_track``, ``u_gate_loop``, ``u_gate_message`` and ``u_gate_mbist``. The register unit opens a gate while its engine runs or has work in flight, while a register access to it is pending and while its reset bit is set, and every gate is open in BIST and scan mode. The sample buffer, code memory, register unit and FIFO read side run on the ungated root, except the register unit's configuration banks and the sample buffer's BIST read data registers, which sit behind gates of their own (see the control section).
 
 The clock tree schedules the macro clock pins early within the 0.6 ns skew window. The macros' input hold at the slow corner is about 1 ns against 0.3 ns of clock-to-output, and the early clock spares hold buffers on about 2,000 macro inputs and adds read margin.
 

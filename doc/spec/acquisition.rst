@@ -195,8 +195,9 @@ Abort, clear and host access
 ``abort`` is registered on arrival and stops the engine one cycle later, on
 the second edge after it rises: ``busy`` falls, ``done`` does not pulse, and no
 further dump word is offered to the grid. A word that the
-grid has already accepted completes its read, add and write. The peak and
-``passes_done`` keep their values. ``clear`` is synchronous and held while the
+grid has already accepted completes its read, add and write. A peak scan
+already in progress completes, and the peak and ``passes_done`` then keep
+their values. ``clear`` is synchronous and held while the
 engine's reset bit is set. The engine and the grid register it on arrival, so
 it acts from the second edge after it rises to the first edge after it falls.
 It returns the engine and the grid to idle, clears the peak and
@@ -253,7 +254,7 @@ The prefetch absorbs them, so a pass still takes 16,368 cycles.
    * - ``fill_interval``, ``fill_drift``
      - 2
      - register in ``u_regs``, input register in ``u_sample_buffer``
-   * - ``busy``, ``done``, ``passes_done``, peak, ``fetch_pending``
+   * - ``busy``, ``done``, ``passes_done``, peak, ``fetch_pending``, ``grid_pending``, ``peak_busy``
      - 2
      - output register in ``u_acq``, input register in ``u_regs``
    * - ``sample_count``, ``fill_overrun``
@@ -325,6 +326,8 @@ code_addr         out  10     {sat, 1, word}
 code_rvalid       in   1      code_rdata valid, registered
 code_rdata        in   64     code word, registered
 fetch_pending     out  1      a code word is on its way, a register
+grid_pending      out  1      a dump word is in the grid's read, add and write, a register
+peak_busy         out  1      a peak scan is in progress, a register
 dump_valid        out  1      dump word offered
 dump_ready        in   1      grid can take a dump word
 dump_first        out  1      first fill, write without adding

@@ -141,11 +141,12 @@ Clock gate enables
 
 Each enable is an OR of register outputs, so the latch in the gate sees a
 clean value. The unit outputs that take part (``acq_busy``,
-``acq_fetch_pending``, ``dump_valid``, ``loop_busy``, ``symbol_valid``,
-``message_busy``, ``bist_running``) must be register outputs in their units.
-``bist_mode`` is registered in the register unit before it forces the gates
-open, and ``acq_busy`` and ``acq_fetch_pending`` take part through their
-input registers.
+``acq_fetch_pending``, ``acq_grid_pending``, ``acq_peak_busy``,
+``dump_valid``, ``track_busy``, ``loop_busy``, ``symbol_valid``,
+``message_busy``, ``bist_running``) must be register outputs in their units,
+or an OR of registers (``track_busy``). ``bist_mode`` is registered in the
+register unit before it forces the gates open, and the four ``acq_`` outputs
+take part through their input registers.
 
 .. list-table::
    :header-rows: 1
@@ -155,10 +156,10 @@ input registers.
      - terms, each ORed with registered ``bist_mode``
    * - 0
      - acquisition and grid
-     - ``acq_busy``, ``acq_fetch_pending``, the start pulse and its two-cycle tail, ``acq_clear`` and its one-cycle tail, a grid window request and its tail, ``bist_running``
+     - ``acq_busy``, ``acq_fetch_pending``, ``acq_grid_pending``, ``acq_peak_busy``, the start pulse and its two-cycle tail, ``acq_clear`` and its one-cycle tail, a grid window request and its tail, ``bist_running``
    * - 1 + n
      - channel n
-     - ``track_enable[n]``, ``track_clear[n]``, ``dump_valid[n]``
+     - ``track_enable[n]``, ``track_clear[n]``, ``dump_valid[n]``, ``track_busy[n]``
    * - 7
      - loop unit
      - ``loop_busy``, any ``dump_valid``, any ``test_dump_valid``, ``loop_clear``, any ``track_clear``
@@ -181,8 +182,14 @@ enable 0 for two more edges, until that ``busy`` takes over, and the clear
 for one more edge, so that the band sees it fall. The clear then acts from the
 second edge after the bit is set. ``acq_fetch_pending`` keeps the gate open
 until a code word in flight has reached the engine, for example after an
-abort, and ``bist_running`` keeps it open until the band's BIST registers have
-seen ``bist_en`` fall when BIST mode is left during a run.
+abort. After an abort ``acq_grid_pending`` also keeps it open until a word that
+the grid has taken is written, and ``acq_peak_busy`` until a peak scan in
+progress has ended. ``bist_running`` keeps it open until the band's BIST
+registers have seen ``bist_en`` fall when BIST mode is left during a run.
+
+``track_busy[n]`` is high while channel n saw ``enable`` high at its last edge
+or has a code request or its word in flight, so a channel's gate closes only
+after the channel has gone idle with no fetch open.
 
 Register bank gates
 ~~~~~~~~~~~~~~~~~~~

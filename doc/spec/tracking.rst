@@ -118,9 +118,11 @@ first sample with ``live_epoch`` high after that (normally the next
 fetches take well under 100 cycles unless the arbiter is busy, so a start more
 than that before an epoch sample begins at that sample.
 
-``enable`` low, when the channel sees it, returns the channel to idle. The
-channel's clock gate follows ``enable``, so the channel may stop without
-seeing it low and keep its state. It then needs ``load`` to start again.
+``enable`` low returns the channel to idle at its next edge. The channel's
+clock gate stays open after ``enable`` falls until the channel has seen it low
+and a code fetch in flight has returned, so a stopped channel is idle and holds
+no request at the code memory. A later start with ``enable`` alone runs from
+the next epoch sample.
 ``clear`` (synchronous, held for at least one clock edge) returns the channel
 to idle with ``dump_valid`` low and its status cleared. While ``clear`` is high
 ``nco_update`` and ``dump_taken`` are ignored.
