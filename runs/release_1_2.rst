@@ -1,0 +1,75 @@
+==============================================
+Release 1.2: short-RLM restart and clock gates
+==============================================
+
+Release 1.2 mends two faults of release 1.1's RTL, and a third of the same kind as the second (design review rows B1 to B3). The RTL and bench change is ``eco/restart_and_stop.patch``, which make applies after release 1.1's patch to a copy under ``build/eco2`` (``flow/eco2.mk``). The sources and the bench runs are done. No layout of release 1.2 exists yet, so it is not signed off and has no hand-off views.
+
+The change
+==========
+
+- ``message_rlm.sv``: the 20 bits compared with a page's RLM data follow the start bit first. A start page is compared with ``beacon_id[59:40]``, and only a following page with the slice of the parts counted.
+- ``track_code.sv``, ``track.sv``: a new output ``busy``, high while the channel saw ``enable`` high at its last edge (``enable_seen``) or its fetch state is not idle. ``regs.sv`` ORs it into the channel's gate enable, so the gate stays open until the channel has gone idle with no fetch open.
+- ``acq.sv``: ``grid_pending`` is ended only by a clear, no longer by the abort's stop, so that it is high while the grid writes a word it has taken. It and the peak unit's scan flag leave the engine as outputs and keep the acquisition gate open through two new input registers in ``regs.sv``.
+- ``tb/pipewort_tb.sv``, ``design.json``: the runs ``test=rlm_restart`` and ``test=channel_stop``.
+
+The gate review found the loop unit's, the message unit's and the BIST engine's gates safe: each of their units raises no request and waits for no response once its busy term has fallen. It also found a fault in the acquisition dump unit that no gate causes (row B4), which release 1.2 does not mend.
+
+Bench runs
+==========
+
+The two runs came first and were written from the specification. On release 1.1's RTL, with release 1.2's bench (sign-off's ``bench`` group on a scratch configuration that pairs them), both fail and the other eight pass::
+
+    fail run/test=rlm_restart: BENCH FAIL 1321704.0 ns: channel 1 message status after a start page that follows one part: read 0000000000420002, expected 0000000001420002
+    fail run/test=channel_stop: BENCH FAIL 345478.3 ns: channel 0 stopped 2 cycles after the start of quarter 34, with its code fetch in flight: track status 00008220, expected idle
+
+``rlm_restart`` ends with 14 failed checks: neither restarted message is acknowledged. ``channel_stop`` ends with 15: every stop in a fetch leaves the channel frozen, a clear and a load then leave all six armed (``00004000``), and the stop one cycle into a quarter hangs the register unit::
+
+    BENCH FAIL 946786.4 ns: code window word 8, channel 4 stopped 1 cycles after the start of quarter 66: read 0000000000000000, expected 000000000b4e9c16
+    BENCH FAIL 953475.3 ns: ID, channel 4 stopped 1 cycles after the start of quarter 66: read 0000000000000000, expected 0000000050570001
+
+On the patched copy, ``make eco2-ci`` (sign-off's ``design`` and ``bench`` of ``signoff/pipewort_eco2.toml``) passes::
+
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 91 s
+            note: the runs took 53 s in all; over 40 s makes gatesim and mutants slow
+
+The ten runs took 53 s with the machine loaded by layout runs, over the 40 s budget (row B5). ``channel_stop`` places each stop in a chosen core cycle after a quarter boundary from port timing alone; on the patched RTL a stop reads idle whatever its cycle, so the landing cycles were confirmed only on release 1.1's RTL, where the frozen positions match the prediction. Row B3 has no bench run yet.
+
+Real-signal regression
+======================
+
+``make regress RTL="<the copy's files>" REGRESS_DIR=build/regress12`` ran the 11.1 s of signal on the copy under ``build/eco2``, built from the patch as commit faa54bd holds it, and passes with release 1.0's figures (``REGRESS PASS``, ``regress_signal_seconds 11.143``, ``regress_core_cycles 1309434155``) in 2,221 s. The signal stops no channel and aborts no search, so it does not reach the mended gates; the bench runs do.
+
+A new layout or a metal-only change
+===================================
+
+The patched RTL went through the release's own flow in a folder of its own, ``make groute FLOW_BUILD=build/flow12 DESIGN_JSON=build/eco2/design.json``, to judge a new layout at global route against release 1.0's rebuild of the same stages (same scripts, same settings):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release 1.0 (rebuild of run flow_k)
+     - release 1.2's RTL, new layout
+   * - synthesis, logic cells and flops
+     - 60,397 and 11,634
+     - 60,790 and 11,630
+   * - placement, WNS and TNS (ns)
+     - -0.550, -9.714
+     - -1.050, -16.830
+   * - clock tree, WNS and TNS (ns)
+     - -0.408, -1.940
+     - -0.324, -0.742
+   * - global route, WNS and TNS (ns)
+     - -1.759, -13.018
+     - -6.594, -44.922
+   * - global route, hold WNS (ns)
+     - -0.946
+     - -2.194
+
+At global route the new layout misses by 6.6 ns on the acquisition code generator's ``code_bit_reg``, 4.6 ns in the BIST engine's comparators and 3.0 ns on the SPI bridge's read data, paths that the release's placement meets. A few hundred new cells move every placement decision, and release 1.0's closure took seven repair rounds tuned to its own database, so a new layout is a new closure. Synthesis of the patched RTL also encodes each channel's fetch state in two flops where release 1.1's netlist has three (``fetch_state[2]_reg`` is gone), so a metal-only change has to read release 1.1's three flops as they are, and equivalence has to pair them. A metal-only change on release 1.1's database is the first course all the same: by a reading of the change, about 20 gates on spare cells and the two new flops on spare flops. It has not been planned yet.
+
+Not run
+=======
+
+- Any layout of release 1.2, and so sign-off of its configuration beyond ``design`` and ``bench``, gate-level simulation, equivalence, mutants and coverage on the patched RTL.
