@@ -29,7 +29,7 @@ lint: models
 	verilator --lint-only -Wall -Wno-fatal --timing --timescale 1ns/1ps -f sim/kit_models.f $(RTL) --top-module $(TOP)
 
 # CONTINUOUS INTEGRATION
-ci: ci-signoff eco-ci eco2-ci place early check-floorplan check-floorplan-bad check-pad-load check-pad-load-bad
+ci: ci-signoff eco-ci release12-ci place early check-floorplan check-floorplan-bad check-pad-load check-pad-load-bad
 
 ci-signoff: models
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -70,7 +70,7 @@ signoff-release: models
 -include flow/flow.mk
 -include flow/finish.mk
 -include flow/eco.mk
--include flow/eco2.mk
+-include flow/release12.mk
 -include scripts/sim_checks.mk
 -include scripts/layout_checks.mk
 -include scripts/regress.mk

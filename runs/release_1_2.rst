@@ -2,7 +2,7 @@
 Release 1.2: short-RLM restart and clock gates
 ==============================================
 
-Release 1.2 mends two faults of release 1.1's RTL, and a third of the same kind as the second (design review rows B1 to B3). The RTL and bench change is ``eco/restart_and_stop.patch``, which make applies after release 1.1's patch to a copy under ``build/eco2`` (``flow/eco2.mk``). The sources and the bench runs are done. No layout of release 1.2 exists yet, so it is not signed off and has no hand-off views.
+Release 1.2 mends two faults of release 1.1's RTL, and a third of the same kind as the second (design review rows B1 to B3). The RTL and bench change is ``eco/restart_and_stop.patch``, which make applies after release 1.1's patch to a copy under ``build/release12`` (``flow/release12.mk``). The sources and the bench runs are done. No layout of release 1.2 exists yet, so it is not signed off and has no hand-off views.
 
 The change
 ==========
@@ -27,7 +27,7 @@ The two runs came first and were written from the specification. On release 1.1'
     BENCH FAIL 946786.4 ns: code window word 8, channel 4 stopped 1 cycles after the start of quarter 66: read 0000000000000000, expected 000000000b4e9c16
     BENCH FAIL 953475.3 ns: ID, channel 4 stopped 1 cycles after the start of quarter 66: read 0000000000000000, expected 0000000050570001
 
-On the patched copy, ``make eco2-ci`` (sign-off's ``design`` and ``bench`` of ``signoff/pipewort_eco2.toml``) passes::
+On the patched copy, ``make eco2-ci`` (sign-off's ``design`` and ``bench`` of release 1.2's configuration, named ``eco2`` at commit faa54bd and ``release12`` since, ``make release12-ci``) passes::
 
     PASS  design       14 of 14 items passed, 1 s
     PASS  bench        16 of 16 items passed, 91 s
@@ -38,12 +38,12 @@ The ten runs took 53 s with the machine loaded by layout runs, over the 40 s bud
 Real-signal regression
 ======================
 
-``make regress RTL="<the copy's files>" REGRESS_DIR=build/regress12`` ran the 11.1 s of signal on the copy under ``build/eco2``, built from the patch as commit faa54bd holds it, and passes with release 1.0's figures (``REGRESS PASS``, ``regress_signal_seconds 11.143``, ``regress_core_cycles 1309434155``) in 2,221 s. The signal stops no channel and aborts no search, so it does not reach the mended gates; the bench runs do.
+``make regress RTL="<the copy's files>" REGRESS_DIR=build/regress12`` ran the 11.1 s of signal on the patched copy (then under ``build/eco2``), built from the patch as commit faa54bd holds it, and passes with release 1.0's figures (``REGRESS PASS``, ``regress_signal_seconds 11.143``, ``regress_core_cycles 1309434155``) in 2,221 s. The signal stops no channel and aborts no search, so it does not reach the mended gates; the bench runs do.
 
 A new layout or a metal-only change
 ===================================
 
-The patched RTL went through the release's own flow in a folder of its own, ``make groute FLOW_BUILD=build/flow12 DESIGN_JSON=build/eco2/design.json``, to judge a new layout at global route against release 1.0's rebuild of the same stages (same scripts, same settings):
+The patched RTL went through the release's own flow in a folder of its own, ``make groute FLOW_BUILD=build/flow12 DESIGN_JSON=build/eco2/design.json`` (the copy's folder at the time), to judge a new layout at global route against release 1.0's rebuild of the same stages (same scripts, same settings):
 
 .. list-table::
    :header-rows: 1

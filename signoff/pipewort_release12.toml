@@ -1,12 +1,12 @@
 include = ["signoff/pipewort.limits.toml", "signoff/pipewort.design.toml"]
-design = "build/eco2/design.json"
+design = "build/release12/design.json"
 patience = 4
 
 [vars]
-flow = "build/eco2/flow"
+flow = "build/release12/flow"
 
 [files]
-synth = "build/eco2/synth/synth.v"
+synth = "build/release12/synth/synth.v"
 odb = "$flow/final.odb"
 gds = "$flow/final.gds"
 

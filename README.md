@@ -8,6 +8,10 @@ The picture is the finished database of release 1.1's ECO as its release run bui
 
 **The design is not signed off.** Release 1.0 (below) ends in SIGNOFF OPEN on two `tool:` rows. Release 1.1, a metal-only ECO of it that clears a channel's message state when the channel loses sync, ends in SIGNOFF OPEN on the same two `tool:` rows and on setup: its release run (`make signoff` in a clean clone at commit 6bf887c) passes every other group, DRC, LVS, equivalence, gate-level simulation, mutants, power and IR among them, but the new clear misses setup by 0.446 ns at the slow corner. The clear crosses the message unit in one core cycle through the kit's smallest cells, the spare cells; five plans were tried; the fifth reads -0.420 ns in sign-off's timing, since its decode loads an existing inverter on an older path of the message unit. The miss is listed in `signoff/pending` with its figure and cause.
 
+## Release 1.2 (sources only, no layout yet)
+
+Release 1.2 mends three faults of release 1.1's RTL (design review rows B1 to B3): a short-RLM start page that arrives after one or two parts is compared with the wrong 20 bits of the identifier, so the whole message that follows is not acknowledged; a channel stopped while its code fetch is in flight freezes behind its closed clock gate, which can hang the register unit or leave the channel unable to run again; and after an abort the acquisition gate can close on a grid word or a peak scan in progress. The RTL and bench change is `eco/restart_and_stop.patch`, which make applies after release 1.1's patch to a copy under `build/release12` (`flow/release12.mk`, `make release12-source`). Its bench runs `test=rlm_restart` and `test=channel_stop` fail on release 1.1's RTL and pass on the patched copy, with every other run; the third fault has no bench run yet. The real-signal regression passes on the patched copy (`runs/release_1_2.rst`). Release 1.2's configuration is `signoff/pipewort_release12.toml`, a metal-only change on release 1.1's database; that change has not been planned or built, so release 1.2 has no database, no sign-off beyond `design` and `bench`, and no hand-off views. The same RTL through the release's own flow misses by 6.6 ns at global route, where release 1.0's rebuild reads 1.76 ns, which is why the metal-only change comes first.
+
 ## Release 1.1 (not signed off)
 
 Release 1.1 is to fix design review row S2. In release 1.0 a channel that loses page sync or CS25 sync without a channel reset keeps its message state, so an RLM part counted before the loss can be joined to parts that arrive after the channel syncs again, perhaps on another satellite: a missed acknowledgment, or one built from two unrelated pages. In release 1.1 a loss of sync clears the channel's message state as a channel reset does (the message unit's section of the specification, the interface specification's channel registers, the reference model's `MessageChannel.sync_lost`, and review rows S2a to S2k of `doc/design_review.rst`). A pending test symbol of the channel is cancelled too, as a channel reset cancels it (row S2k).
@@ -92,8 +96,8 @@ Figures marked as estimates rest on placement wire estimates or on the SRAMs' Li
 - `model/`: the Python reference model and the generator of the bench's vectors in `tests/cases/`.
 - `constraints/`: the SDC of each mode (`func`, `shift`, `bist`).
 - `flow/`: the Yosys and OpenROAD scripts, one per stage (synthesis, floor plan and pads, scan, power grid, placement with spare cells, clock tree, global and detailed routing, seven ECO rounds on the routed database, finishing), the GDS stream and fill, driven by `flow/flow.mk` and `flow/finish.mk`; release 1.1's metal-only ECO (`flow/eco_synth_names.py`, `flow/eco_plan.py`, `flow/eco_sync_loss.tcl`, `flow/eco_timing.tcl`), driven by `flow/eco.mk`.
-- `eco/`: release 1.1's RTL and bench patch.
-- `scripts/`: the project's own checks (floor plan and scan targets, scan shift, four-state reset, idle power, spare cells, utilisation, clock skew, BIST-mode IR drop, output pad load, signal wire layers).
+- `eco/`: the RTL and bench patches of release 1.1 (`sync_loss.patch`) and release 1.2 (`restart_and_stop.patch`, applied after it).
+- `scripts/`: the project's own checks (floor plan and scan targets, scan shift, four-state reset, idle power, spare cells, utilisation, clock skew, BIST-mode IR drop, output pad load, pin capacitance, signal wire layers).
 - `signoff/`: the sign-off configurations of release 1.0 (`pipewort.toml`) and release 1.1 (`pipewort_eco.toml`), the settings they share, the locked limits and the pending list.
 - `doc/`: the specification, the interface specification, the integration notes, the own checks and the design review.
 - `runs/`: the table of runs, their records and the layout picture.
@@ -113,10 +117,10 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/pipewort.toml --only lock,design,bench,coverage,mutants`, release 1.1's configuration's `design` and `bench` on the patched copy (`make eco-ci`), the flow through detailed placement (`make place`), `signoff run --early` on the placed database, the floor plan check and the output pad load check, each also shown to fail on a bad input (`make check-floorplan-bad`, `make check-pad-load-bad`).
+It runs `signoff run signoff/pipewort.toml --only lock,design,bench,coverage,mutants`, the `design` and `bench` of release 1.1's and release 1.2's configurations on their patched copies (`make eco-ci release12-ci`), the flow through detailed placement (`make place`), `signoff run --early` on the placed database, the floor plan check and the output pad load check, each also shown to fail on a bad input (`make check-floorplan-bad`, `make check-pad-load-bad`).
 
     make signoff
 
 rebuilds release 1.0 from a clean checkout to its finished database and GDS, applies release 1.1's ECO (`make eco-gds`), then runs `signoff run signoff/pipewort_eco.toml --record` and, beside it, the ECO's hand-off views, the timing of the paths through the change and every own check with its bad input on the ECO's database and netlist (their output goes to `build/own_checks.log` and is printed at the end). It takes hours. `make signoff-release` does the same for release 1.0 alone, with its own configuration.
 
-Other targets: `make models` (cell models for the project's own simulations), `make lint`, `make picture`, `make congestion-map` and `make drop-map` (the layout picture, the global route's congestion map and the IR drop map), `make density-report` (whole-die, lowest and highest 800 um window density of each layer of the finished GDS, a report beside sign-off's density deck; `make density-report-bad` shows it refusing a GDS without a die boundary), the stages `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `eco5`, `finish`, `gds`, `handoff` with `handoff-check` and `pinout`, the own checks `layout-checks`, `sim-checks` and their parts (among them `check-wire-layers`), release 1.1's stages `eco-source`, `eco-synth`, `eco-plan`, `eco-sync-loss`, `eco-timing`, `eco-gds`, `eco-handoff` and `eco-checks` (with `ECO_BUILD` for another folder and `ECO_PLAN_ARGS` for the planner's options), `make wire-correlation` (wire estimates against extraction on a routed layout), `make test-mbist-faults` and `make test-mbist-faults-gl` (the directed BIST fault bench on the RTL and on the final netlist), `make proof-regs-window` (a SymbiYosys proof) and `make regress` (the real-signal regression, about 40 minutes, outside CI).
+Other targets: `make models` (cell models for the project's own simulations), `make lint`, `make picture`, `make congestion-map` and `make drop-map` (the layout picture, the global route's congestion map and the IR drop map), `make density-report` (whole-die, lowest and highest 800 um window density of each layer of the finished GDS, a report beside sign-off's density deck; `make density-report-bad` shows it refusing a GDS without a die boundary), the stages `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `eco5`, `finish`, `gds`, `handoff` with `handoff-check` and `pinout`, the own checks `layout-checks`, `sim-checks` and their parts (among them `check-wire-layers` and `check-capacitance`), release 1.1's stages `eco-source`, `eco-synth`, `eco-plan`, `eco-sync-loss`, `eco-timing`, `eco-gds`, `eco-handoff` and `eco-checks` (with `ECO_BUILD` for another folder and `ECO_PLAN_ARGS` for the planner's options), release 1.2's `release12-source` (its patched copy), `make wire-correlation` (wire estimates against extraction on a routed layout), `make test-mbist-faults` and `make test-mbist-faults-gl` (the directed BIST fault bench on the RTL and on the final netlist), `make proof-regs-window` (a SymbiYosys proof) and `make regress` (the real-signal regression, about 40 minutes, outside CI).
