@@ -252,7 +252,7 @@ index dc2288e..3e25a2b 100644
  
    assign code_req = (fetch_state == FETCH_REQUEST);
    assign code_addr = {sat, fetch_code, fetch_quarter[7:2]};
-+  assign fetching = (fetch_state != FETCH_IDLE);
++  assign fetching = (fetch_state == FETCH_REQUEST) || (fetch_state == FETCH_WAIT);
  
    // MODE
    always_ff @(posedge clk or negedge rst_n) begin
