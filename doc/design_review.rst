@@ -223,14 +223,14 @@ Two faults were found in use of release 1.1's RTL, and a review of every root cl
      - After an abort the acquisition gate closes one cycle after ``busy`` falls, which freezes a dump word that the grid has taken in the middle of its read, add and write, and a peak scan in progress, against the acquisition section's abort rule.
      - medium
      - ``grid_pending`` ends only on a clear, and it and the peak unit's scan flag keep enable 0 open through input registers in the register unit (two flops).
-     - no bench run yet
+     - bench run ``test=acq_abort`` (a stop on the edge where the grid takes the last dump word, and one during the peak scan; fails on release 1.1's RTL with 6 checks, passes on release 1.2's). Only a stop on the take edge itself shows the lost write, so the run depends on its exact placement
    * - B4
      - An abort that reaches the dump unit while it shifts leaves its count of packed entries one step off, so every later dump word of a search is packed out of step until the next acquisition reset.
      - medium
      - None in release 1.2, which mends only the faults above. The host resets acquisition (``RESET`` bit 1) after an abort before the next search.
      - not covered by a run; found by reading the RTL
    * - B5
-     - The bench's ten runs take 53 s together on a loaded machine, over the 40 s budget.
+     - The bench's eleven runs take 50 s together on a loaded machine, over the 40 s budget.
      - low
      - None yet.
      - sign-off ``bench`` of release 1.2's configuration

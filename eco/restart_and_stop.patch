@@ -342,7 +342,7 @@ index dc2288e..3e25a2b 100644
    // WORKLOAD RUN
    // Every clock runs at its nominal period. Six channels track while two searches
    // of one and five passes run, and the difference of their times gives the pass
-@@ -2067,6 +2144,240 @@
+@@ -2067,6 +2144,437 @@
      check_sample_window(2042, 4, stream_raw_first, fill_start[1], "fill after a skipped start");
    endtask
  
@@ -580,10 +580,207 @@ index dc2288e..3e25a2b 100644
 +    expect_running(0, 0, "after a load that follows a stop in the middle of a quarter", stalled);
 +  endtask
 +
++  // ACQUISITION ABORT RUN
++  // Single-pass searches of pass 0 on one fill of the replica stream, with the
++  // epoch at buffer sample 0 and code_start chosen so that the correlation peak
++  // is the last entry of the pass. The sample clock is held still between the
++  // searches and started again at a chosen core edge, so every search runs on
++  // the same core cycles as the complete search that measures them.
++  localparam int ABORT_SHIFT = 2;
++  localparam int ABORT_HALVED_SHIFT = 3;
++  localparam int ABORT_SCK_CYCLES = 12;
++  localparam int ABORT_STOP_EDGES = 2;                         // abort registered in the band, then the stop
++  localparam int PEAK_SCAN_STOP = 5;                           // edges from the take to a stop inside the peak scan
++  localparam int ABORT_FILL_SAMPLES = 1000;
++
++  // In a complete search the grid takes the last dump word 12 core edges before
++  // host_irq rises. The word is written 4 cycles after the take and its entries
++  // are scanned in the next 4. Done pulses 2 cycles after the scan, and the
++  // register unit's input register, IRQ_STATUS and host_irq add one edge each.
++  localparam int LAST_TAKE_TO_IRQ = 12;
++
++  longint abort_restart_edge = 0;
++  longint abort_write_lag = 0;
++
++  // The sample domain stays in reset after its bit clears until its clock runs
++  // again, which sets where the stream restarts.
++  task automatic hold_abort_stream();
++    write_register(REG_RESET, 32'h3);
++    sample_running = 1'b0;
++    #(4.0 * sample_period);
++    write_register(REG_RESET, 32'h1);
++  endtask
++
++  // The synchroniser releases the sample domain at the second sample clock edge,
++  // and the third registers input sample 0.
++  task automatic start_abort_search(input int shift);
++    write_register(REG_ACQ_SHIFT, 32'(shift));
++    write_register(REG_ACQ_CTRL, 32'h1);
++    write_register(REG_RESET, 32'h0);
++    abort_restart_edge = core_edges + 20;
++    start_at_edge(abort_restart_edge, "stream restart");
++    stream_raw_first = raw_index + 1;
++    sample_running = 1'b1;
++  endtask
++
++  task automatic wait_host_irq(input bit level, input int limit, input string what, output longint seen_edge);
++    int cycles;
++    cycles = 0;
++    while (host_irq !== level && cycles < limit) begin
++      @(posedge core_clk);
++      #(core_period / 4.0);
++      cycles++;
++    end
++    check(host_irq === level, $sformatf("host_irq not %b %s within %0d cycles", level, what, limit));
++    seen_edge = core_edges;
++  endtask
++
++  task automatic abort_at_edge(input longint stop_edge, input string what);
++    start_at_edge(stop_edge - ABORT_STOP_EDGES - abort_write_lag, what);
++    write_register(REG_ACQ_CTRL, 32'h2);
++  endtask
++
++  // Peak of the first phases, compared in ascending order and replaced only by a greater entry.
++  function automatic logic [27:0] scan_peak(input logic [15:0] entries [48], input int phases, input int shift);
++    logic [15:0] peak_value;
++    logic [11:0] peak_phase;
++    peak_value = '0;
++    peak_phase = '0;
++    for (int phase = 0; phase < phases; phase++) begin
++      if ((entries[phase] >> shift) > peak_value) begin
++        peak_value = entries[phase] >> shift;
++        peak_phase = 12'(phase);
++      end
++    end
++    return {peak_phase, peak_value};
++  endfunction
++
++  task automatic expect_grid(input int first_word, input int words, input logic [15:0] entries [48],
++                             input int shift, input string what);
++    int phase;
++    spi_read(BASE_GRID + 16'(2 * first_word), 2 * words);
++    for (int offset = 0; offset < 2 * words; offset++) begin
++      for (int half = 0; half < 2; half++) begin
++        phase = 4 * first_word + 2 * offset + half;
++        check_value($sformatf("grid phase %0d %s", phase, what), 64'(spi_words[offset][16 * half +: 16]),
++                    64'(entries[phase] >> shift));
++      end
++    end
++  endtask
++
++  task automatic expect_abort_status(input logic [31:0] status, input string what);
++    expect_register(REG_ACQ_STATUS, 32'hFFFF_FFFF, status, $sformatf("ACQ_STATUS %s", what));
++    expect_register(REG_IRQ_STATUS, 32'h1, 32'h0, $sformatf("IRQ_STATUS.acq_done %s", what));
++  endtask
++
++  task automatic run_acq_abort();
++    logic [31:0] value;
++    logic [31:0] peak_before;
++    logic [15:0] reference [48];
++    longint irq_edge;
++    longint irq_lag;
++    longint mask_frame;
++    longint mask_edge;
++    longint take_edge;
++    int last_word;
++    string what;
++
++    sck_period = 40.0;
++    load_code(LIMITS_SAT, 1);
++    sck_period = real'(ABORT_SCK_CYCLES) * core_period;
++    read_columns();
++    last_word = columns / 4 - 1;
++    code_stream = 1'b1;
++    write_register(REG_ACQ_SAT, LIMITS_SAT);
++    write_register(REG_ACQ_CODE_START, 32'(SAMPLES_PER_FILL - 2 * (columns - 1)));
++    write_register(REG_ACQ_PASS_COUNT, 32'h1);
++    write_register(REG_IRQ_MASK, 32'h1);
++    hold_abort_stream();
++
++    // Complete search
++    start_abort_search(ABORT_SHIFT);
++    wait_host_irq(1'b1, 2 * 8 * SAMPLES_PER_FILL, "for the complete search", irq_edge);
++    irq_lag = irq_edge - abort_restart_edge;
++    expect_register(REG_ACQ_STATUS, 32'hFFFF_FFFF, 32'h0001_0000, "ACQ_STATUS after the complete search");
++    expect_register(REG_IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS.acq_done after the complete search");
++    spi_read(BASE_GRID, columns / 2);
++    for (int phase = 0; phase < columns; phase++) begin
++      reference[phase] = spi_words[phase / 2][16 * (phase % 2) +: 16];
++    end
++
++    // At the peak every sample adds 9 to |CI| and 3 to |CQ|.
++    check_value("grid peak of the complete search", 64'(reference[columns - 1]),
++                64'((12 * SAMPLES_PER_FILL) >> ABORT_SHIFT));
++    for (int phase = 0; phase < columns - 1; phase++) begin
++      check(reference[phase] < reference[columns - 1],
++            $sformatf("grid phase %0d of the complete search reads %0d, not below the last phase", phase,
++                      reference[phase]));
++    end
++    expect_register(REG_ACQ_PEAK, 32'h0FFF_FFFF, 32'(scan_peak(reference, columns, 0)),
++                    "ACQ_PEAK of the complete search");
++    check_sample_window(0, 4, stream_raw_first, 0, "fill of the complete search");
++
++    // Write lag, from host_irq, which follows an IRQ_MASK write one edge after it takes effect
++    mask_frame = core_edges + 20;
++    fork
++      begin
++        start_at_edge(mask_frame, "IRQ_MASK write");
++        write_register(REG_IRQ_MASK, 32'h0);
++      end
++      wait_host_irq(1'b0, 2 * 64 * ABORT_SCK_CYCLES, "after IRQ_MASK was cleared", mask_edge);
++    join
++    abort_write_lag = mask_edge - 1 - mask_frame;
++    $display("host_irq rose %0d core edges after the stream restart", irq_lag);
++    $display("a write takes effect %0d core edges after its frame starts", abort_write_lag);
++    write_register(REG_IRQ_STATUS, 32'h1);
++    write_register(REG_IRQ_MASK, 32'h1);
++    hold_abort_stream();
++
++    // Stop at the edge where the grid takes the last dump word. The halved shift
++    // changes every entry, so a word that misses its write keeps the old value.
++    // The clear comes before any grid read, because a read would let a stalled
++    // word finish.
++    what = "after an abort that stops at the edge where the grid takes the last dump word";
++    start_abort_search(ABORT_HALVED_SHIFT);
++    take_edge = abort_restart_edge + irq_lag - LAST_TAKE_TO_IRQ;
++    abort_at_edge(take_edge, what);
++    expect_abort_status(32'h0001_0000, what);
++    expect_register(REG_ACQ_PEAK, 32'h0FFF_FFFF, 32'(scan_peak(reference, columns - 4, 1)),
++                    $sformatf("ACQ_PEAK %s", what));
++    hold_abort_stream();
++    expect_register(REG_ACQ_PEAK, 32'hFFFF_FFFF, 32'h0, "ACQ_PEAK after the acquisition reset");
++    expect_grid(0, columns / 4, reference, 1, what);
++
++    // Stop during the peak scan of the last dump word
++    what = "after an abort that stops during the peak scan of the last dump word";
++    start_abort_search(ABORT_SHIFT);
++    take_edge = abort_restart_edge + irq_lag - LAST_TAKE_TO_IRQ;
++    abort_at_edge(take_edge + PEAK_SCAN_STOP, what);
++    read_register(REG_ACQ_PEAK, peak_before);
++    check_value($sformatf("ACQ_PEAK %s", what), 64'(peak_before[27:0]), 64'(scan_peak(reference, columns, 0)));
++    expect_grid(last_word, 1, reference, 0, what);
++    read_register(REG_ACQ_PEAK, value);
++    check_value("ACQ_PEAK after a grid read that follows the abort, against the read before it",
++                64'(value[27:0]), 64'(peak_before[27:0]));
++    expect_abort_status(32'h0001_0000, what);
++    hold_abort_stream();
++
++    // Abort in the middle of the fill, away from every grid word and peak scan
++    what = "after an abort in the middle of the fill";
++    start_abort_search(ABORT_HALVED_SHIFT);
++    core_cycles(8 * ABORT_FILL_SAMPLES);
++    write_register(REG_ACQ_CTRL, 32'h2);
++    expect_abort_status(32'h0, what);
++    expect_register(REG_ACQ_PEAK, 32'hFFFF_FFFF, 32'h0, $sformatf("ACQ_PEAK %s", what));
++    expect_grid(0, columns / 4, reference, 0, what);
++    hold_abort_stream();
++    expect_spi_error(1'b0, "the aborted searches");
++  endtask
++
    // RESETS RUN
    // Raw index of input sample 0 of the stream in the buffer, searched between lo and
    // hi by matching the first 32 samples of the sample window; -1 when none matches.
-@@ -2315,6 +2626,15 @@
+@@ -2315,6 +2823,19 @@
          sample_period = 61.09;
          watchdog_ns = 10.0e6;
        end
@@ -596,28 +793,34 @@ index dc2288e..3e25a2b 100644
 +        sample_period = 2.0 * core_period;
 +        watchdog_ns = 4.0e6;
 +      end
++      "acq_abort": begin
++        sample_period = 2.0 * core_period;
++        watchdog_ns = 8.0e6;
++      end
        "workload": begin
          sample_period = 61.09;
          watchdog_ns = 20.0e6;
-@@ -2336,6 +2656,8 @@
+@@ -2336,6 +2857,9 @@
        "track": run_track();
        "resets": run_resets();
        "sync_loss": run_sync_loss();
 +      "rlm_restart": run_rlm_restart();
 +      "channel_stop": run_channel_stop();
++      "acq_abort": run_acq_abort();
        default: fail($sformatf("unknown run %s", test_name));
      endcase
      finish_run();
 --- a/design.json
 +++ b/design.json
-@@ -85,7 +85,9 @@
+@@ -85,7 +85,10 @@
        "+test=resets",
        "+test=bist",
        "+test=workload",
 -      "+test=sync_loss"
 +      "+test=sync_loss",
 +      "+test=rlm_restart",
-+      "+test=channel_stop"
++      "+test=channel_stop",
++      "+test=acq_abort"
      ]
    },
    "spec": "doc/specification.rst",

@@ -10,30 +10,33 @@ The change
 - ``message_rlm.sv``: the 20 bits compared with a page's RLM data follow the start bit first. A start page is compared with ``beacon_id[59:40]``, and only a following page with the slice of the parts counted.
 - ``track_code.sv``, ``track.sv``: a new output ``busy``, high while the channel saw ``enable`` high at its last edge (``enable_seen``) or its fetch state is not idle. ``regs.sv`` ORs it into the channel's gate enable, so the gate stays open until the channel has gone idle with no fetch open.
 - ``acq.sv``: ``grid_pending`` is ended only by a clear, no longer by the abort's stop, so that it is high while the grid writes a word it has taken. It and the peak unit's scan flag leave the engine as outputs and keep the acquisition gate open through two new input registers in ``regs.sv``.
-- ``tb/pipewort_tb.sv``, ``design.json``: the runs ``test=rlm_restart`` and ``test=channel_stop``.
+- ``tb/pipewort_tb.sv``, ``design.json``: the runs ``test=rlm_restart``, ``test=channel_stop`` and ``test=acq_abort``.
 
 The gate review found the loop unit's, the message unit's and the BIST engine's gates safe: each of their units raises no request and waits for no response once its busy term has fallen. It also found a fault in the acquisition dump unit that no gate causes (row B4), which release 1.2 does not mend.
 
 Bench runs
 ==========
 
-The two runs came first and were written from the specification. On release 1.1's RTL, with release 1.2's bench (sign-off's ``bench`` group on a scratch configuration that pairs them), both fail and the other eight pass::
+The runs were written from the specification, the first two before the RTL was mended. On release 1.1's RTL, with release 1.2's bench (sign-off's ``bench`` group on a scratch configuration that pairs them), all three fail and the other eight pass::
 
     fail run/test=rlm_restart: BENCH FAIL 1321704.0 ns: channel 1 message status after a start page that follows one part: read 0000000000420002, expected 0000000001420002
     fail run/test=channel_stop: BENCH FAIL 345478.3 ns: channel 0 stopped 2 cycles after the start of quarter 34, with its code fetch in flight: track status 00008220, expected idle
+    fail run/test=acq_abort: BENCH FAIL 2942330.4 ns: grid phase 20 after an abort that stops at the edge where the grid takes the last dump word: read 00000000000002e8, expected 0000000000000174
 
 ``rlm_restart`` ends with 14 failed checks: neither restarted message is acknowledged. ``channel_stop`` ends with 15: every stop in a fetch leaves the channel frozen, a clear and a load then leave all six armed (``00004000``), and the stop one cycle into a quarter hangs the register unit::
 
     BENCH FAIL 946786.4 ns: code window word 8, channel 4 stopped 1 cycles after the start of quarter 66: read 0000000000000000, expected 000000000b4e9c16
     BENCH FAIL 953475.3 ns: ID, channel 4 stopped 1 cycles after the start of quarter 66: read 0000000000000000, expected 0000000050570001
 
-On the patched copy, ``make eco2-ci`` (sign-off's ``design`` and ``bench`` of release 1.2's configuration, named ``eco2`` at commit faa54bd and ``release12`` since, ``make release12-ci``) passes::
+``acq_abort`` ends with 6 failed checks: the grid word taken on the stop edge is never added (phases 20 to 23 read the first fill's values, not the halved sum), and a peak scan frozen by the stop reads 0x1505d0 and then 0x17bfd0 once a grid read has opened the gate again. It places each stop in a chosen core cycle from the time ``host_irq`` rises in a complete search of the same stream, and only a stop on the take edge itself shows the lost write.
+
+On the patched copy, the two first runs passed with ``make eco2-ci`` (sign-off's ``design`` and ``bench`` of release 1.2's configuration, named ``eco2`` at commit faa54bd and ``release12`` since, ``make release12-ci``) passes::
 
     PASS  design       14 of 14 items passed, 1 s
     PASS  bench        16 of 16 items passed, 91 s
             note: the runs took 53 s in all; over 40 s makes gatesim and mutants slow
 
-The ten runs took 53 s with the machine loaded by layout runs, over the 40 s budget (row B5). ``channel_stop`` places each stop in a chosen core cycle after a quarter boundary from port timing alone; on the patched RTL a stop reads idle whatever its cycle, so the landing cycles were confirmed only on release 1.1's RTL, where the frozen positions match the prediction. Row B3 has no bench run yet.
+and with the third, ``make release12-ci`` passes 17 of 17 items (eleven runs, 50 s with the machine loaded by layout runs, over the 40 s budget, row B5). ``channel_stop`` places each stop in a chosen core cycle after a quarter boundary from port timing alone; on the patched RTL a stop reads idle whatever its cycle, so the landing cycles were confirmed only on release 1.1's RTL, where the frozen positions match the prediction.
 
 Real-signal regression
 ======================
