@@ -331,3 +331,12 @@ Runs
      - 0
      - 0 router markers, 0 antenna nets; sign-off DRC not run
      - 1,015,413
+   * - release 1.2's RTL (the patch of commit faa54bd) through the release's own flow, ``FLOW_BUILD=build/flow12`` (``runs/release_1_2.rst``)
+     - faa54bd
+     - global route
+     - -6.594
+     - -44.922
+     - -2.194 (global route)
+     - 0
+     - not run
+     - 1,017,614
