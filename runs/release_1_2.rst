@@ -62,7 +62,7 @@ Eight mutants of the draw survive, none of them in the changed logic: a constant
 Real-signal regression
 ======================
 
-``make regress RTL="<the copy's files>" REGRESS_DIR=build/regress12`` ran the 11.1 s of signal on the patched copy (then under ``build/eco2``), built from the patch as commit faa54bd holds it, and passes with release 1.0's figures (``REGRESS PASS``, ``regress_signal_seconds 11.143``, ``regress_core_cycles 1309434155``) in 2,221 s. The signal stops no channel and aborts no search, so it does not reach the mended gates; the bench runs do.
+``make regress RTL="<the copy's files>" REGRESS_DIR=build/regress12`` ran the 11.1 s of signal on the patched copy (then under ``build/eco2``), built from the patch as commit faa54bd holds it, and passes with release 1.0's figures (``REGRESS PASS``, ``regress_signal_seconds 11.143``, ``regress_core_cycles 1309434155``) in 2,221 s. It ran again on the copy of the patch as commit b1dbadb holds it (``fetching`` as the request or wait state) with the same figures, in 2,157 s. The signal stops no channel and aborts no search, so it does not reach the mended gates; the bench runs do.
 
 A new layout or a metal-only change
 ===================================
