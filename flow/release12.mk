@@ -33,3 +33,21 @@ release12-source: $(RELEASE12_BUILD)/design.json
 # CI PART OF RELEASE 1.2
 release12-ci: models $(RELEASE12_BUILD)/design.json
 	signoff run $(RELEASE12_CONFIG) --only design,bench --out build/signoff/release12_ci
+
+# RESYNTHESIS
+# As for release 1.1: the release's synthesis script on the patched copy, with
+# the numbered flops named after release 1.0's netlist.
+RELEASE12_SYNTH := $(RELEASE12_BUILD)/synth
+
+$(RELEASE12_SYNTH)/synth.v: $(RELEASE12_BUILD)/design.json $(FLOW_STAMPS)/synth.hash $(FLOW_BUILD)/synth.v $(ECO_STAMPS)/names.hash
+	@mkdir -p $(RELEASE12_SYNTH)/logs
+	FLOW_BUILD=$(RELEASE12_SYNTH) DESIGN_JSON=$(RELEASE12_BUILD)/design.json TMPDIR=/tmp $(YOSYS) -c flow/synth.tcl \
+	  > $(RELEASE12_SYNTH)/logs/synth.log 2>&1 || (tail -20 $(RELEASE12_SYNTH)/logs/synth.log; exit 1)
+	@grep logic_cells $(RELEASE12_SYNTH)/reports/synth_cells.txt
+	mv $@ $(RELEASE12_SYNTH)/synth_numbered.v
+	python3 flow/eco_synth_names.py $(FLOW_BUILD)/synth.v $(RELEASE12_SYNTH)/synth_numbered.v $@ \
+	  > $(RELEASE12_SYNTH)/reports/synth_names.txt || (cat $(RELEASE12_SYNTH)/reports/synth_names.txt; rm -f $@; exit 1)
+	@tail -1 $(RELEASE12_SYNTH)/reports/synth_names.txt
+
+.PHONY: release12-synth
+release12-synth: $(RELEASE12_SYNTH)/synth.v

@@ -91,7 +91,7 @@ The patched RTL went through the release's own flow in a folder of its own, ``ma
      - -0.946
      - -2.194
 
-At global route the new layout misses by 6.6 ns on the acquisition code generator's ``code_bit_reg``, 4.6 ns in the BIST engine's comparators and 3.0 ns on the SPI bridge's read data, paths that the release's placement meets. A few hundred new cells move every placement decision, and release 1.0's closure took seven repair rounds tuned to its own database, so a new layout is a new closure. Synthesis of that patch encoded each channel's fetch state in two flops where release 1.1's netlist has three one-hot flops (``fetch_state[2]_reg`` was gone), and 522 register inputs changed their fan-in registers, nearly all of them in the channels. A metal-only change needs the patched RTL to synthesise to release 1.1's registers, since equivalence pairs them by name. With ``fetching`` written as the request or wait state (commit below) instead of "not idle", the same in every reachable state, synthesis keeps the three one-hot flops, and its flops differ from release 1.0's synthesis, whose names release 1.1's layout carries, only by the two new input registers and the two numbered bridge copies that ``flow/eco_synth_names.py`` names. The bench passes 16 of 16 items on that patch. A metal-only change on release 1.1's database is the first course: by a reading of the change, about 20 gates on spare cells and the two new flops on spare flops. It has not been planned yet.
+At global route the new layout misses by 6.6 ns on the acquisition code generator's ``code_bit_reg``, 4.6 ns in the BIST engine's comparators and 3.0 ns on the SPI bridge's read data, paths that the release's placement meets. A few hundred new cells move every placement decision, and release 1.0's closure took seven repair rounds tuned to its own database, so a new layout is a new closure. Synthesis of that patch encoded each channel's fetch state in two flops where release 1.1's netlist has three one-hot flops (``fetch_state[2]_reg`` was gone), and 522 register inputs changed their fan-in registers, nearly all of them in the channels. A metal-only change needs the patched RTL to synthesise to release 1.1's registers, since equivalence pairs them by name. With ``fetching`` written as the request or wait state (commit below) instead of "not idle", the same in every reachable state, synthesis keeps the three one-hot flops, and its flops differ from release 1.0's synthesis, whose names release 1.1's layout carries, only by the two new input registers and the two numbered bridge copies that ``flow/eco_synth_names.py`` names. ``make release12-synth`` runs that naming step after the resynthesis, and its netlist then holds release 1.0's flop names exactly, with ``u_core.u_regs.acq_grid_q_reg`` and ``acq_peak_q_reg`` added. The bench passes 16 of 16 items on that patch. A metal-only change on release 1.1's database is the first course: by a reading of the change, about 20 gates on spare cells and the two new flops on spare flops. It has not been planned yet.
 
 Not run
 =======
