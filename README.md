@@ -10,7 +10,7 @@ The picture is the finished database of release 1.1's ECO as its release run bui
 
 ## Release 1.2 (sources only, no layout yet)
 
-Release 1.2 mends three faults of release 1.1's RTL (design review rows B1 to B3): a short-RLM start page that arrives after one or two parts is compared with the wrong 20 bits of the identifier, so the whole message that follows is not acknowledged; a channel stopped while its code fetch is in flight freezes behind its closed clock gate, which can hang the register unit or leave the channel unable to run again; and after an abort the acquisition gate can close on a grid word or a peak scan in progress. The RTL and bench change is `eco/restart_and_stop.patch`, which make applies after release 1.1's patch to a copy under `build/release12` (`flow/release12.mk`, `make release12-source`). Its bench runs `test=rlm_restart`, `test=channel_stop` and `test=acq_abort` fail on release 1.1's RTL and pass on the patched copy, with every other run. The real-signal regression passes on the patched copy (`runs/release_1_2.rst`). Release 1.2's configuration is `signoff/pipewort_release12.toml`, a metal-only change on release 1.1's database; that change has not been planned or built, so release 1.2 has no database, no sign-off beyond `design` and `bench`, and no hand-off views. The same RTL through the release's own flow misses by 6.6 ns at global route, where release 1.0's rebuild reads 1.76 ns, which is why the metal-only change comes first.
+Release 1.2 mends three faults of release 1.1's RTL (design review rows B1 to B3): a short-RLM start page that arrives after one or two parts is compared with the wrong 20 bits of the identifier, so the whole message that follows is not acknowledged; a channel stopped while its code fetch is in flight freezes behind its closed clock gate, which can hang the register unit or leave the channel unable to run again; and after an abort the acquisition gate can close on a grid word or a peak scan in progress. The RTL and bench change is `eco/restart_and_stop.patch`, which make applies after release 1.1's patch to a copy under `build/release12` (`flow/release12.mk`, `make release12-source`). Its bench runs `test=rlm_restart`, `test=channel_stop` and `test=acq_abort` fail on release 1.1's RTL and pass on the patched copy, with every other run. The real-signal regression passes on the patched copy (`runs/release_1_2.rst`). Release 1.2's configuration is `signoff/pipewort_release12.toml`, a metal-only change on release 1.1's database; that change has not been planned or built, so release 1.2 has no database, no sign-off beyond `design` and `bench`, and no hand-off views. The same RTL through the release's own flow misses by 6.6 ns at global route, where release 1.0's rebuild reads 1.76 ns, which is why the metal-only change comes first. `.ci/run` with release 1.2's bench was rehearsed on a clean checkout with an empty HOME at commits 1927634 (27 min 26 s) and 2944c42 (26 min 57 s); both passed.
 
 ## Release 1.1 (not signed off)
 
