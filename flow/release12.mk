@@ -51,3 +51,86 @@ $(RELEASE12_SYNTH)/synth.v: $(RELEASE12_BUILD)/design.json $(FLOW_STAMPS)/synth.
 
 .PHONY: release12-synth
 release12-synth: $(RELEASE12_SYNTH)/synth.v
+
+# GATE-LEVEL CHANGE
+# flow/eco_release12_plan.py maps release 1.2's change onto the spare cells
+# of release 1.1's finished database (RELEASE12_START), and the ECO stage of
+# release 1.1 applies the plan: spares joined, the changed nets routed and
+# nothing else.
+RELEASE12_START ?= $(ECO_FLOW)
+RELEASE12_FLOW ?= $(RELEASE12_BUILD)/flow
+
+$(RELEASE12_STAMPS)/plan.hash: flow/eco_release12_plan.py flow/eco_plan.py FORCE
+	$(content_stamp)
+
+$(RELEASE12_FLOW)/plan.tcl: $(RELEASE12_SYNTH)/synth.v $(RELEASE12_START)/final.odb $(RELEASE12_STAMPS)/plan.hash
+	@mkdir -p $(RELEASE12_FLOW)/reports
+	python3 flow/eco_release12_plan.py --final $(RELEASE12_START)/final.v --def $(RELEASE12_START)/final.def \
+	  --patched $(RELEASE12_SYNTH)/synth.v --plan $@ \
+	  > $(RELEASE12_FLOW)/reports/eco_plan.txt || (cat $(RELEASE12_FLOW)/reports/eco_plan.txt; rm -f $@; exit 1)
+	@tail -1 $(RELEASE12_FLOW)/reports/eco_plan.txt
+
+$(RELEASE12_FLOW)/final.odb: $(RELEASE12_FLOW)/plan.tcl $(ECO_STAMPS)/eco.hash
+	@mkdir -p $(RELEASE12_FLOW)/logs
+	FLOW_BUILD=$(RELEASE12_FLOW) ECO_START=$(RELEASE12_START)/final.odb ECO_START_DEF=$(RELEASE12_START)/final.def \
+	  ECO_PLAN=$(RELEASE12_FLOW)/plan.tcl FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_sync_loss.tcl \
+	  > $(RELEASE12_FLOW)/logs/eco.log 2>&1 || (tail -20 $(RELEASE12_FLOW)/logs/eco.log; exit 1)
+	@! grep -h "Error\|\[ERROR\|\[WARNING STA.*not found" $(RELEASE12_FLOW)/logs/eco.log
+	@cat $(RELEASE12_FLOW)/reports/eco_change.txt | head -2
+
+$(RELEASE12_FLOW)/final.v $(RELEASE12_FLOW)/final_pg.v $(RELEASE12_FLOW)/final.def: $(RELEASE12_FLOW)/final.odb ;
+
+.PHONY: release12-plan release12-eco release12-timing
+release12-plan: $(RELEASE12_FLOW)/plan.tcl
+release12-eco: $(RELEASE12_FLOW)/final.odb
+
+# Paths through the change before and after it, extracted, each corner in a
+# session of its own.
+release12-timing: $(RELEASE12_FLOW)/final.odb
+	@for step in before after; do for corner in slow fast; do \
+	  database=$$([ $$step = before ] && echo $(RELEASE12_START)/final.odb || echo $(RELEASE12_FLOW)/final.odb); \
+	  FLOW_BUILD=$(RELEASE12_FLOW) ECO_TIMING_DATABASE=$$database ECO_TIMING_STEP=$$step ECO_TIMING_CORNER=$$corner \
+	    ECO_PLAN=$(RELEASE12_FLOW)/plan.tcl $(OPENROAD) -threads 4 flow/eco_timing.tcl \
+	    > $(RELEASE12_FLOW)/logs/eco_timing_$${step}_$$corner.log 2>&1 || { tail -20 $(RELEASE12_FLOW)/logs/eco_timing_$${step}_$$corner.log; exit 1; }; \
+	  grep "^ECO timing" $(RELEASE12_FLOW)/logs/eco_timing_$${step}_$$corner.log; \
+	done; done
+
+# GDS
+# As for release 1.1: the release's seal ring, and fill drawn again over the
+# whole die from the new stream.
+$(RELEASE12_FLOW)/stream.gds: $(RELEASE12_FLOW)/final.odb $(FLOW_BUILD)/sealring.gds $(FLOW_STAMPS)/stream.hash
+	$(KLAYOUT) -zz -r flow/stream.py -rd design=$(RELEASE12_FLOW)/final.def \
+	  -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd seal=$(FLOW_BUILD)/sealring.gds \
+	  -rd top=$(TOP) -rd out=$@ -rd tech=$(KIT_TECH)/sg13g2.lyt \
+	  > $(RELEASE12_FLOW)/logs/stream.log 2>&1 || (tail -20 $(RELEASE12_FLOW)/logs/stream.log; exit 1)
+	@grep "^stream:" $(RELEASE12_FLOW)/logs/stream.log
+
+$(RELEASE12_FLOW)/final.gds: $(RELEASE12_FLOW)/stream.gds $(FLOW_STAMPS)/fill.hash
+	$(PYTHON_EXE) flow/fill.py $< $(TOP) $@ $(FILL_WORKERS) \
+	  > $(RELEASE12_FLOW)/logs/fill.log 2>&1 || (tail -20 $(RELEASE12_FLOW)/logs/fill.log; exit 1)
+	@cat $(RELEASE12_FLOW)/logs/fill.log
+
+.PHONY: release12-gds release12-handoff release12-checks release12-signoff
+release12-gds: $(RELEASE12_FLOW)/final.gds
+
+# HAND-OFF VIEWS
+RELEASE12_HANDOFF ?= $(RELEASE12_BUILD)/handoff
+release12-handoff: $(RELEASE12_FLOW)/final.gds
+	$(MAKE) --no-print-directory handoff handoff-check HANDOFF_SOURCE=$(RELEASE12_FLOW) HANDOFF_DIR=$(RELEASE12_HANDOFF) \
+	  HANDOFF_LOGS=$(RELEASE12_FLOW)/logs HANDOFF_CHECK=$(RELEASE12_FLOW)/handoff_check
+
+# OWN CHECKS
+# The release's checks and bad inputs on release 1.2's database and final
+# netlist, against release 1.2's synthesis and bench.
+RELEASE12_CHECK_VARIABLES = LAYOUT_DATABASE=$(RELEASE12_FLOW)/final.odb LAYOUT_CHECKS=$(RELEASE12_FLOW)/layout_checks \
+  SIM_NETLIST=$(RELEASE12_FLOW)/final.v SIM_SYNTH_NETLIST=$(RELEASE12_SYNTH)/synth.v \
+  SCAN_REPORT=$(FLOW_BUILD)/reports/scan_chains.txt \
+  POWER_DB=$(RELEASE12_FLOW)/final.odb SIM_CHECKS=$(RELEASE12_FLOW)/simchecks \
+  SIM_PACKAGE=$(RELEASE12_SOURCE)/rtl/pipewort_pkg.sv SIM_BENCH=$(RELEASE12_SOURCE)/tb/pipewort_tb.sv
+
+release12-checks: $(RELEASE12_FLOW)/final.odb
+	$(MAKE) --no-print-directory -k layout-checks layout-checks-bad sim-checks test-mbist-faults-gl $(RELEASE12_CHECK_VARIABLES)
+
+# SIGN-OFF
+release12-signoff: models $(RELEASE12_FLOW)/final.gds
+	signoff run $(RELEASE12_CONFIG)
