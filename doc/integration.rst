@@ -263,7 +263,7 @@ A metal-only fix picks a group within 150 um of the logic it changes, cuts the c
 Known limitations
 =================
 
-The design is not signed off. Release 1.1's release run (commit 6bf887c) ends in SIGNOFF OPEN on the two ``tool:`` rows below and on setup through the sync-loss clear, -0.446 ns at the slow corner (``pipewort_eco:slack:setup/func/slow_1p08V_125C`` and the same item in BIST mode, 84 endpoints, every path through the new clear; -0.420 ns on a fifth plan). Its views carry that miss: a loss of sync on a channel at the slow corner can leave the clear late at the message unit's registers. Release 1.0's views have no such path. These items of the pending list are open on run flow_k (``runs/signoff_flow_k.rst``):
+The design is not signed off. Release 1.1's release run (commit 6bf887c) ends in SIGNOFF OPEN on the two ``tool:`` rows below and on setup through the sync-loss clear, -0.446 ns at the slow corner (``pipewort_eco:slack:setup/func/slow_1p08V_125C`` and the same item in BIST mode, 84 endpoints, every path through the new clear; -0.420 ns on a fifth plan). Its views carry that miss: a loss of sync on a channel at the slow corner can leave the clear late at the message unit's registers. Release 1.0's views have no such path. These items of the pending list are open on run flow_k (``runs/signoff_flow_k.rst``). Each row names only what fails: on the databases of both releases rebuilt from the committed files, sign-off's routing, slack and electrical groups fail on these items and release 1.1's two setup items alone, and any other routing fault, slack miss or pin over its capacitance limit would fail sign-off (``runs/pending_rows.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +271,7 @@ The design is not signed off. Release 1.1's release run (commit 6bf887c) ends in
    * - item
      - state
    * - ``pipewort:electrical:capacitance/*``
-     - ``spi_miso``'s pad at 10.25 pF against its tables' 10 pF, the board's 10 pF and the tri-state pad's own pin (a fault of the sign-off command). The row waives every pin of each item, so ``make check-capacitance`` stands in for the rest (every other pin within its limit in every mode and corner), with ``make check-pad-load``
+     - ``spi_miso``'s pad at 10.25 pF against its tables' 10 pF, the board's 10 pF and the tri-state pad's own pin (a fault of the sign-off command). The row waives every pin of each item, so ``make check-capacitance`` stands in for the rest (every other pin within its limit in every mode and corner; it passes on both rebuilt databases, worst 0.5337 of 0.6 pF), with ``make check-pad-load``
    * - ``pipewort:routing:top_layer``
      - 28 port nets counted on TopMetal2, where only the kit's bond pads stand (a fault of the sign-off command)
 

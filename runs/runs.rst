@@ -340,3 +340,21 @@ Runs
      - 0
      - not run
      - 1,017,614
+   * - rebuild of release 1.0 from the committed files on a new machine, ``make gds`` (``runs/pending_rows.rst``)
+     - 3e92189 (flow inputs as 6be4e86)
+     - seventh ECO detailed route with antenna repair, GDS; sign-off of routing, slack and electrical
+     - +0.181 (sign-off)
+     - 0
+     - +0.007 (sign-off)
+     - 0
+     - routing open on ``top_layer`` alone; sign-off DRC not run
+     - 1,015,413
+   * - rebuild of release 1.1 on that database, ``make eco-gds`` (``runs/pending_rows.rst``)
+     - 3e92189
+     - ECO (25 spares, 64 nets routed again, 27 kept nets moved), GDS; sign-off of routing, slack and electrical
+     - -0.446 (sign-off)
+     - -17.53 (sign-off, 84 endpoints)
+     - +0.007 (sign-off)
+     - 0
+     - routing open on ``top_layer`` alone; sign-off DRC not run
+     - 1,015,413

@@ -8,6 +8,8 @@ The picture is the finished database of release 1.1's ECO as its release run bui
 
 **The design is not signed off.** Release 1.0 (below) ends in SIGNOFF OPEN on two `tool:` rows. Release 1.1, a metal-only ECO of it that clears a channel's message state when the channel loses sync, ends in SIGNOFF OPEN on the same two `tool:` rows and on setup: its release run (`make signoff` in a clean clone at commit 6bf887c) passes every other group, DRC, LVS, equivalence, gate-level simulation, mutants, power and IR among them, but the new clear misses setup by 0.446 ns at the slow corner. The clear crosses the message unit in one core cycle through the kit's smallest cells, the spare cells; five plans were tried; the fifth reads -0.420 ns in sign-off's timing, since its decode loads an existing inverter on an older path of the message unit. The miss is listed in `signoff/pending` with its figure and cause.
 
+Each row of `signoff/pending` names only the items that fail: `routing:top_layer`, release 1.1's two setup items (`setup/func/slow_1p08V_125C` and `setup/bist/slow_1p08V_125C`), and `capacitance/*`, which cannot be narrowed to its one pad pin and has `make check-capacitance` as its stand-in (every other pin within its Liberty limit in every mode at every corner; the listed pads within their tables' range). On the databases of both releases rebuilt from the committed files, sign-off's routing, slack and electrical groups are open on those items alone, and the stand-in passes with `spi_miso`'s pad, 10.2505 pF against its tables' 10 pF, as the listed miss (`runs/pending_rows.rst`). A short, an open, any other setup or hold miss or any other pin over its limit would fail.
+
 ## Release 1.2 (sources only, no layout yet)
 
 Release 1.2 mends three faults of release 1.1's RTL (design review rows B1 to B3): a short-RLM start page that arrives after one or two parts is compared with the wrong 20 bits of the identifier, so the whole message that follows is not acknowledged; a channel stopped while its code fetch is in flight freezes behind its closed clock gate, which can hang the register unit or leave the channel unable to run again; and after an abort the acquisition gate can close on a grid word or a peak scan in progress. The RTL and bench change is `eco/restart_and_stop.patch`, which make applies after release 1.1's patch to a copy under `build/release12` (`flow/release12.mk`, `make release12-source`). Its bench runs `test=rlm_restart`, `test=channel_stop` and `test=acq_abort` fail on release 1.1's RTL and pass on the patched copy, with every other run. The real-signal regression passes on the patched copy (`runs/release_1_2.rst`). Release 1.2's configuration is `signoff/pipewort_release12.toml`, a metal-only change on release 1.1's database; that change has not been planned or built, so release 1.2 has no database, no sign-off beyond `design` and `bench`, and no hand-off views. The same RTL through the release's own flow misses by 6.6 ns at global route, where release 1.0's rebuild reads 1.76 ns, which is why the metal-only change comes first. `.ci/run` with release 1.2's bench was rehearsed on a clean checkout with an empty HOME at commits 1927634 (27 min 26 s) and 2944c42 (26 min 57 s); both passed.
@@ -53,6 +55,7 @@ The first table is release 1.1's: the ECO database of its release run, `make sig
 | power | | 115.14 mW | sign-off `power` |
 | idle standard-cell power | at most 15% of full load | 12.02% | `make check-idle-power` |
 | routing | no router marker | none; the 28 port nets on TopMetal2 are the kit's bond pads (`tool:` row) | `runs/eco_s2.rst`, sign-off `routing` |
+| pin capacitance | every pin within its Liberty limit; each output pad's board load within its tables | every other pin within its limit in every mode at every corner, worst `u_core.u_mbist.ring_mismatch[6]_reg/Q` 0.5337 of 0.6 pF (slow); `spi_miso`'s pad 10.2505 pF against 10 pF (listed miss, `tool:` row) | `make check-capacitance` on the rebuilt database, `runs/pending_rows.rst` |
 | antenna, LVS | clean | clean | sign-off `antenna` and `lvs` |
 | DRC, density | clean | clean, density included, 6,905 s | sign-off `drc` |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from the ECO database; the LEF matches the GDS; the Liberty's port slack agrees with the flat layout within 0.015 ps at every corner | `make eco-handoff` |
@@ -80,6 +83,7 @@ The first table is release 1.1's: the ECO database of its release run, `make sig
 | core clock after routing | 8.51 ns, no violation | setup +0.181 ns slow; hold passes in every mode at every corner (extracted) | sign-off `slack`, `runs/signoff_flow_k.rst` (seventh ECO round of commit dff6dba) |
 | shift mode | test_clk 40 ns, no violation | setup and hold pass (least hold 7.1 ps at fast); test_clk port skew passes | sign-off `slack` and `clocks`, `runs/signoff_flow_k.rst` |
 | routing | no router marker | none after the seventh ECO round's full reroute and its antenna round; the 28 port nets on TopMetal2 are the kit's bond pads (`tool:` row, tried again with signoff 1.6d on run flow_k) | `runs/eco_clock.rst`, `runs/routing.rst` |
+| pin capacitance | every pin within its Liberty limit; each output pad's board load within its tables | every other pin within its limit in every mode at every corner, worst `u_core.u_mbist.ring_mismatch[6]_reg/Q` 0.5337 of 0.6 pF (slow); `spi_miso`'s pad 10.2505 pF against 10 pF (listed miss, `tool:` row) | `make check-capacitance` on the rebuild of run flow_k, `runs/pending_rows.rst` |
 | antenna | clean | clean | sign-off `antenna`, `runs/signoff_flow_k.rst` |
 | LVS | clean | clean | sign-off `lvs`, `runs/signoff_flow_k.rst` |
 | DRC, density | clean | clean, density included (Metal4 fill of low tiles, `runs/fill_density.rst`); 825 Pad.fR markers inside the kit's pad cells are not counted by sign-off | sign-off `drc`, `runs/signoff_flow_k.rst` |
