@@ -65,6 +65,10 @@ OPTIONS = {
     # a | !b
     "or_not": [("mux2_1", {"A0": "HIGH", "A1": "a", "S": "b"})],
     "o21ai": [("o21ai_1", {"A1": "a", "A2": "b", "B1": "c"})],
+    # the default slice select, high while the start bit is set: an OAI21 of
+    # the other two selects and the inverted start bit, or a multiplexer of
+    # the old default select and the start bit
+    "default_select": [("o21ai_1", {"A1": "a", "A2": "b", "B1": "c"}), ("mux2_1", {"A0": "d", "A1": "HIGH", "S": "e"})],
     # a & !b; a pin that is left out keeps its tie-low
     "and_not": [("mux2_1", {"A0": "a", "S": "b"})],
     "dff": [("sdfrbpq_1", {"D": "a", "CLK": "clock", "RESET_B": "reset"})],
@@ -318,34 +322,42 @@ def main():
         report.append(f"message unit: {len(loads)} loads of {net} move to {output}")
     output = "eco_rlm_select_default"
     loads = list(final.loads[selects["default"]])
-    gates.append({"kind": "o21ai", "inputs": {"a": default_pins["A"], "b": default_pins["B"],
-                                              "c": ("tap", SAR_START, 1)},
+    gates.append({"kind": "default_select",
+                  "inputs": {"a": default_pins["A"], "b": default_pins["B"], "c": ("tap", SAR_START, 1),
+                             "d": selects["default"], "e": ("tap", SAR_START, 0)},
                   "output": output, "points": [place(default_name)], "stage": -1})
     moves.extend((name, pin, output) for name, pin in loads)
-    overlay_instances[f"eco_cell_{output}"] = ("sg13g2_o21ai_1", {"A1": default_pins["A"], "A2": default_pins["B"],
-                                                                  "B1": "eco_start_n", "Y": output})
-    overlay_instances["eco_cell_start_n"] = ("sg13g2_inv_1", {"A": SAR_START, "Y": "eco_start_n"})
-    overlay_instances["eco_cell_low"] = ("sg13g2_tielo", {"L_LO": "eco_low"})
-    report.append(f"message unit: {default_name} is rebuilt as an OAI21 with the inverted start bit, "
-                  f"and its {len(loads)} loads move to it")
+    report.append(f"message unit: the default select {selects['default']} is made high while the start bit is "
+                  f"set, by an OAI21 in place of {default_name} or a multiplexer after it, whichever spare "
+                  f"stands nearer, and its {len(loads)} loads move to the new net")
 
     # The change checked by truth table: the new selects equal those of the
     # count forced to 0 while the start bit is set.
     class Overlay:
         pass
-    after = Overlay()
-    after.instances = dict(final.instances)
-    after.instances.update(overlay_instances)
-    after.driver = dict(final.driver)
-    for name, (master, pins) in overlay_instances.items():
-        for pin, net in pins.items():
-            if pin in ("X", "Y", "L_LO"):
-                after.driver[net] = (name, pin)
-    for label, net, wanted in (("one", "eco_rlm_select_one", {1}), ("two", "eco_rlm_select_two", {2}),
-                               ("default", "eco_rlm_select_default", {0, 3})):
-        got = table(after, net, (False, True))
-        if got != received_table((False, True), wanted):
-            fail(f"the new select {net} is wrong in {sum(a != b for a, b in zip(got, received_table((False, True), wanted)))} cases")
+    for default_cell in (("sg13g2_o21ai_1", {"A1": default_pins["A"], "A2": default_pins["B"], "B1": "eco_start_n",
+                                            "Y": "eco_rlm_select_default"}),
+                         ("sg13g2_mux2_1", {"A0": selects["default"], "A1": "eco_high", "S": SAR_START,
+                                           "X": "eco_rlm_select_default"})):
+        after = Overlay()
+        after.instances = dict(final.instances)
+        after.instances.update(overlay_instances)
+        after.instances["eco_cell_default"] = default_cell
+        after.instances["eco_cell_start_n"] = ("sg13g2_inv_1", {"A": SAR_START, "Y": "eco_start_n"})
+        after.instances["eco_cell_low"] = ("sg13g2_tielo", {"L_LO": "eco_low"})
+        after.instances["eco_cell_high"] = ("sg13g2_tiehi", {"L_HI": "eco_high"})
+        after.driver = dict(final.driver)
+        for name in list(overlay_instances) + ["eco_cell_default", "eco_cell_start_n", "eco_cell_low", "eco_cell_high"]:
+            for pin, net in after.instances[name][1].items():
+                if pin in ("X", "Y", "L_LO", "L_HI"):
+                    after.driver[net] = (name, pin)
+        for label, net, wanted in (("one", "eco_rlm_select_one", {1}), ("two", "eco_rlm_select_two", {2}),
+                                   ("default", "eco_rlm_select_default", {0, 3})):
+            got = table(after, net, (False, True))
+            reference = received_table((False, True), wanted)
+            if got != reference:
+                fail(f"the new select {net} with {default_cell[0]} is wrong in "
+                     f"{sum(a != b for a, b in zip(got, reference))} cases")
     report.append("message unit: after the change the three selects equal those of a count forced to 0 while the "
                   "start bit is set, for every channel, parts value and start bit")
 
