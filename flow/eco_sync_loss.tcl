@@ -120,8 +120,19 @@ proc free_spare {x y} {
   set best ""
   set best_distance 0
   foreach inst [$::block getInsts] {
-    if {![regexp {^spare_\d+_\d+_(inv_1|buf_1)$} [$inst getName]]} continue
+    if {![regexp {^spare_(\d+)_\d+_(inv_1|buf_1)$} [$inst getName] -> group]} continue
     if {[$inst getName] in $::spare_cells || [$inst getName] in $::antenna_spares} continue
+    # A spare that an earlier metal-only change took into use (an output
+    # that drives a net, or an input off its group's ties) is not free.
+    set in_use 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+      if {[$iterm isOutputSignal] || ![regexp "^spare_${group}_(low_\\d+|high)\$" [$net getName]]} {
+        set in_use 1
+      }
+    }
+    if {$in_use} continue
     set box [$inst getBBox]
     set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $x, ([$box yMin] + [$box yMax]) / 2.0 - $y)}]
     if {$best eq "" || $distance < $best_distance} {
