@@ -276,7 +276,7 @@ The design is not signed off. Release 1.1's release run (commit 6bf887c) ends in
      - 28 port nets counted on TopMetal2, where only the kit's bond pads stand (a fault of the sign-off command)
 
 * Memory BIST passes in simulation of the final netlist: sign-off's gate-level run of the bench's ``test=bist``, and ``make test-mbist-faults-gl``, which forces stuck-at bits on the macros' read data. Neither has the layout's delays.
-* Release 1.1's views, the latest that have a layout, carry the faults of design review rows B1 to B3: a short RLM restarted after one or two parts is not acknowledged, a channel stopped during its code fetch can hang the register unit or stay unable to run, and an abort can freeze a grid word or a peak scan. Release 1.2's RTL mends them and has no layout yet.
+* Release 1.1's views, the latest built, carry the faults of design review rows B1 to B3: a short RLM restarted after one or two parts is not acknowledged, a channel stopped during its code fetch can hang the register unit or stay unable to run, and an abort can freeze a grid word or a peak scan. Release 1.2, a metal-only change of release 1.1's database, mends them. Its database exists and passes sign-off's equivalence, frozen-layer and antenna checks, with release 1.1's setup miss at -0.465 ns; the rest of its sign-off, its own checks and its views have not been run (``runs/release_1_2.rst``).
 * An abort that reaches the acquisition dump unit while it shifts leaves the later dump words of a search packed out of step (design review row B4). Reset acquisition (``RESET`` bit 1) after an abort and before the next search.
 * Only scan shift is constrained. No mode times a capture cycle (``test_scan_en`` low in scan mode).
 * The hand-off views come from run flow_k, which meets setup and hold at sign-off and the specification's 0.6 ns of clock skew (0.581 ns at slow, 0.451 ns at fast). The slow-corner skew leaves 0.019 ns to the limit.

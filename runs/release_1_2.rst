@@ -91,7 +91,35 @@ The patched RTL went through the release's own flow in a folder of its own, ``ma
      - -0.946
      - -2.194
 
-At global route the new layout misses by 6.6 ns on the acquisition code generator's ``code_bit_reg``, 4.6 ns in the BIST engine's comparators and 3.0 ns on the SPI bridge's read data, paths that the release's placement meets. A few hundred new cells move every placement decision, and release 1.0's closure took seven repair rounds tuned to its own database, so a new layout is a new closure. Synthesis of that patch encoded each channel's fetch state in two flops where release 1.1's netlist has three one-hot flops (``fetch_state[2]_reg`` was gone), and 522 register inputs changed their fan-in registers, nearly all of them in the channels. A metal-only change needs the patched RTL to synthesise to release 1.1's registers, since equivalence pairs them by name. With ``fetching`` written as the request or wait state (commit below) instead of "not idle", the same in every reachable state, synthesis keeps the three one-hot flops, and its flops differ from release 1.0's synthesis, whose names release 1.1's layout carries, only by the two new input registers and the two numbered bridge copies that ``flow/eco_synth_names.py`` names. ``make release12-synth`` runs that naming step after the resynthesis, and its netlist then holds release 1.0's flop names exactly, with ``u_core.u_regs.acq_grid_q_reg`` and ``acq_peak_q_reg`` added. The bench passes 16 of 16 items on that patch. A metal-only change on release 1.1's database is the first course: by a reading of the change, about 20 gates on spare cells and the two new flops on spare flops. It has not been planned yet.
+At global route the new layout misses by 6.6 ns on the acquisition code generator's ``code_bit_reg``, 4.6 ns in the BIST engine's comparators and 3.0 ns on the SPI bridge's read data, paths that the release's placement meets. A few hundred new cells move every placement decision, and release 1.0's closure took seven repair rounds tuned to its own database, so a new layout is a new closure. Synthesis of that patch encoded each channel's fetch state in two flops where release 1.1's netlist has three one-hot flops (``fetch_state[2]_reg`` was gone), and 522 register inputs changed their fan-in registers, nearly all of them in the channels. A metal-only change needs the patched RTL to synthesise to release 1.1's registers, since equivalence pairs them by name. With ``fetching`` written as the request or wait state (commit below) instead of "not idle", the same in every reachable state, synthesis keeps the three one-hot flops, and its flops differ from release 1.0's synthesis, whose names release 1.1's layout carries, only by the two new input registers and the two numbered bridge copies that ``flow/eco_synth_names.py`` names. ``make release12-synth`` runs that naming step after the resynthesis, and its netlist then holds release 1.0's flop names exactly, with ``u_core.u_regs.acq_grid_q_reg`` and ``acq_peak_q_reg`` added. The bench passes 16 of 16 items on that patch. A metal-only change on release 1.1's database is the first course (below).
+
+Metal-only change on release 1.1's database
+===========================================
+
+``flow/eco_release12_plan.py`` maps the change onto spare cells of release 1.1's finished database, and release 1.1's ECO stage (``flow/eco_sync_loss.tcl``) applies it: spares joined, the changed nets routed again and every other wire kept (``make release12-plan release12-eco``, ``flow/release12.mk``). The plan:
+
+- Message unit: every use of the count ``received`` other than the compared slice already lies under a clear start bit, so the change forces the three slice selects behind it (received 1, received 2, and the default for 0 and 3) to those of a count of 0 while the start bit is set. The first two take an AND with the start bit at the roots of their buffer trees; the default select, a NOR2 of the other two, gains the start bit through the nearer of an OAI21 in its place or a multiplexer after it. The planner finds the selects by their truth tables (Liberty functions of the kit's cells) and checks the three new selects by truth table over every channel, parts value and start bit; it fails when the change is left out.
+- Each channel gate: a NAND2 of the fetch states' existing inverters beside the fetch-state flops, a NOR2 with ``enable_seen`` beside that flop, and a multiplexer that ORs the result into the old enable on its way to the gate (18 cells).
+- Acquisition: ``grid_pending``'s stop term moves to the clear, two spare flops on a leaf of the ungated core clock register ``grid_pending`` and the peak scan's busy, and a NOR2 and a multiplexer OR them into the gate's enable.
+
+The planner was first run on a stand-in database, the rebuild's fourth repair round of release 1.0 (``eco4.odb``), whose netlist carries the same names. A first plan forced the count itself to 0 by a multiplexer on each count bit. The ECO stage (3 threads, 1 h 45 min) joined 24 spares and 3 spare inputs for antennas and routed 94 nets with no router marker and no antenna net left. Its extracted timing at the slow corner (``flow/eco_timing.tcl``) read -0.384 ns at the slice selects, where the same paths had 0.292 ns before the change: the message unit's slowest path runs from ``event_channel`` through the channel multiplexer and the selects to the compare, and a cell 60 to 120 um away adds about 0.7 ns to it. The channel and acquisition gates read 1.5 to 3.9 ns. The select roots (1.5 and 2.0 ns of slack at the buffer trees) and a default select rebuilt one buffer stage earlier (the buffer of the tree's second level that stands nearer the new gate than its own driver takes its input from the new gate) lost 0.07 ns with placement-estimated wires on the stand-in, against 0.6 ns for the multiplexers on the count. On release 1.1's database the nearest group's OAI21 serves release 1.1's clear; with estimated wires the default select read 0.774 ns (OAI21 202 um away) or 1.031 ns (the nearest group's multiplexer after the NOR2) at the path's slowest pin, against 1.230 ns before, so the planner takes the nearer of the two.
+
+The first ECO run on release 1.1's database (12 threads, 55 min) routed cleanly, but its antenna step gave a spare inverter that release 1.1 uses (``spare_102_0_inv_1``, the inverted ``symbol_channel[0]``) to a new net as gate area: sign-off's ``equiv`` found 205 registers whose next state differs and ``slack`` read -2.03 ns through that inverter, while ``frozen`` passed 7 of 7. The antenna step now takes only a spare whose output drives nothing and whose inputs stay on its group's ties (commit ca1196e); on release 1.0's database, where no spare was in use, it chooses as before.
+
+The second ECO run (commit ca1196e's stage, 14 threads, 37 min; ``make -o build/eco/flow/final.odb release12-eco``, since release 1.1's database was built by the stage before that commit, which on release 1.0's database takes the same spares) joined 25 spare cells of the plan and 5 spare inputs for antennas, routed 97 nets again and kept every other wire; the router moved 19 kept nets, and no router marker or antenna net is left (``build/release12/flow/reports/eco_change.txt``). The rebuilt default select took the nearest group's multiplexer, and one buffer of its tree now takes its input from it.
+
+Sign-off on that database, ``signoff run signoff/pipewort_release12.toml --only equiv,frozen,slack,electrical --out build/signoff/r12_a`` (4 min 20 s)::
+
+  PASS  equiv        6 of 6 items passed, 79 s
+  PASS  frozen       7 of 7 items passed, 141 s
+  OPEN  electrical   19 of 28 items passed, 252 s
+          (nine capacitance items, each with 1 pin over: u_pad_spi_miso/pad, 1.024e+04 or 1.025e+04 fF) [open: tool: ...]
+  FAIL  slack        55 of 57 items passed, 253 s
+          fail setup/func/slow_1p08V_125C: -0.46505 ns (at least 0), u_core.u_loop.sync_lost_reg/Q to u_core.u_message.u_deinterleave.column[27]_reg/D; 89 of 25027 endpoints miss, by 19.1 ns in all
+          fail setup/bist/slow_1p08V_125C: -0.46505 ns (at least 0), ... 89 of 25032 endpoints miss, by 19.1 ns in all
+  figures: period_ns=8.51 setup_slack_ns=-0.46505 hold_slack_ns=0.007231
+
+(the slack items failed before release 1.2's setup rows were listed). Equivalence with ``make release12-synth`` passes: the ECO's netlist is release 1.2's RTL, register by register, the two new input registers on spare flops included. No cell was added, removed or moved, and the base layers, pins, outline and ports are release 1.1's. Every path through release 1.2's spare cells and moved pins meets setup at the slow corner, the least by 0.178 ns at the default select's tree (``flow/eco_timing.tcl``, after the change, extracted; the channel gates 0.865 ns and more, the acquisition gate 1.295 ns). The setup miss is release 1.1's: timed with the same extraction, the 89 failing endpoints start at ``u_core.u_loop.sync_lost_reg`` (63), ``u_core.u_loop.symbol_channel[1]_reg`` (19) and ``u_core.u_regs.reset_bits[5]_reg`` (7), every one on release 1.1's clear, and on the worst path the net of release 1.1's OAI21 ``spare_103_5_o21ai_1`` carries 152.05 fF against 150.50 fF on release 1.1 (0.017 ns), from the new wires beside it. Release 1.1 reads -0.446 ns on 84 endpoints. Both items are listed for release 1.2 as they are for release 1.1. Hold passes in every mode at every corner (least 7.2 ps).
 
 Not run
 =======

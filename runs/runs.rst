@@ -358,3 +358,12 @@ Runs
      - 0
      - routing open on ``top_layer`` alone; sign-off DRC not run
      - 1,015,413
+   * - release 1.2 ECO on release 1.1's rebuilt database, ``make -o build/eco/flow/final.odb release12-eco ROUTE_THREADS=14`` (``runs/release_1_2.rst``)
+     - ca1196e
+     - ECO routed (25 spares and 5 antenna inputs, 97 nets routed again, 19 kept nets moved); sign-off of equiv, frozen, slack, electrical, routing and antenna
+     - -0.465 (sign-off; release 1.1's clear); +0.178 through release 1.2's cells
+     - -19.1 (sign-off, 89 endpoints)
+     - +0.007 (sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets; sign-off DRC not run
+     - 1,015,413

@@ -10,9 +10,15 @@ The picture is the finished database of release 1.1's ECO as its release run bui
 
 Each row of `signoff/pending` names only the items that fail: `routing:top_layer`, release 1.1's two setup items (`setup/func/slow_1p08V_125C` and `setup/bist/slow_1p08V_125C`), and `capacitance/*`, which cannot be narrowed to its one pad pin and has `make check-capacitance` as its stand-in (every other pin within its Liberty limit in every mode at every corner; the listed pads within their tables' range). On the databases of both releases rebuilt from the committed files, sign-off's routing, slack and electrical groups are open on those items alone, and the stand-in passes with `spi_miso`'s pad, 10.2505 pF against its tables' 10 pF, as the listed miss (`runs/pending_rows.rst`). A short, an open, any other setup or hold miss or any other pin over its limit would fail.
 
-## Release 1.2 (sources only, no layout yet)
+## Release 1.2 (ECO database built, sign-off in part)
 
-Release 1.2 mends three faults of release 1.1's RTL (design review rows B1 to B3): a short-RLM start page that arrives after one or two parts is compared with the wrong 20 bits of the identifier, so the whole message that follows is not acknowledged; a channel stopped while its code fetch is in flight freezes behind its closed clock gate, which can hang the register unit or leave the channel unable to run again; and after an abort the acquisition gate can close on a grid word or a peak scan in progress. The RTL and bench change is `eco/restart_and_stop.patch`, which make applies after release 1.1's patch to a copy under `build/release12` (`flow/release12.mk`, `make release12-source`). Its bench runs `test=rlm_restart`, `test=channel_stop` and `test=acq_abort` fail on release 1.1's RTL and pass on the patched copy, with every other run. The real-signal regression passes on the patched copy (`runs/release_1_2.rst`). Release 1.2's configuration is `signoff/pipewort_release12.toml`, a metal-only change on release 1.1's database; that change has not been planned or built, so release 1.2 has no database, no sign-off beyond `design` and `bench`, and no hand-off views. The same RTL through the release's own flow misses by 6.6 ns at global route, where release 1.0's rebuild reads 1.76 ns, which is why the metal-only change comes first. `.ci/run` with release 1.2's bench was rehearsed on a clean checkout with an empty HOME at commits 1927634 (27 min 26 s) and 2944c42 (26 min 57 s); both passed.
+Release 1.2 mends three faults of release 1.1's RTL (design review rows B1 to B3): a short-RLM start page that arrives after one or two parts is compared with the wrong 20 bits of the identifier, so the whole message that follows is not acknowledged; a channel stopped while its code fetch is in flight freezes behind its closed clock gate, which can hang the register unit or leave the channel unable to run again; and after an abort the acquisition gate can close on a grid word or a peak scan in progress. The RTL and bench change is `eco/restart_and_stop.patch`, which make applies after release 1.1's patch to a copy under `build/release12` (`flow/release12.mk`, `make release12-source`). Its bench runs `test=rlm_restart`, `test=channel_stop` and `test=acq_abort` fail on release 1.1's RTL and pass on the patched copy, with every other run. The real-signal regression passes on the patched copy (`runs/release_1_2.rst`).
+
+- **Metal only.** `flow/eco_release12_plan.py` maps the change onto spare cells of release 1.1's finished database: the message unit's three slice selects take the start bit (found and checked by truth table), each channel gate's enable gains `enable_seen` and the fetch states, `grid_pending` ends early on the clear alone, and two spare flops on the ungated core clock register `grid_pending` and the peak scan's busy for the acquisition gate. Release 1.1's ECO stage applies the plan (`make release12-plan release12-eco`); its antenna step now takes only spares that no earlier change uses (commit ca1196e, after a first run had taken one of release 1.1's).
+- **Result so far.** 25 spare cells and 5 spare inputs for antennas, 97 nets routed again, no router marker or antenna net. Sign-off's `equiv` passes 6 of 6 against `make release12-synth`, `frozen` 7 of 7 and `antenna` 1 of 1; electrical is open on its `tool:` row alone; slack fails only on release 1.1's listed setup items, now -0.465 ns on 89 endpoints, all on release 1.1's clear, while every path through release 1.2's cells meets setup by 0.178 ns or more. The figures and commands are in `runs/release_1_2.rst`.
+- **Not yet run on release 1.2's database:** the full sign-off (DRC, LVS, gate-level simulation, mutants, power, IR, clocks and the rest), the own checks (`make release12-checks`), the hand-off views (`make release12-handoff`) and its targets table. Until then release 1.1's views are the latest built, and the integration notes list the faults that they carry.
+
+`.ci/run` with release 1.2's bench was rehearsed on a clean checkout with an empty HOME at commits 1927634 (27 min 26 s) and 2944c42 (26 min 57 s); both passed. `make release12-ci` passes on the current tree (17 of 17 bench items).
 
 ## Release 1.1 (not signed off)
 
@@ -99,10 +105,10 @@ Figures marked as estimates rest on placement wire estimates or on the SRAMs' Li
 - `tb/`: the self-checking top-level testbench `pipewort_tb`.
 - `model/`: the Python reference model and the generator of the bench's vectors in `tests/cases/`.
 - `constraints/`: the SDC of each mode (`func`, `shift`, `bist`).
-- `flow/`: the Yosys and OpenROAD scripts, one per stage (synthesis, floor plan and pads, scan, power grid, placement with spare cells, clock tree, global and detailed routing, seven ECO rounds on the routed database, finishing), the GDS stream and fill, driven by `flow/flow.mk` and `flow/finish.mk`; release 1.1's metal-only ECO (`flow/eco_synth_names.py`, `flow/eco_plan.py`, `flow/eco_sync_loss.tcl`, `flow/eco_timing.tcl`), driven by `flow/eco.mk`.
+- `flow/`: the Yosys and OpenROAD scripts, one per stage (synthesis, floor plan and pads, scan, power grid, placement with spare cells, clock tree, global and detailed routing, seven ECO rounds on the routed database, finishing), the GDS stream and fill, driven by `flow/flow.mk` and `flow/finish.mk`; release 1.1's metal-only ECO (`flow/eco_synth_names.py`, `flow/eco_plan.py`, `flow/eco_sync_loss.tcl`, `flow/eco_timing.tcl`), driven by `flow/eco.mk`; release 1.2's planner `flow/eco_release12_plan.py`, driven by `flow/release12.mk`.
 - `eco/`: the RTL and bench patches of release 1.1 (`sync_loss.patch`) and release 1.2 (`restart_and_stop.patch`, applied after it).
 - `scripts/`: the project's own checks (floor plan and scan targets, scan shift, four-state reset, idle power, spare cells, utilisation, clock skew, BIST-mode IR drop, output pad load, pin capacitance, signal wire layers).
-- `signoff/`: the sign-off configurations of release 1.0 (`pipewort.toml`) and release 1.1 (`pipewort_eco.toml`), the settings they share, the locked limits and the pending list.
+- `signoff/`: the sign-off configurations of release 1.0 (`pipewort.toml`), release 1.1 (`pipewort_eco.toml`) and release 1.2 (`pipewort_release12.toml`), the settings they share, the locked limits and the pending list.
 - `doc/`: the specification, the interface specification, the integration notes, the own checks and the design review.
 - `runs/`: the table of runs, their records and the layout picture.
 
@@ -127,4 +133,4 @@ It runs `signoff run signoff/pipewort.toml --only lock,design,bench,coverage,mut
 
 rebuilds release 1.0 from a clean checkout to its finished database and GDS, applies release 1.1's ECO (`make eco-gds`), then runs `signoff run signoff/pipewort_eco.toml --record` and, beside it, the ECO's hand-off views, the timing of the paths through the change and every own check with its bad input on the ECO's database and netlist (their output goes to `build/own_checks.log` and is printed at the end). It takes hours. `make signoff-release` does the same for release 1.0 alone, with its own configuration.
 
-Other targets: `make models` (cell models for the project's own simulations), `make lint`, `make picture`, `make congestion-map` and `make drop-map` (the layout picture, the global route's congestion map and the IR drop map), `make density-report` (whole-die, lowest and highest 800 um window density of each layer of the finished GDS, a report beside sign-off's density deck; `make density-report-bad` shows it refusing a GDS without a die boundary), the stages `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `eco5`, `finish`, `gds`, `handoff` with `handoff-check` and `pinout`, the own checks `layout-checks`, `sim-checks` and their parts (among them `check-wire-layers` and `check-capacitance`), release 1.1's stages `eco-source`, `eco-synth`, `eco-plan`, `eco-sync-loss`, `eco-timing`, `eco-gds`, `eco-handoff` and `eco-checks` (with `ECO_BUILD` for another folder and `ECO_PLAN_ARGS` for the planner's options), release 1.2's `release12-source` and `release12-synth` (its patched copy and its resynthesis with release 1.0's flop names), `make wire-correlation` (wire estimates against extraction on a routed layout), `make test-mbist-faults` and `make test-mbist-faults-gl` (the directed BIST fault bench on the RTL and on the final netlist), `make proof-regs-window` (a SymbiYosys proof) and `make regress` (the real-signal regression, about 40 minutes, outside CI).
+Other targets: `make models` (cell models for the project's own simulations), `make lint`, `make picture`, `make congestion-map` and `make drop-map` (the layout picture, the global route's congestion map and the IR drop map), `make density-report` (whole-die, lowest and highest 800 um window density of each layer of the finished GDS, a report beside sign-off's density deck; `make density-report-bad` shows it refusing a GDS without a die boundary), the stages `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `eco5`, `finish`, `gds`, `handoff` with `handoff-check` and `pinout`, the own checks `layout-checks`, `sim-checks` and their parts (among them `check-wire-layers` and `check-capacitance`), release 1.1's stages `eco-source`, `eco-synth`, `eco-plan`, `eco-sync-loss`, `eco-timing`, `eco-gds`, `eco-handoff` and `eco-checks` (with `ECO_BUILD` for another folder and `ECO_PLAN_ARGS` for the planner's options), release 1.2's `release12-source` and `release12-synth` (its patched copy and its resynthesis with release 1.0's flop names), `release12-plan`, `release12-eco`, `release12-timing`, `release12-gds`, `release12-handoff`, `release12-checks` and `release12-signoff` (its metal-only change on release 1.1's database and what follows it), `make wire-correlation` (wire estimates against extraction on a routed layout), `make test-mbist-faults` and `make test-mbist-faults-gl` (the directed BIST fault bench on the RTL and on the final netlist), `make proof-regs-window` (a SymbiYosys proof) and `make regress` (the real-signal regression, about 40 minutes, outside CI).
