@@ -121,6 +121,19 @@ Sign-off on that database, ``signoff run signoff/pipewort_release12.toml --only 
 
 (the slack items failed before release 1.2's setup rows were listed). Equivalence with ``make release12-synth`` passes: the ECO's netlist is release 1.2's RTL, register by register, the two new input registers on spare flops included. No cell was added, removed or moved, and the base layers, pins, outline and ports are release 1.1's. Every path through release 1.2's spare cells and moved pins meets setup at the slow corner, the least by 0.178 ns at the default select's tree (``flow/eco_timing.tcl``, after the change, extracted; the channel gates 0.865 ns and more, the acquisition gate 1.295 ns). The setup miss is release 1.1's: timed with the same extraction, the 89 failing endpoints start at ``u_core.u_loop.sync_lost_reg`` (63), ``u_core.u_loop.symbol_channel[1]_reg`` (19) and ``u_core.u_regs.reset_bits[5]_reg`` (7), every one on release 1.1's clear, and on the worst path the net of release 1.1's OAI21 ``spare_103_5_o21ai_1`` carries 152.05 fF against 150.50 fF on release 1.1 (0.017 ns), from the new wires beside it. Release 1.1 reads -0.446 ns on 84 endpoints. Both items are listed for release 1.2 as they are for release 1.1. Hold passes in every mode at every corner (least 7.2 ps).
 
+Own checks on release 1.2's database
+------------------------------------
+
+``make -k -o build/eco/flow/final.odb release12-checks`` (the release's own checks and bad inputs on release 1.2's database and final netlist) was started once the ECO had finished. Its layout checks ended:
+
+- spares: passed; 55 spare cells in use in 21 groups, 146 groups whole, 2.09% of the standard cells free;
+- utilisation: 54.30%, passed;
+- clock skew: 0.577 ns at slow and 0.451 ns at fast, in func and shift mode, passed;
+- wire layers: passed, no signal wire above TopMetal1;
+- pin capacitance: passed in all nine modes and corners (75,129 pins in func mode; worst other pin ``u_core.u_mbist.ring_mismatch[6]_reg/Q``, 0.5338 of 0.6 pF; ``spi_miso``'s pad 10.2505 pF, the listed miss);
+- pad load: passed;
+- BIST-mode IR drop: failed, ``FAIL u_core.u_grid.u_sram\[0\].u_macro/A_BIST_CLK toggles at 1.84e+08 per second, the core clock at 2.35e+08``. The check sets BIST-mode activity and lets the timer carry it through the logic, and the timer gave every tie cell's output half duty. The acquisition gate's new enable is a multiplexer whose other input is a spare group's tie-high, so in the check's model the gate stood open three cycles in four (duty 0.781 at its enable), although the enable is 1 in BIST mode. The check now holds tie outputs at their levels (``scripts/bist_ir.tcl``). Run again, it passes on release 1.2's database, 20.28 mV on VDD and 15.12 mV on VSS against 24 mV; on release 1.0's rebuilt database it reads the same, where the release run read 20.24 and 15.09 mV with the old model, and its bad input (one feed pad) still fails at 70.10 mV.
+
 Not run
 =======
 

@@ -99,6 +99,18 @@ set_power_activity -input -activity 0.0
 set_power_activity -input_ports [get_ports {test_mode[1] rst_n spi_cs_n}] -activity 0.0 -duty 1.0
 set_power_activity -input_ports [get_ports {test_mode[0] test_scan_en}] -activity 0.0 -duty 0.0
 
+# Nor does it hold tie cells' outputs constant: it gives them half duty, so a
+# gate enable that a metal-only change ORs with a spare group's tie-high read
+# as open three cycles in four. They get their levels here.
+set tie_high [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == sg13g2_tiehi" *] -filter "direction == output"]
+set tie_low [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == sg13g2_tielo" *] -filter "direction == output"]
+if {![llength $tie_high] || ![llength $tie_low]} {
+  puts "FAIL no tie cells found"
+  exit 1
+}
+set_power_activity -pins $tie_high -activity 0.0 -duty 1.0
+set_power_activity -pins $tie_low -activity 0.0 -duty 0.0
+
 set mbist_outputs [get_pins -quiet -filter "direction == output" u_core.u_mbist.*/*]
 if {![llength $mbist_outputs]} {
   puts "FAIL no BIST engine cells found"

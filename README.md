@@ -16,7 +16,8 @@ Release 1.2 mends three faults of release 1.1's RTL (design review rows B1 to B3
 
 - **Metal only.** `flow/eco_release12_plan.py` maps the change onto spare cells of release 1.1's finished database: the message unit's three slice selects take the start bit (found and checked by truth table), each channel gate's enable gains `enable_seen` and the fetch states, `grid_pending` ends early on the clear alone, and two spare flops on the ungated core clock register `grid_pending` and the peak scan's busy for the acquisition gate. Release 1.1's ECO stage applies the plan (`make release12-plan release12-eco`); its antenna step now takes only spares that no earlier change uses (commit ca1196e, after a first run had taken one of release 1.1's).
 - **Result so far.** 25 spare cells and 5 spare inputs for antennas, 97 nets routed again, no router marker or antenna net. Sign-off's `equiv` passes 6 of 6 against `make release12-synth`, `frozen` 7 of 7 and `antenna` 1 of 1; electrical is open on its `tool:` row alone; slack fails only on release 1.1's listed setup items, now -0.465 ns on 89 endpoints, all on release 1.1's clear, while every path through release 1.2's cells meets setup by 0.178 ns or more. The figures and commands are in `runs/release_1_2.rst`.
-- **Not yet run on release 1.2's database:** the full sign-off (DRC, LVS, gate-level simulation, mutants, power, IR, clocks and the rest), the own checks (`make release12-checks`), the hand-off views (`make release12-handoff`) and its targets table. Until then release 1.1's views are the latest built, and the integration notes list the faults that they carry.
+- **Own checks so far:** spares, utilisation, clock skew, wire layers, pin capacitance and pad load pass on its database; the BIST-mode IR check failed until it held tie outputs constant (the acquisition gate's new enable ORs in a spare group's tie-high, which the timer's activity model gave half duty), and now passes at 20.28 and 15.12 mV.
+- **Not yet run on release 1.2's database:** the full sign-off (DRC, LVS, gate-level simulation, mutants, power, IR, clocks and the rest), the simulation checks of `make release12-checks`, the hand-off views (`make release12-handoff`) and its targets table. Until then release 1.1's views are the latest built, and the integration notes list the faults that they carry.
 
 `.ci/run` with release 1.2's bench was rehearsed on a clean checkout with an empty HOME at commits 1927634 (27 min 26 s) and 2944c42 (26 min 57 s); both passed. `make release12-ci` passes on the current tree (17 of 17 bench items).
 
@@ -56,7 +57,7 @@ The first table is release 1.1's: the ECO database of its release run, `make sig
 | clock skew | 0.6 ns | 0.581 ns slow, 0.451 ns fast (func and shift) | `make check-skew` |
 | core utilisation | 53% +/- 2 | 54.30% | `make check-utilisation` |
 | spare cells | about 2%, every cell within 150 um | 25 in use in 9 groups, 158 groups whole, 2.13% free | `make check-spares` |
-| static IR drop, BIST mode | 2% (24 mV) | 20.24 mV VDD, 15.09 mV VSS | `make check-bist-ir` |
+| static IR drop, BIST mode | 2% (24 mV) | 20.24 mV VDD, 15.09 mV VSS; 20.28 and 15.12 mV since the check holds tie outputs constant (release 1.0's rebuild and release 1.2's database, `runs/release_1_2.rst`) | `make check-bist-ir` |
 | static IR at full load | 1.6% | 0.72% (VSS) | sign-off `ir` |
 | power | | 115.14 mW | sign-off `power` |
 | idle standard-cell power | at most 15% of full load | 12.02% | `make check-idle-power` |
@@ -84,7 +85,7 @@ The first table is release 1.1's: the ECO database of its release run, `make sig
 | scan | four chains | four chains of 2,905 to 2,912 flops; shift simulation passes | `make check-scan-shift` on run flow_k |
 | reset, four-state | no control output unknown after reset | passes on the synthesised and the final netlist in functional, BIST and scan mode | `make check-reset-x` on run flow_k |
 | spare cells | about 2%, every cell within 150 um | 167 groups (2.15%); farthest logic cell 129.8 um from a group | `make check-spares` on run flow_k |
-| static IR drop, BIST mode | 2% (24 mV) | 20.24 mV VDD, 15.09 mV VSS (extracted wires) | `make check-bist-ir` on run flow_k |
+| static IR drop, BIST mode | 2% (24 mV) | 20.24 mV VDD, 15.09 mV VSS (extracted wires); 20.28 and 15.12 mV on the rebuild since the check holds tie outputs constant | `make check-bist-ir` on run flow_k and on its rebuild |
 | idle standard-cell power | at most 15% of full load | 12.02% of 114.33 mW (passes, extracted wires) | `make check-idle-power` on run flow_k |
 | core clock after routing | 8.51 ns, no violation | setup +0.181 ns slow; hold passes in every mode at every corner (extracted) | sign-off `slack`, `runs/signoff_flow_k.rst` (seventh ECO round of commit dff6dba) |
 | shift mode | test_clk 40 ns, no violation | setup and hold pass (least hold 7.1 ps at fast); test_clk port skew passes | sign-off `slack` and `clocks`, `runs/signoff_flow_k.rst` |
