@@ -119,7 +119,7 @@ Sign-off on that database, ``signoff run signoff/pipewort_release12.toml --only 
           fail setup/bist/slow_1p08V_125C: -0.46505 ns (at least 0), ... 89 of 25032 endpoints miss, by 19.1 ns in all
   figures: period_ns=8.51 setup_slack_ns=-0.46505 hold_slack_ns=0.007231
 
-(the slack items failed before release 1.2's setup rows were listed). ``signoff run signoff/pipewort_release12.toml --only routing,antenna --out build/signoff/r12_b`` (31 min): antenna passes 1 of 1, and routing 5 of 6, open on ``top_layer`` alone (the same 28 port nets on the kit's bond pads, its ``tool:`` row). Equivalence with ``make release12-synth`` passes: the ECO's netlist is release 1.2's RTL, register by register, the two new input registers on spare flops included. No cell was added, removed or moved, and the base layers, pins, outline and ports are release 1.1's. Every path through release 1.2's spare cells and moved pins meets setup at the slow corner, the least by 0.178 ns at the default select's tree (``flow/eco_timing.tcl``, after the change, extracted; the channel gates 0.865 ns and more, the acquisition gate 1.295 ns). The setup miss is release 1.1's: timed with the same extraction, the 89 failing endpoints start at ``u_core.u_loop.sync_lost_reg`` (63), ``u_core.u_loop.symbol_channel[1]_reg`` (19) and ``u_core.u_regs.reset_bits[5]_reg`` (7), every one on release 1.1's clear, and on the worst path the net of release 1.1's OAI21 ``spare_103_5_o21ai_1`` carries 152.05 fF against 150.50 fF on release 1.1 (0.017 ns), from the new wires beside it. Release 1.1 reads -0.446 ns on 84 endpoints. Both items are listed for release 1.2 as they are for release 1.1. Hold passes in every mode at every corner (least 7.2 ps).
+(the slack items failed before release 1.2's setup rows were listed). ``signoff run signoff/pipewort_release12.toml --only routing,antenna --out build/signoff/r12_b`` (31 min): antenna passes 1 of 1, and routing 5 of 6, open on ``top_layer`` alone (the same 28 port nets on the kit's bond pads, its ``tool:`` row). ``--only gatesim --out build/signoff/r12_c`` passes 22 of 22 items in 2,574 s: the bench's runs, the three new ones among them, on release 1.2's final netlist. Equivalence with ``make release12-synth`` passes: the ECO's netlist is release 1.2's RTL, register by register, the two new input registers on spare flops included. No cell was added, removed or moved, and the base layers, pins, outline and ports are release 1.1's. Every path through release 1.2's spare cells and moved pins meets setup at the slow corner, the least by 0.178 ns at the default select's tree (``flow/eco_timing.tcl``, after the change, extracted; the channel gates 0.865 ns and more, the acquisition gate 1.295 ns). The setup miss is release 1.1's: timed with the same extraction, the 89 failing endpoints start at ``u_core.u_loop.sync_lost_reg`` (63), ``u_core.u_loop.symbol_channel[1]_reg`` (19) and ``u_core.u_regs.reset_bits[5]_reg`` (7), every one on release 1.1's clear, and on the worst path the net of release 1.1's OAI21 ``spare_103_5_o21ai_1`` carries 152.05 fF against 150.50 fF on release 1.1 (0.017 ns), from the new wires beside it. Release 1.1 reads -0.446 ns on 84 endpoints. Both items are listed for release 1.2 as they are for release 1.1. Hold passes in every mode at every corner (least 7.2 ps).
 
 Own checks on release 1.2's database
 ------------------------------------
@@ -137,6 +137,6 @@ Own checks on release 1.2's database
 Not run
 =======
 
-- On release 1.2's database: sign-off's DRC, LVS, power, IR, clocks, the SDC groups, the crossings, the RTL comparison, the record and the release bars, and so the full release run; its gate-level simulation was started and had not ended at the stop.
+- On release 1.2's database: sign-off's DRC, LVS, power, IR, clocks, the SDC groups, the crossings, the RTL comparison, the record and the release bars, and so the full release run.
 - The simulation checks of ``make release12-checks`` (scan shift, four-state reset, idle power) and the BIST fault bench on release 1.2's final netlist: started after the layout checks, not ended at the stop.
 - ``make release12-handoff`` (release 1.2's views), the layout picture and release 1.2's targets table.

@@ -15,9 +15,9 @@ Each row of `signoff/pending` names only the items that fail: `routing:top_layer
 Release 1.2 mends three faults of release 1.1's RTL (design review rows B1 to B3): a short-RLM start page that arrives after one or two parts is compared with the wrong 20 bits of the identifier, so the whole message that follows is not acknowledged; a channel stopped while its code fetch is in flight freezes behind its closed clock gate, which can hang the register unit or leave the channel unable to run again; and after an abort the acquisition gate can close on a grid word or a peak scan in progress. The RTL and bench change is `eco/restart_and_stop.patch`, which make applies after release 1.1's patch to a copy under `build/release12` (`flow/release12.mk`, `make release12-source`). Its bench runs `test=rlm_restart`, `test=channel_stop` and `test=acq_abort` fail on release 1.1's RTL and pass on the patched copy, with every other run. The real-signal regression passes on the patched copy (`runs/release_1_2.rst`).
 
 - **Metal only.** `flow/eco_release12_plan.py` maps the change onto spare cells of release 1.1's finished database: the message unit's three slice selects take the start bit (found and checked by truth table), each channel gate's enable gains `enable_seen` and the fetch states, `grid_pending` ends early on the clear alone, and two spare flops on the ungated core clock register `grid_pending` and the peak scan's busy for the acquisition gate. Release 1.1's ECO stage applies the plan (`make release12-plan release12-eco`); its antenna step now takes only spares that no earlier change uses (commit ca1196e, after a first run had taken one of release 1.1's).
-- **Result so far.** 25 spare cells and 5 spare inputs for antennas, 97 nets routed again, no router marker or antenna net. Sign-off's `equiv` passes 6 of 6 against `make release12-synth`, `frozen` 7 of 7 and `antenna` 1 of 1; routing and electrical are open on their `tool:` rows alone; slack fails only on release 1.1's listed setup items, now -0.465 ns on 89 endpoints, all on release 1.1's clear, while every path through release 1.2's cells meets setup by 0.178 ns or more. The figures and commands are in `runs/release_1_2.rst`.
+- **Result so far.** 25 spare cells and 5 spare inputs for antennas, 97 nets routed again, no router marker or antenna net. Sign-off's `equiv` passes 6 of 6 against `make release12-synth`, `frozen` 7 of 7 and `antenna` 1 of 1; `gatesim` 22 of 22 (the bench's runs, the three new ones included, on its final netlist); routing and electrical are open on their `tool:` rows alone; slack fails only on release 1.1's listed setup items, now -0.465 ns on 89 endpoints, all on release 1.1's clear, while every path through release 1.2's cells meets setup by 0.178 ns or more. The figures and commands are in `runs/release_1_2.rst`.
 - **Own checks so far:** spares, utilisation, clock skew, wire layers, pin capacitance and pad load pass on its database; the BIST-mode IR check failed until it held tie outputs constant (the acquisition gate's new enable ORs in a spare group's tie-high, which the timer's activity model gave half duty), and now passes at 20.28 and 15.12 mV.
-- **Not yet run on release 1.2's database:** the full sign-off (DRC, LVS, gate-level simulation, mutants, power, IR, clocks and the rest), the simulation checks of `make release12-checks`, the hand-off views (`make release12-handoff`) and its targets table. Until then release 1.1's views are the latest built, and the integration notes list the faults that they carry.
+- **Not yet run on release 1.2's database:** the full sign-off (DRC, LVS, power, IR, clocks and the rest), the simulation checks of `make release12-checks`, the hand-off views (`make release12-handoff`) and its targets table. Until then release 1.1's views are the latest built, and the integration notes list the faults that they carry.
 
 `.ci/run` with release 1.2's bench was rehearsed on a clean checkout with an empty HOME at commits 1927634 (27 min 26 s) and 2944c42 (26 min 57 s); both passed. `make release12-ci` passes on the current tree (17 of 17 bench items).
 
