@@ -138,5 +138,5 @@ Not run
 =======
 
 - On release 1.2's database: sign-off's DRC, LVS, power, IR, clocks, the SDC groups, the crossings, the RTL comparison, the record and the release bars, and so the full release run.
-- The simulation checks of ``make release12-checks`` (scan shift, four-state reset, idle power) and the BIST fault bench on release 1.2's final netlist: started after the layout checks, not ended at the stop.
+- The rest of ``make release12-checks``: it was stopped at 02:37 UTC on 2026-12-28, to leave the machine to a CI rehearsal, while it ran the layout checks' bad inputs (those that had run, for spares, utilisation, skew, wire layers and capacitance, ended in FAIL); its simulation checks (scan shift, four-state reset, idle power) and the BIST fault bench on release 1.2's final netlist did not run.
 - ``make release12-handoff`` (release 1.2's views), the layout picture and release 1.2's targets table.
