@@ -6,7 +6,7 @@ STDCELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
 IO_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 export TMPDIR := /tmp
 
-.PHONY: all models lint ci ci-signoff early test-mbist-faults signoff signoff-release proof-regs-window
+.PHONY: all models lint ci ci-signoff early test-mbist-faults signoff signoff-eco signoff-release proof-regs-window
 
 all: place
 
@@ -38,22 +38,34 @@ early: place
 	signoff run $(CONFIG) --early build/flow/place.odb
 
 # FULL SIGN-OFF
-# Release 1.1: rebuilds release 1.0 from a clean checkout to its finished
-# database and GDS, applies the ECO of flow/eco.mk, then runs the ECO's
-# sign-off configuration with --record and, beside it, the ECO's hand-off
-# views, the timing of its paths and every own check and its bad input on
-# its database and netlist, whose output goes to build/own_checks.log and is
-# printed at the end. Every step runs even after
+# Release 1.2: rebuilds release 1.0 from a clean checkout to its finished
+# database and GDS, applies release 1.1's ECO (flow/eco.mk) and release 1.2's
+# ECO on it (flow/release12.mk), then runs release 1.2's sign-off
+# configuration with SIGNOFF_ARGS and, beside it, release 1.2's hand-off
+# views, the timing of the paths through its change and every own check and
+# its bad input on its database and netlist, whose output goes to
+# build/own_checks.log and is printed at the end. Every step runs even after
 # a failure, and the target fails if any of them failed.
 # SIGNOFF_ARGS passes options to the sign-off command, such as "-j 8 --record".
 SIGNOFF_ARGS ?= --record
 signoff: models
-	$(MAKE) gds eco-gds
+	$(MAKE) gds eco-gds release12-gds
 	status=0; \
-	$(MAKE) -k eco-handoff eco-timing eco-checks check-floorplan check-floorplan-bad > build/own_checks.log 2>&1 & checks=$$!; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k release12-handoff release12-timing release12-checks check-floorplan check-floorplan-bad \
+	  > build/own_checks.log 2>&1 & checks=$$!; \
+	signoff run $(RELEASE12_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	wait $$checks || { status=1; echo "own checks: FAIL"; }; \
 	cat build/own_checks.log; \
+	exit $$status
+
+# Release 1.1 alone: the same on its ECO database, with its configuration.
+signoff-eco: models
+	$(MAKE) gds eco-gds
+	status=0; \
+	$(MAKE) -k eco-handoff eco-timing eco-checks check-floorplan check-floorplan-bad > build/own_checks_eco.log 2>&1 & checks=$$!; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	wait $$checks || { status=1; echo "own checks: FAIL"; }; \
+	cat build/own_checks_eco.log; \
 	exit $$status
 
 # Release 1.0 alone: its configuration and own checks on its own database.

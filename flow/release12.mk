@@ -133,4 +133,4 @@ release12-checks: $(RELEASE12_FLOW)/final.odb
 
 # SIGN-OFF
 release12-signoff: models $(RELEASE12_FLOW)/final.gds
-	signoff run $(RELEASE12_CONFIG)
+	signoff run $(RELEASE12_CONFIG) $(SIGNOFF_ARGS)

@@ -132,6 +132,6 @@ It runs `signoff run signoff/pipewort.toml --only lock,design,bench,coverage,mut
 
     make signoff
 
-rebuilds release 1.0 from a clean checkout to its finished database and GDS, applies release 1.1's ECO (`make eco-gds`), then runs `signoff run signoff/pipewort_eco.toml --record` and, beside it, the ECO's hand-off views, the timing of the paths through the change and every own check with its bad input on the ECO's database and netlist (their output goes to `build/own_checks.log` and is printed at the end). It takes hours. `make signoff-release` does the same for release 1.0 alone, with its own configuration.
+rebuilds release 1.0 from a clean checkout to its finished database and GDS, applies release 1.1's ECO (`make eco-gds`) and release 1.2's on it (`make release12-gds`), then runs `signoff run signoff/pipewort_release12.toml --record` and, beside it, release 1.2's hand-off views, the timing of the paths through its change and every own check with its bad input on its database and netlist (`make release12-handoff release12-timing release12-checks check-floorplan check-floorplan-bad`; their output goes to `build/own_checks.log` and is printed at the end). It takes hours. `make signoff-eco` does the same for release 1.1 alone and `make signoff-release` for release 1.0 alone, each with its own configuration.
 
 Other targets: `make models` (cell models for the project's own simulations), `make lint`, `make picture`, `make congestion-map` and `make drop-map` (the layout picture, the global route's congestion map and the IR drop map), `make density-report` (whole-die, lowest and highest 800 um window density of each layer of the finished GDS, a report beside sign-off's density deck; `make density-report-bad` shows it refusing a GDS without a die boundary), the stages `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `eco5`, `finish`, `gds`, `handoff` with `handoff-check` and `pinout`, the own checks `layout-checks`, `sim-checks` and their parts (among them `check-wire-layers` and `check-capacitance`), release 1.1's stages `eco-source`, `eco-synth`, `eco-plan`, `eco-sync-loss`, `eco-timing`, `eco-gds`, `eco-handoff` and `eco-checks` (with `ECO_BUILD` for another folder and `ECO_PLAN_ARGS` for the planner's options), release 1.2's `release12-source` and `release12-synth` (its patched copy and its resynthesis with release 1.0's flop names), `release12-plan`, `release12-eco`, `release12-timing`, `release12-gds`, `release12-handoff`, `release12-checks` and `release12-signoff` (its metal-only change on release 1.1's database and what follows it), `make wire-correlation` (wire estimates against extraction on a routed layout), `make test-mbist-faults` and `make test-mbist-faults-gl` (the directed BIST fault bench on the RTL and on the final netlist), `make proof-regs-window` (a SymbiYosys proof) and `make regress` (the real-signal regression, about 40 minutes, outside CI).
