@@ -4,14 +4,14 @@ Integration notes
 
 Pipewort-RLR is delivered as one flat chip with its own pad ring: a square die of 3,024 um with 56 pads, a 1.2 V core and a 3.3 V pad ring. These notes give chip integration and the test floor what they need beyond the interface specification and the pinout.
 
-Release 1.1 is a metal-only ECO of release 1.0: it clears a channel's message state when the channel loses its CS25 or page sync (the interface specification's channel registers). Its base layers, cells, pins, pad ring and outline are release 1.0's, so the pinout, the LEF outline and every pad stay as they were, and only metal, via and metal fill differ. The views below are built for each release.
+Release 1.1 is a metal-only ECO of release 1.0: it clears a channel's message state when the channel loses its CS25 or page sync (the interface specification's channel registers). Release 1.2, the current release, is a metal-only ECO of release 1.1: a short-RLM start page is always compared with ``beacon_id[59:40]``, and the channel and acquisition clock gates stay open until their units have no work in flight, so that a stopped channel goes idle and a code window access is served (design review rows B1 to B3). The base layers, cells, pins, pad ring and outline of both are release 1.0's, so the pinout, the LEF outline and every pad stay as they were, and only metal, via and metal fill differ. The views below are built for each release.
 
 **The design is not signed off.** The open items are listed under Known limitations.
 
 Hand-off views
 ==============
 
-``make eco-handoff`` builds the views below from release 1.1's database (``build/eco/flow``) into ``build/eco/handoff/`` and runs the hand-off check on them. ``make handoff`` builds release 1.0's from the flow's finished database into ``HANDOFF_DIR`` (``build/handoff/`` by default). ``HANDOFF_SOURCE`` names another finished run to read instead of the flow's own, which is then never rebuilt. The views are build products and are never committed.
+``make release12-handoff`` builds the views below from release 1.2's database (``build/release12/flow``) into ``build/release12/handoff/`` and runs the hand-off check on them; these are the views of the current release. ``make eco-handoff`` builds release 1.1's from its database (``build/eco/flow``) into ``build/eco/handoff/``, and ``make handoff`` builds release 1.0's from the flow's finished database into ``HANDOFF_DIR`` (``build/handoff/`` by default). ``HANDOFF_SOURCE`` names another finished run to read instead of the flow's own, which is then never rebuilt. The views are build products and are never committed.
 
 .. list-table::
    :header-rows: 1
@@ -256,14 +256,14 @@ Spare cells
 
 167 spare groups (2.15% of the standard cells) stand on run flow_k, and the farthest logic cell is 129.8 um from the centre of one, against 150 um. Most groups were placed on a grid of about 184 um at placement, and the ECO rounds added eight where repair and legalisation had left logic cells beyond 130 um of every group. A group holds an inverter, a buffer, a NAND2, a NOR2, an A21OI, an O21AI, a MUX2, a scan flop with reset and four tie cells. Its cells are named ``spare_G_K_CELL`` (group G, place K), every input is tied low through the group's ``spare_G_low_N`` nets, the flop's reset is tied high (``spare_G_high``) and its clock low, and every output is open.
 
-Release 1.1's ECO (the fourth plan) takes 25 spares in nine groups around the message unit, and its release run's database has 158 groups with every cell free (``runs/eco_s2.rst``); the five plans took 23 to 31. ``make check-spares`` counts a spare whose output drives a net, or whose input has left its group's tie nets, as a logic cell.
+Release 1.1's ECO (the fourth plan) takes 25 spares in nine groups around the message unit, and its release run's database has 158 groups with every cell free (``runs/eco_s2.rst``); the five plans took 23 to 31. Release 1.2's ECO takes 25 more and 5 spare inputs as antenna gate area, among them two spare flops on a leaf of the ungated core clock; its database has 55 spare cells in use in 21 groups and 146 groups whole, 2.09% of the standard cells free (``runs/release_1_2.rst``). ``make check-spares`` counts a spare whose output drives a net, or whose input has left its group's tie nets, as a logic cell.
 
 A metal-only fix picks a group within 150 um of the logic it changes, cuts the chosen cells' inputs from the tie nets and wires them and the outputs into the design on the metal and via layers alone, so that every base layer stays as it is. A flop taken into use needs its clock from a nearby leaf buffer of its domain's tree, and the fix is timed again with extracted wires. The combinational spare cells and ties are dont_touch in the database, so the fix's script releases the cells that it uses.
 
 Known limitations
 =================
 
-The design is not signed off. Release 1.1's release run (commit 6bf887c) ends in SIGNOFF OPEN on the two ``tool:`` rows below and on setup through the sync-loss clear, -0.446 ns at the slow corner (``pipewort_eco:slack:setup/func/slow_1p08V_125C`` and the same item in BIST mode, 84 endpoints, every path through the new clear; -0.420 ns on a fifth plan). Its views carry that miss: a loss of sync on a channel at the slow corner can leave the clear late at the message unit's registers. Release 1.0's views have no such path. These items of the pending list are open on run flow_k (``runs/signoff_flow_k.rst``). Each row names only what fails: on the databases of both releases rebuilt from the committed files, sign-off's routing, slack and electrical groups fail on these items and release 1.1's two setup items alone, and any other routing fault, slack miss or pin over its capacitance limit would fail sign-off (``runs/pending_rows.rst``):
+The design is not signed off. Release 1.2's release run (``runs/release_1_2.rst``) ends in SIGNOFF OPEN on the two ``tool:`` rows below and on release 1.1's setup miss, which release 1.2 keeps: the clear of a channel's message state on a loss of sync misses setup by 0.465 ns at the slow corner (``pipewort_release12:slack:setup/func/slow_1p08V_125C`` and the same item in BIST mode, 89 endpoints, all on that clear). Every path through release 1.2's own change meets setup, the least by 0.178 ns. Release 1.1's views carry the same miss, at -0.446 ns on 84 endpoints (release run at commit 6bf887c). Their views and release 1.2's carry the same risk: at the slow corner a loss of sync on a channel can leave the clear late at the message unit's registers. Release 1.0's views have no such path. The two ``tool:`` items of the pending list are open on run flow_k too (``runs/signoff_flow_k.rst``). Each row names only what fails: on the rebuilt databases of releases 1.0 and 1.1 and on release 1.2's, sign-off's routing, slack and electrical groups fail on these items and the listed setup items alone, and any other routing fault, slack miss or pin over its capacitance limit would fail sign-off (``runs/pending_rows.rst``, ``runs/release_1_2.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +276,7 @@ The design is not signed off. Release 1.1's release run (commit 6bf887c) ends in
      - 28 port nets counted on TopMetal2, where only the kit's bond pads stand (a fault of the sign-off command)
 
 * Memory BIST passes in simulation of the final netlist: sign-off's gate-level run of the bench's ``test=bist``, and ``make test-mbist-faults-gl``, which forces stuck-at bits on the macros' read data. Neither has the layout's delays.
-* Release 1.1's views, the latest built, carry the faults of design review rows B1 to B3: a short RLM restarted after one or two parts is not acknowledged, a channel stopped during its code fetch can hang the register unit or stay unable to run, and an abort can freeze a grid word or a peak scan. Release 1.2, a metal-only change of release 1.1's database, mends them. Its database exists and passes sign-off's equivalence, frozen-layer and antenna checks, with release 1.1's setup miss at -0.465 ns; the rest of its sign-off, its own checks and its views have not been run (``runs/release_1_2.rst``).
+* Release 1.1's views carry the faults of design review rows B1 to B3: a short RLM restarted after one or two parts is not acknowledged, a channel stopped during its code fetch can hang the register unit or stay unable to run, and an abort can freeze a grid word or a peak scan. Release 1.2's views do not; use them.
 * An abort that reaches the acquisition dump unit while it shifts leaves the later dump words of a search packed out of step (design review row B4). Reset acquisition (``RESET`` bit 1) after an abort and before the next search.
 * Only scan shift is constrained. No mode times a capture cycle (``test_scan_en`` low in scan mode).
-* The hand-off views come from run flow_k, which meets setup and hold at sign-off and the specification's 0.6 ns of clock skew (0.581 ns at slow, 0.451 ns at fast). The slow-corner skew leaves 0.019 ns to the limit.
+* Release 1.0's hand-off views come from run flow_k, which meets setup and hold at sign-off. The clock skew of every release is within the specification's 0.6 ns: 0.581 ns at slow and 0.451 ns at fast on releases 1.0 and 1.1, 0.577 and 0.451 ns on release 1.2. The slow-corner skew leaves 0.019 ns to the limit on release 1.0.

@@ -2,7 +2,7 @@
 Release 1.2: short-RLM restart and clock gates
 ==============================================
 
-Release 1.2 mends two faults of release 1.1's RTL, and a third of the same kind as the second (design review rows B1 to B3). The RTL and bench change is ``eco/restart_and_stop.patch``, which make applies after release 1.1's patch to a copy under ``build/release12`` (``flow/release12.mk``). The sources and the bench runs are done. No layout of release 1.2 exists yet, so it is not signed off and has no hand-off views.
+Release 1.2 mends two faults of release 1.1's RTL, and a third of the same kind as the second (design review rows B1 to B3). The RTL and bench change is ``eco/restart_and_stop.patch``, which make applies after release 1.1's patch to a copy under ``build/release12`` (``flow/release12.mk``). Release 1.2's layout is a metal-only change of release 1.1's finished database (below). Its release run ends in SIGNOFF OPEN on listed items alone: the two ``tool:`` rows and release 1.1's setup miss, which it keeps.
 
 The change
 ==========
@@ -134,9 +134,98 @@ Own checks on release 1.2's database
 - pad load: passed;
 - BIST-mode IR drop: failed, ``FAIL u_core.u_grid.u_sram\[0\].u_macro/A_BIST_CLK toggles at 1.84e+08 per second, the core clock at 2.35e+08``. The check sets BIST-mode activity and lets the timer carry it through the logic, and the timer gave every tie cell's output half duty. The acquisition gate's new enable is a multiplexer whose other input is a spare group's tie-high, so in the check's model the gate stood open three cycles in four (duty 0.781 at its enable), although the enable is 1 in BIST mode. The check now holds tie outputs at their levels (``scripts/bist_ir.tcl``). Run again, it passes on release 1.2's database, 20.28 mV on VDD and 15.12 mV on VSS against 24 mV; on release 1.0's rebuilt database it reads the same, where the release run read 20.24 and 15.09 mV with the old model, and its bad input (one feed pad) still fails at 70.10 mV.
 
-Not run
-=======
+Release run
+===========
 
-- On release 1.2's database: sign-off's DRC, LVS, power, IR, clocks, the SDC groups, the crossings, the RTL comparison, the record and the release bars, and so the full release run.
-- The rest of ``make release12-checks``: it was stopped at 02:37 UTC on 2026-12-28, to leave the machine to a CI rehearsal, while it ran the layout checks' bad inputs (those that had run, for spares, utilisation, skew, wire layers and capacitance, ended in FAIL); its simulation checks (scan shift, four-state reset, idle power) and the BIST fault bench on release 1.2's final netlist did not run.
-- ``make release12-handoff`` (release 1.2's views), the layout picture and release 1.2's targets table.
+``make -o build/eco/flow/final.odb release12-signoff`` was started at 03:14 UTC on 2026-12-28 on commit 484ed32, with ``release12-signoff`` passing ``SIGNOFF_ARGS`` (``--record`` by default) as commit 4461ce2 has it. Every stage up to release 1.2's GDS was up to date by its content stamps, so make ran ``signoff run signoff/pipewort_release12.toml --record`` on the database and GDS above, with the default job count. It ended at 05:37 (2 h 23 min; DRC alone 8,502 s)::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 12 s
+  PASS  structure    7 of 7 items passed, 59 s
+  PASS  bench        17 of 17 items passed, 176 s
+  PASS  frozen       7 of 7 items passed, 478 s
+  PASS  equiv        6 of 6 items passed, 482 s
+  PASS  coverage     3 of 3 items passed, 497 s
+  PASS  crossings    13 of 13 items passed, 598 s
+  PASS  antenna      1 of 1 items passed, 601 s
+  PASS  placement    3 of 3 items passed, 707 s
+  PASS  parasitics   3 of 3 items passed, 875 s
+  OPEN  electrical   19 of 28 items passed, 975 s
+  OPEN  slack        55 of 57 items passed, 1129 s
+  PASS  corners      15 of 15 items passed, 1132 s
+  PASS  grid         11 of 11 items passed, 2057 s
+  PASS  constrained  26 of 26 items passed, 2214 s
+  PASS  clocks       27 of 27 items passed, 2214 s
+  PASS  exceptions   3 of 3 items passed, 2215 s
+  PASS  sdc          35 of 35 items passed, 2215 s
+  OPEN  routing      5 of 6 items passed, 3842 s
+  PASS  macros       15 of 15 items passed, 3928 s
+  PASS  power        5 of 5 items passed, 3945 s
+  PASS  gatesim      22 of 22 items passed, 4050 s
+  PASS  mutants      2 of 2 items passed, 4372 s
+  PASS  lvs          27 of 27 items passed, 4442 s
+  PASS  rtl          6 of 6 items passed, 4498 s
+  PASS  ir           2 of 2 items passed, 4509 s
+  PASS  drc          3 of 3 items passed, 8502 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN pipewort_release12 (not signed off): 27 passed; open: routing, slack, electrical; not applicable: rebuilt, levels, faults, record
+
+The open groups fail only on listed items:
+
+- electrical: the nine ``capacitance`` items, each with one pin over, ``u_pad_spi_miso/pad`` at 10.24 or 10.25 pF (the ``tool:`` row);
+- routing: ``top_layer`` alone, the 28 port nets on the kit's bond pads (the ``tool:`` row);
+- slack: ``setup/func/slow_1p08V_125C`` and ``setup/bist/slow_1p08V_125C``, -0.46505 ns from ``u_core.u_loop.sync_lost_reg/Q`` to ``u_core.u_message.u_deinterleave.column[27]_reg/D``, 89 endpoints, 19.1 ns in all. This is release 1.1's miss as described above. Every hold item passes (least 7.231 ps).
+
+Among the groups that pass:
+
+- DRC: 863 rules and density; 825 Pad.fR markers inside the kit's pad cells are not counted by sign-off;
+- LVS: 27 of 27;
+- equivalence and the RTL comparison: 6 of 6 each;
+- gate-level simulation: 22 of 22;
+- coverage: 99.038% of lines, 98.217% of branches;
+- mutants: 86.667% and 80%, the same eight survivors as above;
+- power: 115.16 mW on the workload at the typical corner;
+- IR at full load: 0.72092% (8.65 mV) on VSS and 0.69875% (8.38 mV) on VDD.
+
+``runs/signoff.csv`` now holds the run's 18 figures as ``pipewort_release12`` rows. Sign-off's ``record`` item is not applicable on this first run, since no earlier rows existed to compare against; a later run compares with these.
+
+For the run's first 30 minutes, a sign-off of release 1.1's configuration ran beside it by mistake. A dry run (``make -n signoff-eco``) of the new target executed that recipe, since make runs a recipe line that holds ``$(MAKE)`` even under ``-n``, and the line also held ``signoff run``. Its process group was stopped at 03:45, and it wrote no figures. During DRC the machine's memory ran out once, and the kernel stopped the simulation checks' Verilator build (started beside the run with an OOM score of 1000); the sign-off lost no process. The simulation checks ran again after.
+
+Own checks on release 1.2's database, completed
+-----------------------------------------------
+
+The own checks and their bad inputs ran again in full on release 1.2's database and final netlist, beside and after the release run. They were run as top-level targets, ``make -o build/eco/flow/final.odb -o build/release12/flow/final.odb -o build/release12/flow/final.gds -k layout-checks layout-checks-bad`` and ``make -o build/eco/flow/final.odb -k sim-checks test-mbist-faults-gl`` with ``release12-checks``'s variables. ``release12-checks`` and ``release12-handoff`` call make again, and a sub-make does not inherit ``-o``. On this machine, whose release 1.1 database was built by the ECO stage before commit ca1196e, they would have rebuilt that database first. A first start of ``release12-handoff`` began that rebuild and was stopped within a minute, before it wrote anything. In a clean checkout, as ``make signoff`` runs them, nothing is stale.
+
+Every check passes, and every bad input fails as it must:
+
+- spares: 55 spare cells in use in 21 groups, 146 groups whole; the bad input fails with 34,227 logic cells beyond 150 um;
+- utilisation: 54.30%;
+- clock skew: 0.577 ns at slow and 0.451 ns at fast in func and shift mode, ``sample_clk`` 0.009 ns and ``spi_sck`` 0.030 ns; both bad inputs fail;
+- BIST-mode IR: 20.28 mV on VDD and 15.12 mV on VSS; the bad input (one feed pad) fails at 70.11 mV;
+- pad load;
+- signal wire layers: 91,058 routed signal nets, none above TopMetal1;
+- pin capacitance: every mode and corner. Its bad inputs fail on ``u_core.u_spi.req_reg/Q`` (1.0049 pF) and on ``host_ack``'s pad (16 pF).
+- scan shift: the four chains of 2,911, 2,906, 2,912 and 2,905 flops (the stitching report's lengths) shift to the bit; the swapped chains fail;
+- four-state reset: in functional, BIST and scan mode, on the synthesised (``make release12-synth``) and the final netlist; the untied ``host_irq`` register fails;
+- idle power: 13.59 mW against 114.33 mW on the workload at the typical corner, 11.89% against 15%; the full-load window fails;
+- BIST fault bench on the final netlist: fault-free, 7 of 7 stuck-at cases detected, fault-free after.
+
+``make release12-handoff``'s parts, run the same way (``make -o ... handoff handoff-check HANDOFF_SOURCE=build/release12/flow HANDOFF_DIR=build/release12/handoff``), built every view. The hand-off check passes:
+
+- LEF CHECK PASS: a 3,024 um die, 58 labels, 32 pins and 56 bond pads;
+- LIBERTY CHECK PASS at each corner, 15 port slacks each, largest difference 0.000014 ns (slow), 0.000007 ns (typical) and 0.000015 ns (fast) against a 0.005 ns tolerance.
+
+The pinout written from release 1.2's database equals ``doc/pinout.rst``. ``runs/route.png`` is this database (``make picture PICTURE_DATABASE=build/release12/flow/final.odb``).
+
+``make release12-timing`` did not run again; its figures above come from the same database.
+
+CI rehearsal
+------------
+
+``.ci/run`` ran on a clean clone of commit 4461ce2, which holds the new ``signoff`` target, with an empty HOME and beside the own checks, from 05:47 to 06:27 UTC (40 min). Make ended with no error: sign-off's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` of release 1.0, the ``design`` and ``bench`` of releases 1.1 and 1.2, the placement, the early sign-off, the floor plan check and the pad load check passed, and both bad inputs failed as they must. The script's exit status was not kept, so this record rests on the log.
+

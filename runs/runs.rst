@@ -2,7 +2,7 @@
 Runs
 ====
 
-``runs/signoff.csv`` holds the figures of the last sign-off run, written by ``signoff run signoff/pipewort.toml --record``. Each row below is one run of the flow. WNS and TNS are setup slack at the slow corner in the functional mode, hold is the worst hold slack at the fast corner, overflow is global-route overflow and area is the synthesised standard-cell area in um2.
+``runs/signoff.csv`` holds the figures of each configuration's last release run, written by ``signoff run signoff/NAME.toml --record`` and named by the configuration (``pipewort``, ``pipewort_eco``, ``pipewort_release12``). Each row below is one run of the flow. WNS and TNS are setup slack at the slow corner in the functional mode, hold is the worst hold slack at the fast corner, overflow is global-route overflow and area is the synthesised standard-cell area in um2.
 
 .. list-table::
    :header-rows: 1
@@ -366,4 +366,13 @@ Runs
      - +0.007 (sign-off)
      - 0
      - 0 router markers, 0 antenna nets; sign-off DRC not run
+     - 1,015,413
+   * - release 1.2's release run on that database, ``make -o build/eco/flow/final.odb release12-signoff`` (``runs/release_1_2.rst``)
+     - 484ed32 (with 4461ce2's ``--record``)
+     - whole sign-off with ``--record``, hand-off views, own checks: SIGNOFF OPEN on the two ``tool:`` rows and release 1.1's listed setup items
+     - -0.465 (sign-off; release 1.1's clear)
+     - -19.1 (sign-off, 89 endpoints)
+     - +0.007 (sign-off)
+     - 0
+     - clean (sign-off ``drc``, 8,502 s)
      - 1,015,413

@@ -4,22 +4,32 @@ Pipewort-RLR is the Galileo E1 return-link acknowledgment receiver of a 406 MHz 
 
 ![Layout](runs/route.png)
 
-The picture is the finished database of release 1.1's ECO as its release run built it (release 1.0's database of run flow_k with 25 spare cells joined and 64 nets routed again, `runs/eco_s2.rst`), with the cells coloured by unit (`make picture`); the spare cells in use are grey like the other spares. The congestion map of release 1.0's global route is in `runs/congestion.png` (`make congestion-map`).
+The picture is release 1.2's finished database (release 1.1's database with release 1.2's 25 spare cells joined and 97 nets routed again, `runs/release_1_2.rst`), with the cells coloured by unit (`make picture PICTURE_DATABASE=build/release12/flow/final.odb`); the spare cells in use are grey like the other spares. The congestion map of release 1.0's global route is in `runs/congestion.png` (`make congestion-map`).
 
-**The design is not signed off.** Release 1.0 (below) ends in SIGNOFF OPEN on two `tool:` rows. Release 1.1, a metal-only ECO of it that clears a channel's message state when the channel loses sync, ends in SIGNOFF OPEN on the same two `tool:` rows and on setup: its release run (`make signoff` in a clean clone at commit 6bf887c) passes every other group, DRC, LVS, equivalence, gate-level simulation, mutants, power and IR among them, but the new clear misses setup by 0.446 ns at the slow corner. The clear crosses the message unit in one core cycle through the kit's smallest cells, the spare cells; five plans were tried; the fifth reads -0.420 ns in sign-off's timing, since its decode loads an existing inverter on an older path of the message unit. The miss is listed in `signoff/pending` with its figure and cause.
+**The design is not signed off.** Release 1.2, the current release, ends in SIGNOFF OPEN: its release run passes every group but routing, electrical and slack, which are open on listed items alone. Routing and electrical fail only on the two `tool:` rows that release 1.0 and release 1.1 carry too. Slack fails only on release 1.1's setup miss, which release 1.2 keeps: the clear of a channel's message state on a loss of sync misses setup by 0.465 ns at the slow corner (89 endpoints, all on that clear). Release 1.1 and release 1.0 (below) end in SIGNOFF OPEN on the same rows.
 
-Each row of `signoff/pending` names only the items that fail: `routing:top_layer`, release 1.1's two setup items (`setup/func/slow_1p08V_125C` and `setup/bist/slow_1p08V_125C`), and `capacitance/*`, which cannot be narrowed to its one pad pin and has `make check-capacitance` as its stand-in (every other pin within its Liberty limit in every mode at every corner; the listed pads within their tables' range). On the databases of both releases rebuilt from the committed files, sign-off's routing, slack and electrical groups are open on those items alone, and the stand-in passes with `spi_miso`'s pad, 10.2505 pF against its tables' 10 pF, as the listed miss (`runs/pending_rows.rst`). A short, an open, any other setup or hold miss or any other pin over its limit would fail.
+Each row of `signoff/pending` names only the items that fail: `routing:top_layer`; the two setup items of release 1.1 and of release 1.2 (`setup/func/slow_1p08V_125C` and `setup/bist/slow_1p08V_125C`); and `capacitance/*`. The capacitance row cannot be narrowed to its one pad pin, so `make check-capacitance` stands in for it (every other pin within its Liberty limit in every mode at every corner; the listed pads within their tables' range). A short, an open, any other setup or hold miss or any other pin over its limit would fail. `runs/pending_rows.rst` shows this on the rebuilt databases of releases 1.0 and 1.1, and the release run below on release 1.2's.
 
-## Release 1.2 (ECO database built, sign-off in part)
+## Release 1.2 (not signed off)
 
-Release 1.2 mends three faults of release 1.1's RTL (design review rows B1 to B3): a short-RLM start page that arrives after one or two parts is compared with the wrong 20 bits of the identifier, so the whole message that follows is not acknowledged; a channel stopped while its code fetch is in flight freezes behind its closed clock gate, which can hang the register unit or leave the channel unable to run again; and after an abort the acquisition gate can close on a grid word or a peak scan in progress. The RTL and bench change is `eco/restart_and_stop.patch`, which make applies after release 1.1's patch to a copy under `build/release12` (`flow/release12.mk`, `make release12-source`). Its bench runs `test=rlm_restart`, `test=channel_stop` and `test=acq_abort` fail on release 1.1's RTL and pass on the patched copy, with every other run. The real-signal regression passes on the patched copy (`runs/release_1_2.rst`).
+Release 1.2 mends three faults of release 1.1's RTL (design review rows B1 to B3):
 
-- **Metal only.** `flow/eco_release12_plan.py` maps the change onto spare cells of release 1.1's finished database: the message unit's three slice selects take the start bit (found and checked by truth table), each channel gate's enable gains `enable_seen` and the fetch states, `grid_pending` ends early on the clear alone, and two spare flops on the ungated core clock register `grid_pending` and the peak scan's busy for the acquisition gate. Release 1.1's ECO stage applies the plan (`make release12-plan release12-eco`); its antenna step now takes only spares that no earlier change uses (commit ca1196e, after a first run had taken one of release 1.1's).
-- **Result so far.** 25 spare cells and 5 spare inputs for antennas, 97 nets routed again, no router marker or antenna net. Sign-off's `equiv` passes 6 of 6 against `make release12-synth`, `frozen` 7 of 7 and `antenna` 1 of 1; `gatesim` 22 of 22 (the bench's runs, the three new ones included, on its final netlist); routing and electrical are open on their `tool:` rows alone; slack fails only on release 1.1's listed setup items, now -0.465 ns on 89 endpoints, all on release 1.1's clear, while every path through release 1.2's cells meets setup by 0.178 ns or more. The figures and commands are in `runs/release_1_2.rst`.
-- **Own checks so far:** spares, utilisation, clock skew, wire layers, pin capacitance and pad load pass on its database; the BIST-mode IR check failed until it held tie outputs constant (the acquisition gate's new enable ORs in a spare group's tie-high, which the timer's activity model gave half duty), and now passes at 20.28 and 15.12 mV.
-- **Not yet run on release 1.2's database:** the full sign-off (DRC, LVS, power, IR, clocks and the rest), the simulation checks of `make release12-checks`, the hand-off views (`make release12-handoff`) and its targets table. Until then release 1.1's views are the latest built, and the integration notes list the faults that they carry.
+- A short-RLM start page compared with the wrong 20 bits of the identifier when it arrives after one or two parts, so the whole message that follows is not acknowledged. A start page is now always compared with `beacon_id[59:40]`.
+- A channel stopped while its code fetch is in flight. Its clock gate closed before the channel saw its enable low, so it froze and could hang the register unit or never run again. Each channel's gate now stays open until the channel has seen its enable low and has no fetch in flight.
+- The acquisition gate, which could close on a grid word or a peak scan in progress after an abort.
 
-`.ci/run` with release 1.2's bench was rehearsed on a clean checkout with an empty HOME at commits 1927634 (27 min 26 s) and 2944c42 (26 min 57 s); both passed. `make release12-ci` passes on the current tree (17 of 17 bench items).
+The RTL and bench change is `eco/restart_and_stop.patch`. Make applies it after release 1.1's patch to a copy under `build/release12` (`flow/release12.mk`, `make release12-source`). The bench runs `test=rlm_restart`, `test=channel_stop` and `test=acq_abort` fail on release 1.1's RTL and pass on the patched copy, with every other run. The real-signal regression passes on the patched copy. The runs and their figures are in `runs/release_1_2.rst`.
+
+- **Metal only.** `flow/eco_release12_plan.py` maps the change onto spare cells of release 1.1's finished database:
+  - the message unit's three slice selects take the start bit; the planner finds them and checks them by truth table;
+  - each channel gate's enable gains `enable_seen` and the fetch states;
+  - `grid_pending` ends on the clear alone;
+  - two spare flops on the ungated core clock register `grid_pending` and the peak scan's busy for the acquisition gate.
+
+  Release 1.1's ECO stage applies the plan (`make release12-plan release12-eco`). It joins 25 spare cells and 5 spare inputs for antennas and routes 97 nets again, with every other wire kept. No cell is added, removed or moved.
+- **Release run.** `make -o build/eco/flow/final.odb release12-signoff` ran `signoff run signoff/pipewort_release12.toml --record` on that database (started at 03:14 UTC on 2026-12-28 on commit 484ed32, with `release12-signoff` passing `--record` as commit 4461ce2 has it; resumed from the content stamps; 2 h 23 min). It ends `SIGNOFF OPEN pipewort_release12 (not signed off): 27 passed; open: routing, slack, electrical`, each open on its listed items alone; DRC, LVS, equivalence, the RTL comparison, gate-level simulation, mutants, power and IR pass among the 27. The own checks, the hand-off views and the hand-off check ran on the same database and netlist, and pass (`runs/release_1_2.rst`). `make signoff` builds release 1.0, release 1.1 and release 1.2 from a clean checkout and runs all of these in one command; it has not yet run as a whole, since this run resumed from the databases already built.
+- **Earlier changes.** Release 1.2's layout is built on release 1.1's database by release 1.1's own ECO stage, so every earlier script and patch is still in use; none is set aside.
+- **Timing.** Every path through release 1.2's cells meets setup at the slow corner, the least by 0.178 ns. The listed miss is release 1.1's. Timed with the same extraction, its worst path gains 0.017 ns from the new wires beside release 1.1's OAI21 (152.05 fF against 150.50 fF).
 
 ## Release 1.1 (not signed off)
 
@@ -28,10 +38,10 @@ Release 1.1 is to fix design review row S2. In release 1.0 a channel that loses 
 - **Frozen release.** `rtl/`, `tb/` and release 1.0's scripts stay as they are, so `make` still rebuilds release 1.0's database exactly, and `make signoff-release` signs it off alone. The RTL and bench change is `eco/sync_loss.patch`, which make applies to a copy under `build/eco`.
 - **Test first.** The patch's bench run `test=sync_loss` loses page sync after an RLM start page and then sends the rest of that message and a whole one. On release 1.0's RTL it fails with 40 checks (the stale part completes an acknowledgment); on the patched RTL it passes, and in the release run's gate-level simulation it passes on the ECO's final netlist from four start states.
 - **Metal only.** `flow/eco_plan.py` finds the registers whose fan-in gains the loop unit's sync registers in a synthesis of the patched RTL (327 register pins), moves the 42 reset-bit loads whose cones reach only those and the message clock gate's enable, and maps the new gates onto spare cells within 150 um of what they join. `flow/eco_sync_loss.tcl` joins them on release 1.0's finished database and routes the changed nets with every other wire kept; an antenna miss takes a spare input's gate area instead of a diode. Sign-off's `[frozen]` check holds the base layers, pins, pin order, outline and ports (`signoff/pipewort_eco.toml`).
-- **Result.** Release 1.1 is the fourth plan: 25 spare cells in use, 64 nets routed again and 27 kept nets moved by the router; no cell added, removed, resized or moved (sign-off `frozen` and `goals`). Its release run, `make signoff ROUTE_THREADS=8 SIGNOFF_ARGS="-j 10 --record"` in the clean clone of release 1.0's run at commit 6bf887c, resumed from the content stamps, ends `SIGNOFF OPEN pipewort_eco (not signed off): 27 passed; open: routing, slack, electrical` (`runs/eco_s2.rst`): routing and electrical on their `tool:` rows alone, slack on setup at -0.44566 ns (84 endpoints, every path through the new clear). Every own check passes on its database. Two earlier starts of release runs had their sign-off process stopped by the kernel for want of memory, each time because an ECO attempt ran beside it; the third start ran alone.
-- **Equivalence.** The ECO's resynthesis now names the two flops that synthesis leaves numbered after release 1.0's netlist (`flow/eco_synth_names.py`), and the check then found one real difference, which the patch now states (row S2k); sign-off's `equiv` passes 6 of 6.
-- **The fifth plan.** `make eco-timing` now writes the slack through every spare cell and moved pin, and since this release run also times the paths through every existing net that the plan loads. On the fourth plan three OAI21 channel gates miss, each rising slowly into 95 to 150 fF; with `ECO_PLAN_ARGS="--buffer-clears 0,1,2,3,5"` the OAI21 drives its group's buffer and the buffer drives the clear. The paths through the spares then read -0.095 ns, but sign-off's `slack` reads -0.42002 ns (62 endpoints): the plan takes the existing inverter of `symbol_channel[1]` for the decode, and its routes now load that inverter with 119 fF on an older path of the deinterleaver. It is not the default.
-- **Review of release 1.0 fixed on the way.** The routing `tool:` row's stand-in is now `make check-wire-layers` on the finished database (it passes on release 1.0 and on the ECO); the floor plan check's own wire loop had never run on wires. Row F4 of the design review points at run flow_k's sign-off timing. `.ci/run` was rehearsed on a clean checkout with an empty HOME at commits 6634707 (24 min), ce8d226 (23 min 22 s), 28955bd (25 min 48 s), 6bf887c (36 min 21 s, beside the release run) and 33ca176 (34 min 14 s, beside a sign-off of the fifth plan); all passed. The later commits change records and `flow/eco_timing.tcl`, which CI does not run.
+- **Result.** Release 1.1 is the fourth plan: 25 spare cells in use, 64 nets routed again and 27 kept nets moved by the router; no cell added, removed, resized or moved (sign-off `frozen` and `goals`). Its release run, `make signoff ROUTE_THREADS=8 SIGNOFF_ARGS="-j 10 --record"` in the clean clone of release 1.0's run at commit 6bf887c, resumed from the content stamps, ends `SIGNOFF OPEN pipewort_eco (not signed off): 27 passed; open: routing, slack, electrical` (`runs/eco_s2.rst`): routing and electrical on their `tool:` rows alone, slack on setup at -0.44566 ns (84 endpoints, every path through the new clear). Every own check passes on its database. `make signoff-eco` runs the same.
+- **Equivalence.** The ECO's resynthesis names the two flops that synthesis leaves numbered after release 1.0's netlist (`flow/eco_synth_names.py`), and the patch states the cancelled test symbol (row S2k); sign-off's `equiv` passes 6 of 6.
+- **The fifth plan.** `make eco-timing` writes the slack through every spare cell and moved pin, and through every existing net that the plan loads. A fifth plan (`ECO_PLAN_ARGS="--buffer-clears 0,1,2,3,5"`) gives the long clears their spare groups' buffers: the paths through the spares then read -0.095 ns, but sign-off's `slack` reads -0.42002 ns (62 endpoints), since its decode loads the existing inverter of `symbol_channel[1]` with 119 fF on an older path of the deinterleaver. It is not the default.
+- **Review of release 1.0.** The routing `tool:` row's stand-in is `make check-wire-layers` on the finished database (it passes on release 1.0 and on the ECO). Row F4 of the design review points at run flow_k's sign-off timing.
 
 ## Release 1.0
 
@@ -41,31 +51,32 @@ Release 1.0 is commit b926dd5, which holds the records of the release run (`runs
 
 ## Targets and results
 
-The first table is release 1.1's: the ECO database of its release run, `make signoff` in a clean clone at commit 6bf887c (`runs/eco_s2.rst`), with sign-off 1.6d and the own checks beside it. The second is release 1.0's, the database of run flow_k that its release run rebuilt; the figures that the ECO leaves as they were (die, scan chains, pad ring) are only there.
+The first table is release 1.2's: its finished database, the ECO of `make release12-eco` on release 1.1's rebuilt database, with sign-off 1.6d's release run `make -o build/eco/flow/final.odb release12-signoff` and the own checks on it (`runs/release_1_2.rst`). Release 1.1's figures are in `runs/eco_s2.rst`. The second table is release 1.0's, the database of run flow_k that its release run rebuilt; the figures that the ECOs leave as they were (die, scan chains, pad ring) are only there.
 
-| target | specification | measured, release 1.1 | source |
+| target | specification | measured, release 1.2 | source |
 |---|---|---|---|
-| metal-only change | no cell added, removed or moved; base layers, pins, outline and ports of release 1.0 | 0 added, 0 removed, 0 moved, and the held layers, pins, outline and ports unchanged; 25 spare cells in use; 91 nets routed again (64 of the plan, 27 moved by the router) and none resized, as the `frozen` group counted them on the same change in the working tree | sign-off `frozen` and `goals`, `runs/eco_s2.rst` |
-| bench | every run passes, under 40 s | 8 of 8 runs on the patched RTL (14 of 14 items), 47 s, over the 40 s note | sign-off `bench` |
-| the new run on release 1.0's RTL | fails | `test=sync_loss` fails with 40 checks | `runs/eco_s2.rst` |
-| mutants | 85% of 30 over all modules and 70% of 20 in control logic | 86.7% and 80%, passes | sign-off `mutants` |
-| coverage | 90% of lines and branches | passes | sign-off `coverage` |
-| equivalence | the final netlist is the RTL | passes, every register paired; the RTL comparison passes | sign-off `equiv` and `rtl` |
-| gate-level simulation | passes, `test=bist` and the new run included | every run from four start states on the ECO's netlist (32 simulations); the BIST fault bench detects 7 of 7 faults | sign-off `gatesim`, `make test-mbist-faults-gl` |
-| real-signal regression | acknowledgment from samples to `host_ack` | passes on the patched RTL, 2,563 s, release 1.0's figures | `make regress` in the working tree, `runs/eco_s2.rst` |
-| core clock after routing | 8.51 ns, no violation | setup -0.446 ns at the slow corner, 84 endpoints, all through the new clear (listed; -0.420 ns on the fifth plan); hold passes in every mode at every corner, least 7.1 ps | sign-off `slack` |
-| clock skew | 0.6 ns | 0.581 ns slow, 0.451 ns fast (func and shift) | `make check-skew` |
+| metal-only change | no cell added, removed or moved; base layers, pins, outline and ports of release 1.1 | 0 added, 0 removed, 0 moved, and the held layers, pins, outline and ports unchanged; 25 spare cells of the plan and 5 spare inputs for antennas; 97 nets routed again, 19 kept nets moved by the router | sign-off `frozen`, `build/release12/flow/reports/eco_change.txt` |
+| bench | every run passes, under 40 s | 11 runs on the patched RTL (17 of 17 items), 68 s, over the 40 s note (row B5) | sign-off `bench` |
+| the new runs on release 1.1's RTL | fail | `test=rlm_restart` fails with 14 checks, `test=channel_stop` with 15, `test=acq_abort` with 6 | `runs/release_1_2.rst` |
+| mutants | 85% of 30 over all modules and 70% of 20 in control logic | 86.7% (26 of 30 caught, one more proved equivalent) and 80% (16 of 20), passes; eight survivors, none in release 1.2's change, have no better test yet | sign-off `mutants` |
+| coverage | 90% of lines and branches | 99.04% of lines, 98.22% of branches, passes | sign-off `coverage` |
+| equivalence | the final netlist is the RTL | passes, every register paired with `make release12-synth`, the two new input registers on spare flops included; the RTL comparison passes | sign-off `equiv` and `rtl` |
+| gate-level simulation | passes, the new runs included | 22 of 22 items on release 1.2's final netlist; the BIST fault bench on that netlist detects 7 of 7 faults and is fault-free before and after | sign-off `gatesim`, `make test-mbist-faults-gl` |
+| real-signal regression | acknowledgment from samples to `host_ack` | passes on the patched RTL, 2,157 s, release 1.0's figures | `make regress` on the patched copy, `runs/release_1_2.rst` |
+| core clock after routing | 8.51 ns, no violation | setup -0.465 ns at the slow corner on 89 endpoints, all on release 1.1's clear (listed); every path through release 1.2's cells meets setup by 0.178 ns or more; hold passes in every mode at every corner, least 7.2 ps | sign-off `slack`, `make release12-timing` |
+| clock skew | 0.6 ns | 0.577 ns slow, 0.451 ns fast (func and shift) | `make check-skew` |
 | core utilisation | 53% +/- 2 | 54.30% | `make check-utilisation` |
-| spare cells | about 2%, every cell within 150 um | 25 in use in 9 groups, 158 groups whole, 2.13% free | `make check-spares` |
-| static IR drop, BIST mode | 2% (24 mV) | 20.24 mV VDD, 15.09 mV VSS; 20.28 and 15.12 mV since the check holds tie outputs constant (release 1.0's rebuild and release 1.2's database, `runs/release_1_2.rst`) | `make check-bist-ir` |
-| static IR at full load | 1.6% | 0.72% (VSS) | sign-off `ir` |
-| power | | 115.14 mW | sign-off `power` |
-| idle standard-cell power | at most 15% of full load | 12.02% | `make check-idle-power` |
-| routing | no router marker | none; the 28 port nets on TopMetal2 are the kit's bond pads (`tool:` row) | `runs/eco_s2.rst`, sign-off `routing` |
-| pin capacitance | every pin within its Liberty limit; each output pad's board load within its tables | every other pin within its limit in every mode at every corner, worst `u_core.u_mbist.ring_mismatch[6]_reg/Q` 0.5337 of 0.6 pF (slow); `spi_miso`'s pad 10.2505 pF against 10 pF (listed miss, `tool:` row) | `make check-capacitance` on the rebuilt database, `runs/pending_rows.rst` |
+| spare cells | about 2%, every cell within 150 um | 55 in use in 21 groups, 146 groups whole, 2.09% free | `make check-spares` |
+| static IR drop, BIST mode | 2% (24 mV) | 20.28 mV VDD, 15.12 mV VSS | `make check-bist-ir` |
+| static IR at full load | 1.6% | 0.72% (8.65 mV, VSS) worst; VDD 0.70% (8.38 mV) | sign-off `ir` |
+| power | | 115.16 mW on the bench's workload (typical corner) | sign-off `power` |
+| idle standard-cell power | at most 15% of full load | 11.89% of 114.33 mW (passes; 12.02% on release 1.1) | `make check-idle-power` |
+| scan, reset | scan shift passes; no control output unknown after reset | scan shift passes on the four chains of 2,905 to 2,912 flops; no unknown control output after reset on the synthesised and the final netlist in functional, BIST and scan mode; each bad input fails | `make check-scan-shift check-reset-x` |
+| routing | no router marker | none; the 28 port nets on TopMetal2 are the kit's bond pads (`tool:` row) | sign-off `routing` |
+| pin capacitance | every pin within its Liberty limit; each output pad's board load within its tables | every other pin within its limit in every mode at every corner, worst `u_core.u_mbist.ring_mismatch[6]_reg/Q` 0.5338 of 0.6 pF (slow); `spi_miso`'s pad 10.2505 pF against 10 pF (listed miss, `tool:` row) | `make check-capacitance`, `make check-pad-load` |
 | antenna, LVS | clean | clean | sign-off `antenna` and `lvs` |
-| DRC, density | clean | clean, density included, 6,905 s | sign-off `drc` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from the ECO database; the LEF matches the GDS; the Liberty's port slack agrees with the flat layout within 0.015 ps at every corner | `make eco-handoff` |
+| DRC, density | clean | clean, density included, 863 rules (8,502 s); 825 Pad.fR markers inside the kit's pad cells are not counted by sign-off | sign-off `drc` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from release 1.2's database; the LEF matches the GDS (3,024 um die, 56 bond pads); the Liberty's port slack agrees with the flat layout within 0.000015 ns at every corner; the pinout is release 1.0's | `make release12-handoff` |
 
 
 | target | specification | measured | source |
