@@ -225,10 +225,10 @@ Two faults were found in use of release 1.1's RTL, and a review of every root cl
      - ``grid_pending`` ends only on a clear, and it and the peak unit's scan flag keep enable 0 open through input registers in the register unit (two flops).
      - bench run ``test=acq_abort`` (a stop on the edge where the grid takes the last dump word, and one during the peak scan; fails on release 1.1's RTL with 6 checks, passes on release 1.2's). Only a stop on the take edge itself shows the lost write, so the run depends on its exact placement
    * - B4
-     - An abort that reaches the dump unit while it shifts leaves its count of packed entries one step off, so every later dump word of a search is packed out of step until the next acquisition reset.
-     - medium
-     - None in release 1.2, which mends only the faults above. The host resets acquisition (``RESET`` bit 1) after an abort before the next search.
-     - not covered by a run; found by reading the RTL
+     - An abort that reaches the dump unit while it shifts. The shift in flight at the stop is counted afterwards, so the next readout's first word reaches its count of four entries one cycle early. No dump word is wrong: the word is offered at the next edge, where its fourth entry shifts in, and the grid's take resets the count, so every later word is in step.
+     - none
+     - None needed. The host needs no acquisition reset after an abort.
+     - not covered by a run of the bench
    * - B5
      - The bench's eleven runs take 50 s together on a loaded machine, over the 40 s budget.
      - low

@@ -277,6 +277,5 @@ The design is not signed off. Release 1.2's release run (``runs/release_1_2.rst`
 
 * Memory BIST passes in simulation of the final netlist: sign-off's gate-level run of the bench's ``test=bist``, and ``make test-mbist-faults-gl``, which forces stuck-at bits on the macros' read data. Neither has the layout's delays.
 * Release 1.1's views carry the faults of design review rows B1 to B3: a short RLM restarted after one or two parts is not acknowledged, a channel stopped during its code fetch can hang the register unit or stay unable to run, and an abort can freeze a grid word or a peak scan. Release 1.2's views do not; use them.
-* An abort that reaches the acquisition dump unit while it shifts leaves the later dump words of a search packed out of step (design review row B4). Reset acquisition (``RESET`` bit 1) after an abort and before the next search.
 * Only scan shift is constrained. No mode times a capture cycle (``test_scan_en`` low in scan mode).
 * Release 1.0's hand-off views come from run flow_k, which meets setup and hold at sign-off. The clock skew of every release is within the specification's 0.6 ns: 0.581 ns at slow and 0.451 ns at fast on releases 1.0 and 1.1, 0.577 and 0.451 ns on release 1.2. The slow-corner skew leaves 0.019 ns to the limit on release 1.0.

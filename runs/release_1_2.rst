@@ -12,7 +12,7 @@ The change
 - ``acq.sv``: ``grid_pending`` is ended only by a clear, no longer by the abort's stop, so that it is high while the grid writes a word it has taken. It and the peak unit's scan flag leave the engine as outputs and keep the acquisition gate open through two new input registers in ``regs.sv``.
 - ``tb/pipewort_tb.sv``, ``design.json``: the runs ``test=rlm_restart``, ``test=channel_stop`` and ``test=acq_abort``.
 
-The gate review found the loop unit's, the message unit's and the BIST engine's gates safe: each of their units raises no request and waits for no response once its busy term has fallen. It also found a fault in the acquisition dump unit that no gate causes (row B4), which release 1.2 does not mend.
+The gate review found the loop unit's, the message unit's and the BIST engine's gates safe: each of their units raises no request and waits for no response once its busy term has fallen. Row B4, the acquisition dump unit's count after an abort, leaves no dump word wrong.
 
 Bench runs
 ==========
