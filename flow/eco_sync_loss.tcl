@@ -12,6 +12,14 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock Metal3-TopMetal1
 
 set plan_lines [split [string trim [exec cat $::env(ECO_PLAN)]] "\n"]
 
+# GUARDED NETS
+# With ECO_GUARD_NETS set, an earlier change's nets on this database get no
+# new wire within the extraction's reach beside them (flow/eco_guard.tcl).
+set guard_obstructions {}
+if {[info exists ::env(ECO_GUARD_NETS)] && $::env(ECO_GUARD_NETS) ne ""} {
+  source flow/eco_guard.tcl
+}
+
 # NETLIST CHANGE
 global_route -start_incremental
 set changed_nets {}
@@ -185,6 +193,10 @@ dict for {name spacings} $rule_spacings {
 }
 global_connect
 
+foreach obstruction $guard_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+
 # KEPT WIRES
 # The router writes the clock nets back without their TAPER marks, although
 # their shapes are unchanged. A kept net whose shapes are release 1.0's gets
@@ -216,12 +228,26 @@ foreach line [split $kept "\n"] {
 }
 file delete $build/routed.def
 puts "ECO kept nets given release 1.0's wire back: $restored, moved by the router: [llength $moved]"
+set guard_moved {}
+if {[llength $guard_obstructions]} {
+  foreach name $guard_names {
+    if {[string map {\\ {}} $name] in [string map {\\ {}} $moved]} {
+      lappend guard_moved $name
+    }
+  }
+  puts "ECO guarded nets moved by the router: [llength $guard_moved]"
+}
 set report [open $build/reports/eco_change.txt w]
 puts $report "spare_cells_used [llength $spare_cells]"
 puts $report "nets_rerouted [dict size $changed_nets]"
 puts $report "kept_nets_restored $restored"
 puts $report "kept_nets_moved [llength $moved]"
 puts $report "moved [lsort $moved]"
+if {[llength $guard_obstructions]} {
+  puts $report "guard_zones [llength $guard_obstructions]"
+  puts $report "guarded_nets [llength $guard_names]"
+  puts $report "guarded_nets_moved [llength $guard_moved] [lsort $guard_moved]"
+}
 puts $report "antenna_violations $antenna_nets"
 puts $report "antenna_spares [lsort $antenna_spares]"
 puts $report "spare_cells [lsort $spare_cells]"

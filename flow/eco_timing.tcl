@@ -4,6 +4,7 @@
 # that the plan moves; after reads the ECO's database and reports the paths
 # through the spare cells that the plan takes and through the moved pins.
 set build $::env(FLOW_BUILD)
+file mkdir $build/reports
 set database $::env(ECO_TIMING_DATABASE)
 set step $::env(ECO_TIMING_STEP)
 set corner $::env(ECO_TIMING_CORNER)
@@ -78,6 +79,41 @@ set report $build/reports/eco_paths_${step}_$corner.txt
 report_checks -through $pins -path_delay $delay -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $report
 puts "ECO timing $step at $corner: worst path through the plan's pins [string trim [exec grep -m1 slack $report]]"
+
+# GUARDED NETS
+# With ECO_TIMING_GUARD set, a later metal-only change on this database keeps
+# its new wires away from the nets of this change: every net that the plan
+# connects (its spare cells' inputs and outputs and the existing nets that it
+# loads, the spares' tie nets aside) and every net on a path through the
+# change whose slack is below ECO_GUARD_SLACK, up to three paths an endpoint.
+if {[info exists ::env(ECO_TIMING_GUARD)] && $::env(ECO_TIMING_GUARD) ne ""} {
+  if {$step ne "after" || $delay ne "max"} {
+    error "guarded nets are found after the change at the slow corner"
+  }
+  set guard [dict create]
+  foreach line [split [string trim [exec cat $::env(ECO_PLAN)]] "\n"] {
+    if {[lindex $line 0] eq "eco_connect" && ![regexp {^spare_\d+_(low_\d+|high)$} [lindex $line 3]]} {
+      dict set guard [lindex $line 3] plan
+    }
+  }
+  set path_ends [find_timing_paths -through $pins -path_delay max -group_path_count 1000000 \
+    -endpoint_path_count 3 -slack_max $::env(ECO_GUARD_SLACK)]
+  foreach path_end $path_ends {
+    foreach point [get_property $path_end points] {
+      set net [get_nets -quiet -of_objects [get_property $point pin]]
+      if {[llength $net] && ![dict exists $guard [get_full_name $net]]} {
+        dict set guard [get_full_name $net] path
+      }
+    }
+  }
+  if {![llength $path_ends] || [dict size $guard] == 0} {
+    error "no guarded net found"
+  }
+  set out [open $::env(ECO_TIMING_GUARD) w]
+  puts $out [join [lsort [dict keys $guard]] "\n"]
+  close $out
+  puts "ECO guarded nets: [dict size $guard], from [llength $path_ends] paths through the change with slack below $::env(ECO_GUARD_SLACK) ns"
+}
 
 # WORST PATH THROUGH EACH SPARE CELL
 # After the change, the worst slack through each spare cell's output and

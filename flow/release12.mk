@@ -70,10 +70,42 @@ $(RELEASE12_FLOW)/plan.tcl: $(RELEASE12_SYNTH)/synth.v $(RELEASE12_START)/final.
 	  > $(RELEASE12_FLOW)/reports/eco_plan.txt || (cat $(RELEASE12_FLOW)/reports/eco_plan.txt; rm -f $@; exit 1)
 	@tail -1 $(RELEASE12_FLOW)/reports/eco_plan.txt
 
-$(RELEASE12_FLOW)/final.odb: $(RELEASE12_FLOW)/plan.tcl $(ECO_STAMPS)/eco.hash
+# GUARDED NETS
+# Release 1.1's change on the same database: every net that its plan
+# connects, and every net on a path through it with less than
+# RELEASE12_GUARD_SLACK of setup slack at the slow corner, extracted. Release
+# 1.2's new wires keep out of a band beside these nets' wires on their own
+# layer, as wide as the extraction's reach for a parallel neighbour unless
+# RELEASE12_GUARD_BAND (um) narrows it (flow/eco_guard.tcl), so that release
+# 1.1's clear is not slowed. RELEASE12_GUARD_REACH=adjacent also keeps them
+# off the layers just above and below.
+RELEASE12_GUARD_SLACK ?= 0.5
+RELEASE12_GUARD_REACH ?= same
+RELEASE12_GUARD_BAND ?=
+RELEASE12_GUARD := $(RELEASE12_BUILD)/guard
+
+$(RELEASE12_STAMPS)/guard.hash: flow/eco_timing.tcl flow/eco_guard.tcl flow/eco_guard.py FORCE
+	@mkdir -p $(dir $@)
+	@(cat $(filter-out FORCE,$^); echo "$(RELEASE12_GUARD_SLACK) $(RELEASE12_GUARD_REACH) $(RELEASE12_GUARD_BAND)") | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(RELEASE12_GUARD)/guard_nets.txt: $(RELEASE12_START)/final.odb $(ECO_FLOW)/plan.tcl $(RELEASE12_STAMPS)/guard.hash
+	@mkdir -p $(RELEASE12_GUARD)/logs
+	FLOW_BUILD=$(RELEASE12_GUARD) ECO_TIMING_DATABASE=$(RELEASE12_START)/final.odb ECO_TIMING_STEP=after \
+	  ECO_TIMING_CORNER=slow ECO_PLAN=$(ECO_FLOW)/plan.tcl ECO_TIMING_GUARD=$@ ECO_GUARD_SLACK=$(RELEASE12_GUARD_SLACK) \
+	  $(OPENROAD) -threads 4 flow/eco_timing.tcl \
+	  > $(RELEASE12_GUARD)/logs/guard_nets.log 2>&1 || { tail -20 $(RELEASE12_GUARD)/logs/guard_nets.log; rm -f $@; exit 1; }
+	@grep "^ECO guarded nets" $(RELEASE12_GUARD)/logs/guard_nets.log
+
+.PHONY: release12-guard
+release12-guard: $(RELEASE12_GUARD)/guard_nets.txt
+
+$(RELEASE12_FLOW)/final.odb: $(RELEASE12_FLOW)/plan.tcl $(ECO_STAMPS)/eco.hash $(RELEASE12_GUARD)/guard_nets.txt
 	@mkdir -p $(RELEASE12_FLOW)/logs
 	FLOW_BUILD=$(RELEASE12_FLOW) ECO_START=$(RELEASE12_START)/final.odb ECO_START_DEF=$(RELEASE12_START)/final.def \
-	  ECO_PLAN=$(RELEASE12_FLOW)/plan.tcl FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_sync_loss.tcl \
+	  ECO_PLAN=$(RELEASE12_FLOW)/plan.tcl ECO_GUARD_NETS=$(RELEASE12_GUARD)/guard_nets.txt ECO_GUARD_REACH=$(RELEASE12_GUARD_REACH) \
+	  ECO_GUARD_BAND=$(RELEASE12_GUARD_BAND) \
+	  FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_sync_loss.tcl \
 	  > $(RELEASE12_FLOW)/logs/eco.log 2>&1 || (tail -20 $(RELEASE12_FLOW)/logs/eco.log; exit 1)
 	@! grep -h "Error\|\[ERROR\|\[WARNING STA.*not found" $(RELEASE12_FLOW)/logs/eco.log
 	@cat $(RELEASE12_FLOW)/reports/eco_change.txt | head -2
@@ -85,8 +117,9 @@ release12-plan: $(RELEASE12_FLOW)/plan.tcl
 release12-eco: $(RELEASE12_FLOW)/final.odb
 
 # Paths through the change before and after it, extracted, each corner in a
-# session of its own.
-release12-timing: $(RELEASE12_FLOW)/final.odb
+# session of its own; then the guarded nets' wire capacitance before and
+# after, at the slow corner (flow/eco_guard_loads.py).
+release12-timing: $(RELEASE12_FLOW)/final.odb $(RELEASE12_GUARD)/guard_nets.txt
 	@for step in before after; do for corner in slow fast; do \
 	  database=$$([ $$step = before ] && echo $(RELEASE12_START)/final.odb || echo $(RELEASE12_FLOW)/final.odb); \
 	  FLOW_BUILD=$(RELEASE12_FLOW) ECO_TIMING_DATABASE=$$database ECO_TIMING_STEP=$$step ECO_TIMING_CORNER=$$corner \
@@ -94,6 +127,9 @@ release12-timing: $(RELEASE12_FLOW)/final.odb
 	    > $(RELEASE12_FLOW)/logs/eco_timing_$${step}_$$corner.log 2>&1 || { tail -20 $(RELEASE12_FLOW)/logs/eco_timing_$${step}_$$corner.log; exit 1; }; \
 	  grep "^ECO timing" $(RELEASE12_FLOW)/logs/eco_timing_$${step}_$$corner.log; \
 	done; done
+	python3 flow/eco_guard_loads.py $(RELEASE12_FLOW)/eco_timing_before_slow.spef $(RELEASE12_FLOW)/eco_timing_after_slow.spef \
+	  $(RELEASE12_GUARD)/guard_nets.txt > $(RELEASE12_FLOW)/reports/guard_loads.txt || { tail -30 $(RELEASE12_FLOW)/reports/guard_loads.txt; exit 1; }
+	@tail -2 $(RELEASE12_FLOW)/reports/guard_loads.txt
 
 # GDS
 # As for release 1.1: the release's seal ring, and fill drawn again over the
