@@ -74,14 +74,17 @@ $(RELEASE12_FLOW)/plan.tcl: $(RELEASE12_SYNTH)/synth.v $(RELEASE12_START)/final.
 # Release 1.1's change on the same database: every net that its plan
 # connects, and every net on a path through it with less than
 # RELEASE12_GUARD_SLACK of setup slack at the slow corner, extracted. Release
-# 1.2's new wires keep out of a band beside these nets' wires on their own
-# layer, as wide as the extraction's reach for a parallel neighbour unless
-# RELEASE12_GUARD_BAND (um) narrows it (flow/eco_guard.tcl), so that release
-# 1.1's clear is not slowed. RELEASE12_GUARD_REACH=adjacent also keeps them
-# off the layers just above and below.
+# 1.2's new wires keep out of a band of RELEASE12_GUARD_BAND (um) beside these
+# nets' wires on their own layer (flow/eco_guard.tcl), so that release 1.1's
+# clear is not slowed. The band is 1.26 um, three Metal5 tracks: the
+# extraction's full reach (2.52 um, RELEASE12_GUARD_BAND empty) leaves the
+# router so little room that it moves guarded nets to clear its markers
+# (runs/release_1_2.rst).
+# RELEASE12_GUARD_REACH=adjacent also keeps them off the layers just above
+# and below.
 RELEASE12_GUARD_SLACK ?= 0.5
 RELEASE12_GUARD_REACH ?= same
-RELEASE12_GUARD_BAND ?=
+RELEASE12_GUARD_BAND ?= 1.26
 RELEASE12_GUARD := $(RELEASE12_BUILD)/guard
 
 $(RELEASE12_STAMPS)/guard.hash: flow/eco_timing.tcl flow/eco_guard.tcl flow/eco_guard.py FORCE
