@@ -2,7 +2,7 @@
 Own checks
 ==========
 
-The specification's targets that sign-off does not measure are held by short scripts of the project's own, run by ``make signoff`` beside the sign-off command, on release 1.1's ECO database and netlist (``make signoff-release`` runs them on release 1.0's). Each is shown to fail on a bad input.
+The specification's targets that sign-off does not measure are held by short scripts of the project's own, run by ``make signoff`` beside the sign-off command, on release 1.2's database and netlist (``make signoff-eco`` runs them on release 1.1's, ``make signoff-release`` on release 1.0's). Each is shown to fail on a bad input.
 
 Layout checks
 =============
@@ -146,3 +146,10 @@ For idle power we run the bench's workload run on the netlist. A first run finds
      - 19.0%
 
 The idle power is the ungated clock trunk (13.1 mW) and the logic on the ungated root: the register unit (5.6 mW), the sample buffer (1.7 mW) and the code memory (0.9 mW). The engines behind their gates draw almost nothing. Both runs miss the 15% limit.
+
+Loads of an earlier change
+==========================
+
+A metal-only change must not slow the change before it on the same database. ``flow/eco_guard_loads.py`` reads the extracted wire capacitance (the total of each ``*D_NET`` record, scaled by the file's unit) of every guarded net, the nets of release 1.1's change and of the paths through it with less than 0.5 ns of setup slack (``make release12-guard``), on release 1.1's database and on release 1.2's, both extracted at the slow corner by ``make release12-timing``. It fails when any net gains more than 0.05 fF, and also when a net is missing from either file or a file has no unit line or an unread net record.
+
+It failed on release 1.2's first layout (commit 8557676), whose new wires ran beside release 1.1's nets: 23 nets risen, ``eco_channel_clear[1]`` by 1.559 fF. It fails on release 1.2's layout too, with 11 nets risen, the most ``eco_sync_channel_n[0]`` by 0.792 fF, although no endpoint of release 1.1's listed miss is slower there than on release 1.1 (``runs/release_1_2.rst``). The tolerance is not widened to make it pass; it stays a listed miss.

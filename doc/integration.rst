@@ -263,7 +263,7 @@ A metal-only fix picks a group within 150 um of the logic it changes, cuts the c
 Known limitations
 =================
 
-The design is not signed off. Release 1.2's release run (``runs/release_1_2.rst``) ends in SIGNOFF OPEN on the two ``tool:`` rows below and on release 1.1's setup miss, which release 1.2 keeps: the clear of a channel's message state on a loss of sync misses setup by 0.465 ns at the slow corner (``pipewort_release12:slack:setup/func/slow_1p08V_125C`` and the same item in BIST mode, 89 endpoints, all on that clear). Every path through release 1.2's own change meets setup, the least by 0.178 ns. Release 1.1's views carry the same miss, at -0.446 ns on 84 endpoints (release run at commit 6bf887c). Their views and release 1.2's carry the same risk: at the slow corner a loss of sync on a channel can leave the clear late at the message unit's registers. Release 1.0's views have no such path. The two ``tool:`` items of the pending list are open on run flow_k too (``runs/signoff_flow_k.rst``). Each row names only what fails: on the rebuilt databases of releases 1.0 and 1.1 and on release 1.2's, sign-off's routing, slack and electrical groups fail on these items and the listed setup items alone, and any other routing fault, slack miss or pin over its capacitance limit would fail sign-off (``runs/pending_rows.rst``, ``runs/release_1_2.rst``):
+The design is not signed off. Release 1.2's release run (``runs/release_1_2.rst``) ends in SIGNOFF OPEN on the two ``tool:`` rows below and on release 1.1's setup miss, which release 1.2 keeps: the clear of a channel's message state on a loss of sync misses setup by 0.431 ns at the slow corner (``pipewort_release12:slack:setup/func/slow_1p08V_125C`` and the same item in BIST mode, 83 endpoints, all on that clear, each failing on release 1.1 too and faster on release 1.2). Every path through release 1.2's own change meets setup, the least by 0.307 ns. Release 1.2's new wires keep out of a band beside release 1.1's nets, yet 11 of those nets gain more than 0.05 fF of extracted capacitance (the most 0.792 fF), so the project's load check on them fails (``make release12-timing``). Release 1.1's views carry the same miss, at -0.446 ns on 84 endpoints (release run at commit 6bf887c). Their views and release 1.2's carry the same risk: at the slow corner a loss of sync on a channel can leave the clear late at the message unit's registers. Release 1.0's views have no such path. The two ``tool:`` items of the pending list are open on run flow_k too (``runs/signoff_flow_k.rst``). Each row names only what fails: on the rebuilt databases of releases 1.0 and 1.1 and on release 1.2's, sign-off's routing, slack and electrical groups fail on these items and the listed setup items alone, and any other routing fault, slack miss or pin over its capacitance limit would fail sign-off (``runs/pending_rows.rst``, ``runs/release_1_2.rst``):
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@
 Release 1.2: short-RLM restart and clock gates
 ==============================================
 
-Release 1.2 mends two faults of release 1.1's RTL, and a third of the same kind as the second (design review rows B1 to B3). The RTL and bench change is ``eco/restart_and_stop.patch``, which make applies after release 1.1's patch to a copy under ``build/release12`` (``flow/release12.mk``). Release 1.2's layout is a metal-only change of release 1.1's finished database (below). Its release run ends in SIGNOFF OPEN on listed items alone: the two ``tool:`` rows and release 1.1's setup miss, which it keeps.
+Release 1.2 mends two faults of release 1.1's RTL, and a third of the same kind as the second (design review rows B1 to B3). The RTL and bench change is ``eco/restart_and_stop.patch``, which make applies after release 1.1's patch to a copy under ``build/release12`` (``flow/release12.mk``). Release 1.2's layout is a metal-only change of release 1.1's finished database (below). The first layout slowed release 1.1's listed setup miss; the layout of release 1.2 now keeps its new wires out of a band beside release 1.1's change, and every endpoint of that miss is faster on it than on release 1.1 (section "Release 1.1's clear kept as fast"). Its release run is in the last section.
 
 The change
 ==========
@@ -121,8 +121,8 @@ Sign-off on that database, ``signoff run signoff/pipewort_release12.toml --only 
 
 (the slack items failed before release 1.2's setup rows were listed). ``signoff run signoff/pipewort_release12.toml --only routing,antenna --out build/signoff/r12_b`` (31 min): antenna passes 1 of 1, and routing 5 of 6, open on ``top_layer`` alone (the same 28 port nets on the kit's bond pads, its ``tool:`` row). ``--only gatesim --out build/signoff/r12_c`` passes 22 of 22 items in 2,574 s: the bench's runs, the three new ones among them, on release 1.2's final netlist. Equivalence with ``make release12-synth`` passes: the ECO's netlist is release 1.2's RTL, register by register, the two new input registers on spare flops included. No cell was added, removed or moved, and the base layers, pins, outline and ports are release 1.1's. Every path through release 1.2's spare cells and moved pins meets setup at the slow corner, the least by 0.178 ns at the default select's tree (``flow/eco_timing.tcl``, after the change, extracted; the channel gates 0.865 ns and more, the acquisition gate 1.295 ns). The setup miss is release 1.1's: timed with the same extraction, the 89 failing endpoints start at ``u_core.u_loop.sync_lost_reg`` (63), ``u_core.u_loop.symbol_channel[1]_reg`` (19) and ``u_core.u_regs.reset_bits[5]_reg`` (7), every one on release 1.1's clear, and on the worst path the net of release 1.1's OAI21 ``spare_103_5_o21ai_1`` carries 152.05 fF against 150.50 fF on release 1.1 (0.017 ns), from the new wires beside it. Release 1.1 reads -0.446 ns on 84 endpoints. Both items are listed for release 1.2 as they are for release 1.1. Hold passes in every mode at every corner (least 7.2 ps).
 
-Own checks on release 1.2's database
-------------------------------------
+Own checks on the first layout
+------------------------------
 
 ``make -k -o build/eco/flow/final.odb release12-checks`` (the release's own checks and bad inputs on release 1.2's database and final netlist) was started once the ECO had finished. Its layout checks ended:
 
@@ -134,8 +134,8 @@ Own checks on release 1.2's database
 - pad load: passed;
 - BIST-mode IR drop: failed, ``FAIL u_core.u_grid.u_sram\[0\].u_macro/A_BIST_CLK toggles at 1.84e+08 per second, the core clock at 2.35e+08``. The check sets BIST-mode activity and lets the timer carry it through the logic, and the timer gave every tie cell's output half duty. The acquisition gate's new enable is a multiplexer whose other input is a spare group's tie-high, so in the check's model the gate stood open three cycles in four (duty 0.781 at its enable), although the enable is 1 in BIST mode. The check now holds tie outputs at their levels (``scripts/bist_ir.tcl``). Run again, it passes on release 1.2's database, 20.28 mV on VDD and 15.12 mV on VSS against 24 mV; on release 1.0's rebuilt database it reads the same, where the release run read 20.24 and 15.09 mV with the old model, and its bad input (one feed pad) still fails at 70.10 mV.
 
-Release run
-===========
+Release run on the first layout
+===============================
 
 ``make -o build/eco/flow/final.odb release12-signoff`` was started at 03:14 UTC on 2026-12-28 on commit 484ed32, with ``release12-signoff`` passing ``SIGNOFF_ARGS`` (``--record`` by default) as commit 4461ce2 has it. Every stage up to release 1.2's GDS was up to date by its content stamps, so make ran ``signoff run signoff/pipewort_release12.toml --record`` on the database and GDS above, with the default job count. It ended at 05:37 (2 h 23 min; DRC alone 8,502 s)::
 
@@ -196,8 +196,8 @@ Among the groups that pass:
 
 For the run's first 30 minutes, a sign-off of release 1.1's configuration ran beside it by mistake. A dry run (``make -n signoff-eco``) of the new target executed that recipe, since make runs a recipe line that holds ``$(MAKE)`` even under ``-n``, and the line also held ``signoff run``. Its process group was stopped at 03:45, and it wrote no figures. During DRC the machine's memory ran out once, and the kernel stopped the simulation checks' Verilator build (started beside the run with an OOM score of 1000); the sign-off lost no process. The simulation checks ran again after.
 
-Own checks on release 1.2's database, completed
------------------------------------------------
+Own checks on the first layout, completed
+-----------------------------------------
 
 The own checks and their bad inputs ran again in full on release 1.2's database and final netlist, beside and after the release run. They were run as top-level targets, ``make -o build/eco/flow/final.odb -o build/release12/flow/final.odb -o build/release12/flow/final.gds -k layout-checks layout-checks-bad`` and ``make -o build/eco/flow/final.odb -k sim-checks test-mbist-faults-gl`` with ``release12-checks``'s variables. ``release12-checks`` and ``release12-handoff`` call make again, and a sub-make does not inherit ``-o``. On this machine, whose release 1.1 database was built by the ECO stage before commit ca1196e, they would have rebuilt that database first. A first start of ``release12-handoff`` began that rebuild and was stopped within a minute, before it wrote anything. In a clean checkout, as ``make signoff`` runs them, nothing is stale.
 
@@ -224,8 +224,277 @@ The pinout written from release 1.2's database equals ``doc/pinout.rst``. ``runs
 
 ``make release12-timing`` did not run again; its figures above come from the same database.
 
-CI rehearsal
-------------
+CI rehearsal of the first layout's commit
+-----------------------------------------
 
 ``.ci/run`` ran on a clean clone of commit 4461ce2, which holds the new ``signoff`` target, with an empty HOME and beside the own checks, from 05:47 to 06:27 UTC (40 min). Make ended with no error: sign-off's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` of release 1.0, the ``design`` and ``bench`` of releases 1.1 and 1.2, the placement, the early sign-off, the floor plan check and the pad load check passed, and both bad inputs failed as they must. The script's exit status was not kept, so this record rests on the log.
 
+
+Release 1.1's clear kept as fast
+================================
+
+The first layout (the ECO stage at commit 8557676, ``make release12-eco`` there) slowed release 1.1's listed miss: sign-off read -0.46505 ns on 89 endpoints, against -0.445656 ns on 84 in release 1.1's release run (commit 6bf887c). Release 1.2's new wires ran beside the nets of release 1.1's change. The wire capacitance of those nets, extracted as the project's timing extracts it (``flow/eco_timing.tcl``, slow corner, scaled by 1.12), rose on 23 of them by more than 0.05 fF, the most on ``eco_channel_clear[1]``, the net of release 1.1's OAI21 ``spare_103_5_o21ai_1`` on the worst path (+1.559 fF), and by 37.9 fF in all.
+
+The mend changes routing only. The plan, the spare cells that it takes and release 1.2's netlist are as before; the ECO stage (``flow/eco_sync_loss.tcl``) routes release 1.2's nets around guard zones:
+
+- ``make release12-guard`` times release 1.1's database, extracted, at the slow corner and writes the guarded nets: every net that release 1.1's plan connects (its spare cells' inputs and outputs and the existing nets that it loads, the spare groups' ties aside) and every net on a path through that change with less than 0.5 ns of setup slack, three paths an endpoint. There are 656.
+- ``flow/eco_guard.tcl`` and ``flow/eco_guard.py`` draw, on each layer of a guarded wire, the band beside it out to ``RELEASE12_GUARD_BAND`` (1.26 um), less every shape that stays (grown by the layer's spacing) and the pins of the changed nets (grown by 0.6 um). The zones are routing obstructions while the stage routes and are removed before it writes the database.
+- ``flow/eco_guard_loads.py`` compares each guarded net's extracted capacitance on release 1.1's database and on release 1.2's and fails on a rise of more than 0.05 fF; ``make release12-timing`` runs it after the paths through the change. On the first layout it fails as it must (23 nets risen).
+
+The extraction rules give a parallel neighbour on the same layer load out to 2.52 um of spacing (the largest distance in their tables for Metal2 to Metal5), and lump it with the ground capacitance beyond the nearest track. Three layouts were routed from release 1.1's database with the same plan and guarded nets, the band alone differing, and signed off with ``signoff run signoff/pipewort_release12.toml --only equiv,frozen,slack`` (equiv and frozen pass 6 of 6 and 7 of 7 on each). The slack columns compare sign-off's ``sta.tsv`` of each with release 1.1's release run, endpoint by endpoint, at the slow corner in func mode (BIST mode gives the same counts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup, func and BIST at slow (ns)
+     - endpoints missing, total (ns)
+     - release 1.1's 84 failing endpoints
+     - guarded nets risen over 0.05 fF (largest)
+     - router
+   * - release 1.1 (release run, commit 6bf887c)
+     - -0.445656
+     - 84, -17.53
+     - 
+     - 
+     - 
+   * - first layout of release 1.2 (commit 8557676), no band
+     - -0.46505
+     - 89, -19.1
+     - 77 slower, by up to 22.11 ps; 5 more endpoints fail
+     - 23 (``eco_channel_clear[1]`` +1.559 fF), sum +37.9 fF
+     - 25 spares and 5 antenna inputs, 97 nets, 19 kept nets moved
+   * - band of one pitch (the next track)
+     - -0.4353
+     - 83, -16.98
+     - 24 slower, by up to 4.25 ps
+     - 17 (``eco_sync_channel_n[0]`` +3.013 fF), sum +5.516 fF
+     - 18,222 zones; 25 spares and 3 antenna inputs, 96 nets, 17 kept nets moved, no guarded net moved
+   * - band of 2.52 um (the extraction's reach)
+     - -0.4367
+     - 84, -17.01
+     - 17 slower, by up to 3.11 ps
+     - 9 (``eco_sync_even_n`` +7.960 fF), sum -23.895 fF
+     - 41,642 zones; 25 spares and 6 antenna inputs, 100 nets, 70 kept nets moved, 7 guarded nets moved
+   * - band of 1.26 um, release 1.2's layout
+     - -0.43073
+     - 83, -16.55
+     - none slower; each 2.75 to 15.67 ps faster
+     - 11 (``eco_sync_channel_n[0]`` +0.792 fF), sum -0.829 fF
+     - 30,416 zones; 25 spares and 3 antenna inputs, 96 nets, 38 kept nets moved, no guarded net moved
+
+With a band of one pitch, 114 um of ``u_core.u_message.u_page.sar[21]``'s new Metal5 wire ran two tracks from ``eco_sync_channel_n[0]`` and added 2.7 fF, all of it to ground in the extracted file, and the new wires of ``sar[21]`` two and three tracks from ``symbol_channel[1]`` slowed the 17 to 19 endpoints that start there by about 4 ps. With the band at the extraction's whole reach, the router moved seven guarded nets to clear its markers (``eco_sync_channel_n[0]``, ``eco_sync_even``, ``eco_sync_even_n``, ``eco_sync_lost_gate``, ``eco_sync_odd``, ``eco_sync_pair_n[0]``, ``net15495``), and ``eco_sync_even_n`` gained 7.96 fF. The band of 1.26 um (three Metal5 tracks) moves no guarded net, and every one of release 1.1's 84 failing endpoints is faster on it than on release 1.1. It is release 1.2's layout (``RELEASE12_GUARD_BAND``, commit c6c1703). The stage ran as ``make release12-eco`` with the band and 7 threads, from 14:59 to 16:04 UTC on 2026-12-28: 0 router markers after the route, antenna nets cleared in two rounds by the inputs of ``spare_71_0_inv_1``, ``spare_71_1_buf_1`` and ``spare_72_0_inv_1`` (``build/release12/flow/reports/eco_change.txt``).
+
+Sign-off's slack items, before and after
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1 (release run, commit 6bf887c)
+     - release 1.2, first layout (release run, commit 8557676)
+     - release 1.2, guarded layout (``--only equiv,frozen,slack``)
+   * - ``setup/func/slow_1p08V_125C``
+     - -0.445656 ns, 84 of 25,025 endpoints, 17.53 ns in all
+     - -0.46505 ns, 89 of 25,027, 19.1 ns
+     - -0.43073 ns, 83 of 25,027, 16.55 ns
+   * - ``setup/bist/slow_1p08V_125C``
+     - -0.445656 ns, 84 endpoints, 17.53 ns in all
+     - -0.46505 ns, 89 of 25,032, 19.1 ns
+     - -0.43073 ns, 83 of 25,032, 16.55 ns
+   * - the other 55 slack items
+     - pass
+     - pass
+     - pass
+   * - least hold slack
+     - 7.137 ps
+     - 7.231 ps
+     - 7.673 ps
+
+Every endpoint runs from ``u_core.u_loop.sync_lost_reg/Q`` to ``u_core.u_message.u_deinterleave.column[27]_reg/D`` at the worst on each. On the guarded layout the 83 failing endpoints start at ``u_core.u_loop.sync_lost_reg`` (59), ``symbol_channel[1]_reg`` (17) and ``u_core.u_regs.reset_bits[5]_reg`` (7), all on release 1.1's clear, and each fails on release 1.1 too. Timed with sign-off's extracted file of each database, the net of ``spare_103_5_o21ai_1/Y`` on the worst path carries 150.5 fF on release 1.1, 152.05 fF on the first layout and 149.5 fF on the guarded one. Every path through release 1.2's spare cells and moved pins meets setup at the slow corner, the least by 0.307 ns at the default select (``make release12-timing``, ``build/release12/flow/reports/eco_gates_slow.txt``).
+
+Loads of release 1.1's nets
+---------------------------
+
+``make release12-timing``'s load check on the guarded layout fails, and stays as a listed miss: 11 of the 656 guarded nets gain more than 0.05 fF, the most ``eco_sync_channel_n[0]`` (+0.792 fF); 6 lose more than that, and the sum of the changes is -0.829 fF. Every net of the 656 whose extracted capacitance changed by 0.01 fF or more, in fF at the slow corner (release 1.1's database, then release 1.2's; a net of release 1.1's plan is marked (plan), the others lie on paths through it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - release 1.1
+     - release 1.2
+     - change
+   * - ``eco_sync_channel_n[0]`` (plan)
+     - 26.743
+     - 27.535
+     - +0.792
+   * - ``eco_channel_clear_n[5]`` (plan)
+     - 80.477
+     - 80.814
+     - +0.336
+   * - ``net10189``
+     - 76.275
+     - 76.427
+     - +0.152
+   * - ``net15497`` (plan)
+     - 163.726
+     - 163.858
+     - +0.132
+   * - ``eco_channel_clear_n[0]`` (plan)
+     - 77.644
+     - 77.717
+     - +0.073
+   * - ``net20412``
+     - 40.304
+     - 40.369
+     - +0.065
+   * - ``net15492`` (plan)
+     - 99.105
+     - 99.168
+     - +0.063
+   * - ``eco_sync_lost_gate`` (plan)
+     - 135.757
+     - 135.813
+     - +0.056
+   * - ``eco_sync_odd`` (plan)
+     - 113.105
+     - 113.159
+     - +0.054
+   * - ``u_core.loop_sync_lost`` (plan)
+     - 91.716
+     - 91.768
+     - +0.053
+   * - ``eco_message_gate_enable`` (plan)
+     - 20.841
+     - 20.892
+     - +0.050
+   * - ``eco_sync_pair[0]`` (plan)
+     - 46.255
+     - 46.297
+     - +0.042
+   * - ``net15489`` (plan)
+     - 96.137
+     - 96.177
+     - +0.040
+   * - ``eco_channel_clear_n[4]`` (plan)
+     - 61.204
+     - 61.242
+     - +0.038
+   * - ``net14423``
+     - 61.061
+     - 61.095
+     - +0.034
+   * - ``eco_sync_even`` (plan)
+     - 76.859
+     - 76.891
+     - +0.032
+   * - ``net15494``
+     - 62.184
+     - 62.214
+     - +0.031
+   * - ``net12700``
+     - 25.376
+     - 25.404
+     - +0.028
+   * - ``_47896_``
+     - 1.755
+     - 1.781
+     - +0.026
+   * - ``_39458_``
+     - 30.215
+     - 30.239
+     - +0.025
+   * - ``_25705_`` (plan)
+     - 59.578
+     - 59.599
+     - +0.021
+   * - ``u_core.u_loop.symbol_channel[0]`` (plan)
+     - 62.264
+     - 62.285
+     - +0.021
+   * - ``u_core.u_loop.symbol_channel[1]`` (plan)
+     - 103.550
+     - 103.571
+     - +0.021
+   * - ``eco_channel_clear[2]`` (plan)
+     - 129.606
+     - 129.627
+     - +0.020
+   * - ``_19982_`` (plan)
+     - 153.010
+     - 153.029
+     - +0.019
+   * - ``_39105_`` (plan)
+     - 78.739
+     - 78.755
+     - +0.016
+   * - ``_28426_`` (plan)
+     - 169.271
+     - 169.286
+     - +0.015
+   * - ``net14322``
+     - 73.484
+     - 73.499
+     - +0.015
+   * - ``_32818_`` (plan)
+     - 134.351
+     - 134.364
+     - +0.013
+   * - ``net14319``
+     - 63.688
+     - 63.672
+     - -0.017
+   * - ``_47874_``
+     - 0.759
+     - 0.737
+     - -0.022
+   * - ``eco_sync_pair_n[1]`` (plan)
+     - 86.487
+     - 86.428
+     - -0.059
+   * - ``_30974_`` (plan)
+     - 149.848
+     - 149.658
+     - -0.190
+   * - ``_20554_``
+     - 7.220
+     - 6.996
+     - -0.224
+   * - ``_17129_`` (plan)
+     - 41.570
+     - 41.141
+     - -0.429
+   * - ``eco_channel_clear[1]`` (plan)
+     - 127.372
+     - 126.388
+     - -0.984
+   * - ``net23413`` (plan)
+     - 32.731
+     - 31.517
+     - -1.214
+
+The other 619 guarded nets change by less than 0.01 fF. ``symbol_channel[1]`` itself, which gained 0.648 fF on the layout with a band of one pitch, gains +0.021 fF.
+
+Own checks and hand-off views on release 1.2's layout
+-----------------------------------------------------
+
+The layout checks and their bad inputs ran on the 1.26 um layout as top-level targets with ``release12-checks``'s variables (``make -o ... -k layout-checks layout-checks-bad``, 17:20 to 18:09 UTC), and pass; every bad input fails as it must:
+
+- spares: 1,951 spare cells (2.10% of 93,035 standard cells), 53 in use in 21 groups, 146 groups whole, the farthest logic cell 131.7 um from a group; the bad input fails with 34,227 logic cells beyond 150 um;
+- utilisation: 54.30%; its bad input fails;
+- clock skew: 0.568 ns at slow and 0.447 ns at fast in func and shift mode, ``sample_clk`` 0.009 ns and ``spi_sck`` 0.030 ns at slow; both bad inputs fail;
+- BIST-mode IR: 20.28 mV on VDD and 15.12 mV on VSS against 24 mV; the bad input (one feed pad) fails at 70.11 mV;
+- pad load, and its bad input fails;
+- signal wire layers: 91,059 routed signal nets, none above TopMetal1;
+- pin capacitance: every mode and corner (75,127 pins in func mode; worst other pin ``u_core.u_mbist.ring_mismatch[6]_reg/Q``, 0.5338 of 0.6 pF; ``spi_miso``'s pad 10.2505 pF, the listed miss). Its bad inputs fail on ``u_core.u_spi.req_reg/Q`` (1.0049 pF) and on ``host_ack``'s pad (16 pF).
+
+The hand-off views were built from the same database (``make -o ... handoff handoff-check HANDOFF_SOURCE=build/release12/flow HANDOFF_DIR=build/release12/handoff``), and the hand-off check passes: LEF CHECK PASS (a 3,024 um die, 58 labels, 32 pins and 56 bond pads) and LIBERTY CHECK PASS at each corner, 15 port slacks each, largest difference 0.000021 ns (slow), 0.000007 ns (typical) and 0.000015 ns (fast) against 0.005 ns. The pinout written from the database equals ``doc/pinout.rst``. ``runs/route.png`` is this database.
+
+The gate-level own checks (``make -k sim-checks test-mbist-faults-gl``) started at 18:09 beside the hand-off views and the release run, and the kernel stopped them for want of memory at 18:12, during their first builds: **they have not run on this layout.** Its netlist differs from the first layout's by the antenna spare inputs alone (three, against five), and sign-off's ``equiv`` pairs it with ``make release12-synth``; the gate-level checks passed on the first layout's netlist (above).
+
+Release run on release 1.2's layout
+-----------------------------------
+
+``make -o ... release12-signoff`` (``signoff run signoff/pipewort_release12.toml --record`` after the GDS of the 1.26 um layout, streamed and filled again) started at 17:25 UTC on commit c6c1703. At about 18:12, with 23 groups done (21 passed; electrical and slack open on their listed items alone; gatesim 22 of 22), the machine ran out of memory with the own checks and hand-off views running beside it, and the kernel stopped the gate-level checks and then the sign-off command itself; nothing was recorded. It was started again alone at 18:15 on the same commit.

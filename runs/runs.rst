@@ -376,3 +376,21 @@ Runs
      - 0
      - clean (sign-off ``drc``, 8,502 s)
      - 1,015,413
+   * - release 1.2 ECO with guard zones beside release 1.1's change, bands of one pitch, 2.52 um and 1.26 um, from release 1.1's database (``runs/release_1_2.rst``)
+     - 8761a76 (the band of one pitch before it, uncommitted); c6c1703 takes 1.26 um
+     - ECO routed three times; sign-off of equiv, frozen and slack on each
+     - -0.4353, -0.4367 and -0.43073 (sign-off; release 1.1's clear)
+     - -16.98 (83), -17.01 (84) and -16.55 (83 endpoints)
+     - +0.008, +0.007 and +0.008 (sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets on each; sign-off DRC not run
+     - 1,015,413
+   * - release 1.2's release run on the 1.26 um layout, ``make -o ... release12-signoff`` (``runs/release_1_2.rst``)
+     - c6c1703
+     - whole sign-off with ``--record``, hand-off views, own checks: the first start stopped for want of memory after 23 groups; started again at 18:15 UTC
+     - -0.43073 (sign-off; release 1.1's clear)
+     - -16.55 (sign-off, 83 endpoints)
+     - +0.008 (sign-off)
+     - 0
+     - sign-off DRC running
+     - 1,015,413
