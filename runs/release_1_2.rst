@@ -492,7 +492,13 @@ The layout checks and their bad inputs ran on the 1.26 um layout as top-level ta
 
 The hand-off views were built from the same database (``make -o ... handoff handoff-check HANDOFF_SOURCE=build/release12/flow HANDOFF_DIR=build/release12/handoff``), and the hand-off check passes: LEF CHECK PASS (a 3,024 um die, 58 labels, 32 pins and 56 bond pads) and LIBERTY CHECK PASS at each corner, 15 port slacks each, largest difference 0.000021 ns (slow), 0.000007 ns (typical) and 0.000015 ns (fast) against 0.005 ns. The pinout written from the database equals ``doc/pinout.rst``. ``runs/route.png`` is this database.
 
-The gate-level own checks (``make -k sim-checks test-mbist-faults-gl``) started at 18:09 beside the hand-off views and the release run, and the kernel stopped them for want of memory at 18:12, during their first builds: **they have not run on this layout.** Its netlist differs from the first layout's by the antenna spare inputs alone (three, against five), and sign-off's ``equiv`` pairs it with ``make release12-synth``; the gate-level checks passed on the first layout's netlist (above).
+The gate-level own checks (``make -k sim-checks test-mbist-faults-gl``) started at 18:09 beside the hand-off views and the release run, and the kernel stopped them for want of memory at 18:12, during their first builds. They were started again one by one beside the second release run, the same way:
+
+- four-state reset (``check-reset-x check-reset-x-bad``, 19:22 to 19:24): no unknown control output after reset in functional, BIST and scan mode on the synthesised and the final netlist (``XCHECK PASS`` six times); the untied ``host_irq`` register fails (``XCHECK FAIL 1 unknown or wrong outputs``);
+- scan shift (``check-scan-shift check-scan-shift-bad``, to 19:29): the four chains of 2,911, 2,906, 2,912 and 2,905 flops shift to the bit (``SCAN PASS``); the swapped chains fail;
+- idle power and the BIST fault bench on the final netlist (``check-idle-power check-idle-power-bad test-mbist-faults-gl``), started at 19:34: still building the netlist simulation at 20:12, so **not run to the end**.
+
+The netlist differs from the first layout's by the antenna spare inputs alone (three, against five), and sign-off's ``equiv`` pairs it with ``make release12-synth``; idle power and the BIST fault bench passed on the first layout's netlist (above).
 
 Release run on release 1.2's layout
 -----------------------------------
