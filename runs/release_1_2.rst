@@ -504,3 +504,43 @@ Release run on release 1.2's layout
 -----------------------------------
 
 ``make -o ... release12-signoff`` (``signoff run signoff/pipewort_release12.toml --record`` after the GDS of the 1.26 um layout, streamed and filled again) started at 17:25 UTC on commit c6c1703. At about 18:12, with 23 groups done (21 passed; electrical and slack open on their listed items alone; gatesim 22 of 22), the machine ran out of memory with the own checks and hand-off views running beside it, and the kernel stopped the gate-level checks and then the sign-off command itself; nothing was recorded. It was started again alone at 18:15 on the same commit.
+
+It ended at 20:13 UTC (1 h 58 min; DRC alone 7,078 s)::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 1 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 11 s
+  PASS  structure    7 of 7 items passed, 64 s
+  PASS  bench        17 of 17 items passed, 170 s
+  PASS  placement    3 of 3 items passed, 278 s
+  PASS  equiv        6 of 6 items passed, 296 s
+  PASS  antenna      1 of 1 items passed, 354 s
+  PASS  frozen       7 of 7 items passed, 384 s
+  PASS  parasitics   3 of 3 items passed, 436 s
+  OPEN  electrical   19 of 28 items passed, 439 s
+  OPEN  slack        55 of 57 items passed, 452 s
+  PASS  corners      15 of 15 items passed, 453 s
+  PASS  crossings    13 of 13 items passed, 538 s
+  PASS  coverage     3 of 3 items passed, 553 s
+  PASS  clocks       27 of 27 items passed, 1078 s
+  PASS  sdc          35 of 35 items passed, 1078 s
+  PASS  constrained  26 of 26 items passed, 1079 s
+  PASS  exceptions   3 of 3 items passed, 1082 s
+  PASS  macros       15 of 15 items passed, 1604 s
+  PASS  power        5 of 5 items passed, 2090 s
+  PASS  grid         11 of 11 items passed, 2176 s
+  PASS  gatesim      22 of 22 items passed, 2508 s
+  PASS  ir           2 of 2 items passed, 2599 s
+  OPEN  routing      5 of 6 items passed, 2671 s
+  PASS  mutants      2 of 2 items passed, 2836 s
+  PASS  lvs          27 of 27 items passed, 2880 s
+  PASS  rtl          6 of 6 items passed, 3032 s
+  PASS  drc          3 of 3 items passed, 7078 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN pipewort_release12 (not signed off): 27 passed; open: routing, slack, electrical; not applicable: rebuilt, levels, faults, record
+
+The open groups fail only on listed items, as on the first layout: electrical on the nine ``capacitance`` items (``u_pad_spi_miso/pad``, the ``tool:`` row), routing on ``top_layer`` (the 28 port nets on the kit's bond pads, the ``tool:`` row), and slack on ``setup/func/slow_1p08V_125C`` and ``setup/bist/slow_1p08V_125C``, -0.43073 ns from ``u_core.u_loop.sync_lost_reg/Q`` to ``u_core.u_message.u_deinterleave.column[27]_reg/D``, 83 endpoints, 16.55 ns in all, release 1.1's miss as above. Every hold item passes. The figures: ``figures: bench_acq_pass_cycles=16368 bench_workload_from_ns=9.2096e+06 bench_workload_to_ns=9.9051e+06 bench_idle_from_ns=9.9994e+06 bench_idle_to_ns=1.0033e+07 synth_cells=60846 die_area_um2=9.1446e+06 core_area_um2=5.2819e+06 cell_area_um2=1.6444e+06 wire_length_um=6.2716e+06 power_mw=115.16 period_ns=8.51 setup_slack_ns=-0.43073 hold_slack_ns=0.007673 timed_endpoints=80491 exceptions=41 excepted_endpoints=508 max_delays_ns=8.5``; ``runs/signoff.csv`` holds them as ``pipewort_release12`` rows.

@@ -387,10 +387,10 @@ Runs
      - 1,015,413
    * - release 1.2's release run on the 1.26 um layout, ``make -o ... release12-signoff`` (``runs/release_1_2.rst``)
      - c6c1703
-     - whole sign-off with ``--record``, hand-off views, own checks: the first start stopped for want of memory after 23 groups; started again at 18:15 UTC
+     - whole sign-off with ``--record``, hand-off views, layout checks, scan shift and reset (the first start stopped for want of memory after 23 groups; idle power and the BIST fault bench not run to the end): SIGNOFF OPEN pipewort_release12 (not signed off) on the two ``tool:`` rows and release 1.1's listed setup items
      - -0.43073 (sign-off; release 1.1's clear)
      - -16.55 (sign-off, 83 endpoints)
      - +0.008 (sign-off)
      - 0
-     - sign-off DRC running
+     - clean (sign-off ``drc``, 7,078 s)
      - 1,015,413

@@ -45,11 +45,11 @@ pipewort_release12,core_area_um2,5.28191e+06
 pipewort_release12,die_area_um2,9.14458e+06
 pipewort_release12,excepted_endpoints,508
 pipewort_release12,exceptions,41
-pipewort_release12,hold_slack_ns,0.007231
+pipewort_release12,hold_slack_ns,0.007673
 pipewort_release12,max_delays_ns,8.5
 pipewort_release12,period_ns,8.51
 pipewort_release12,power_mw,115.165
-pipewort_release12,setup_slack_ns,-0.465055
+pipewort_release12,setup_slack_ns,-0.430727
 pipewort_release12,synth_cells,60846
 pipewort_release12,timed_endpoints,80491
-pipewort_release12,wire_length_um,6.27153e+06
+pipewort_release12,wire_length_um,6.27161e+06

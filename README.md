@@ -28,7 +28,7 @@ The RTL and bench change is `eco/restart_and_stop.patch`. Make applies it after 
 
   Release 1.1's ECO stage applies the plan (`make release12-plan release12-eco`). It joins 25 spare cells and 3 spare inputs for antennas and routes 96 nets again, with every other wire kept but 38 that the router moved. No cell is added, removed or moved.
 - **Release 1.1's clear kept as fast.** Release 1.2's new wires keep out of a band of 1.26 um (`RELEASE12_GUARD_BAND`) beside the wires of 656 nets of release 1.1's change on their own layers: every net that release 1.1's plan connects and every net on a path through it with less than 0.5 ns of setup slack (`make release12-guard`, `flow/eco_guard.tcl`, `flow/eco_guard.py`). No guarded net was moved. Each of release 1.1's 84 failing endpoints is 2.75 to 15.67 ps faster in sign-off than on release 1.1, and the worst path's OAI21 net (`spare_103_5_o21ai_1`) carries 149.5 fF against release 1.1's 150.5 fF. `make release12-timing` also compares each guarded net's extracted capacitance with release 1.1's, and that check **fails**: 11 nets gain more than its 0.05 fF tolerance, the most `eco_sync_channel_n[0]` (+0.792 fF), while the sum over the 656 nets falls by 0.829 fF (`runs/release_1_2.rst`, listed miss).
-- **Release run.** The release run of release 1.2's first layout (`make -o build/eco/flow/final.odb release12-signoff` at commit 484ed32, 2 h 23 min) ended `SIGNOFF OPEN pipewort_release12 (not signed off): 27 passed; open: routing, slack, electrical`, each open on its listed items alone. On the layout of release 1.2 that keeps release 1.1's clear as fast, sign-off's `equiv`, `frozen` and `slack` ran (above), the layout checks, scan shift, the four-state reset, the hand-off views and the hand-off check pass (idle power and the BIST fault bench have not run on it to the end), and the release run (`--record`) was started again at 18:15 UTC on 2026-12-28 on commit c6c1703 and had not ended when this was written (`runs/release_1_2.rst`). `make signoff` builds release 1.0, release 1.1 and release 1.2 from a clean checkout and runs all of these in one command; it has not yet run as a whole.
+- **Release run.** `make -o ... release12-signoff` ran `signoff run signoff/pipewort_release12.toml --record` on release 1.2's layout (started at 18:15 UTC on 2026-12-28 on commit c6c1703; 1 h 58 min). It ends `SIGNOFF OPEN pipewort_release12 (not signed off): 27 passed; open: routing, slack, electrical; not applicable: rebuilt, levels, faults, record`, each open on its listed items alone; DRC, LVS, equivalence, the RTL comparison, gate-level simulation, mutants, power and IR pass among the 27. The layout checks, the hand-off views and the hand-off check pass on the same database; scan shift and the four-state reset pass on its netlists, and idle power and the BIST fault bench have **not run** on it to the end (`runs/release_1_2.rst`). The first layout's release run (commit 484ed32) ended the same way. `make signoff` builds release 1.0, release 1.1 and release 1.2 from a clean checkout and runs all of these in one command; it has not yet run as a whole.
 - **Earlier changes.** Release 1.2's layout is built on release 1.1's database by release 1.1's own ECO stage, so every earlier script and patch is still in use; none is set aside. Release 1.2's first layout, without guard zones, is the same stage as commit 8557676 runs it (`make release12-eco` there); it slowed release 1.1's miss to -0.465 ns on 89 endpoints.
 - **Timing.** Every path through release 1.2's cells meets setup at the slow corner, the least by 0.307 ns. The listed miss is release 1.1's, and no endpoint of it is slower than on release 1.1.
 
@@ -64,20 +64,20 @@ The first table is release 1.2's: its finished database, the ECO of `make releas
 | equivalence | the final netlist is the RTL | passes, every register paired with `make release12-synth`, the two new input registers on spare flops included; the RTL comparison passes | sign-off `equiv` and `rtl` |
 | gate-level simulation | passes, the new runs included | 22 of 22 items on release 1.2's final netlist; the BIST fault bench detects 7 of 7 faults and is fault-free before and after on the first layout's netlist, and has **not run** on this layout's | sign-off `gatesim`, `make test-mbist-faults-gl` |
 | real-signal regression | acknowledgment from samples to `host_ack` | passes on the patched RTL, 2,157 s, release 1.0's figures | `make regress` on the patched copy, `runs/release_1_2.rst` |
-| core clock after routing | 8.51 ns, no violation | setup -0.431 ns at the slow corner on 83 endpoints, all on release 1.1's clear (listed); every path through release 1.2's cells meets setup by 0.307 ns or more; hold passes in every mode at every corner, least 7.673 ps (sign-off `--only equiv,frozen,slack`) | sign-off `slack`, `make release12-timing` |
+| core clock after routing | 8.51 ns, no violation | setup -0.431 ns at the slow corner on 83 endpoints, all on release 1.1's clear (listed); every path through release 1.2's cells meets setup by 0.307 ns or more; hold passes in every mode at every corner, least 7.673 ps | sign-off `slack`, `make release12-timing` |
 | release 1.1's listed miss | no endpoint slower than on release 1.1 (-0.446 ns, 84 endpoints) | none slower: each of the 84 is 2.75 to 15.67 ps faster, and none fails that passes on release 1.1; the load check on release 1.1's 656 guarded nets **fails**: 11 gain more than 0.05 fF, the most `eco_sync_channel_n[0]` (+0.792 fF), the sum falls by 0.829 fF (listed miss) | sign-off `slack` against release 1.1's, `make release12-timing` |
 | clock skew | 0.6 ns | 0.568 ns slow, 0.447 ns fast (func and shift) | `make check-skew` |
 | core utilisation | 53% +/- 2 | 54.30% | `make check-utilisation` |
 | spare cells | about 2%, every cell within 150 um | 1,951 spare cells (2.10% of the standard cells), 53 in use in 21 groups, 146 groups whole; farthest logic cell 131.7 um from a group | `make check-spares` |
 | static IR drop, BIST mode | 2% (24 mV) | 20.28 mV VDD, 15.12 mV VSS | `make check-bist-ir` |
-| static IR at full load | 1.6% | 0.72% (8.65 mV, VSS) worst; VDD 0.70% (8.38 mV) | sign-off `ir` |
+| static IR at full load | 1.6% | 0.72% (8.65 mV, VSS) worst; VDD 0.70% (8.38 mV) on the first layout | sign-off `ir` |
 | power | | 115.16 mW on the bench's workload (typical corner) | sign-off `power` |
 | idle standard-cell power | at most 15% of full load | 11.89% of 114.33 mW on the first layout's netlist (passes; 12.02% on release 1.1); **not run** on this layout's | `make check-idle-power` |
 | scan, reset | scan shift passes; no control output unknown after reset | scan shift passes on the four chains of 2,905 to 2,912 flops; no unknown control output after reset on the synthesised and the final netlist in functional, BIST and scan mode; each bad input fails | `make check-scan-shift check-reset-x` |
 | routing | no router marker | none; the 28 port nets on TopMetal2 are the kit's bond pads (`tool:` row) | sign-off `routing` |
 | pin capacitance | every pin within its Liberty limit; each output pad's board load within its tables | every other pin within its limit in every mode at every corner, worst `u_core.u_mbist.ring_mismatch[6]_reg/Q` 0.5338 of 0.6 pF (slow); `spi_miso`'s pad 10.2505 pF against 10 pF (listed miss, `tool:` row) | `make check-capacitance`, `make check-pad-load` |
 | antenna, LVS | clean | clean | sign-off `antenna` and `lvs` |
-| DRC, density | clean | clean, density included, 863 rules (8,502 s); 825 Pad.fR markers inside the kit's pad cells are not counted by sign-off | sign-off `drc` |
+| DRC, density | clean | clean, density included, 863 rules (7,078 s); 825 Pad.fR markers inside the kit's pad cells are not counted by sign-off | sign-off `drc` |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from release 1.2's database; the LEF matches the GDS (3,024 um die, 56 bond pads); the Liberty's port slack agrees with the flat layout within 0.000021 ns at every corner; the pinout is release 1.0's | `make release12-handoff` |
 
 
