@@ -152,4 +152,4 @@ Loads of an earlier change
 
 A metal-only change must not slow the change before it on the same database. ``flow/eco_guard_loads.py`` reads the extracted wire capacitance (the total of each ``*D_NET`` record, scaled by the file's unit) of every guarded net, the nets of release 1.1's change and of the paths through it with less than 0.5 ns of setup slack (``make release12-guard``), on release 1.1's database and on release 1.2's, both extracted at the slow corner by ``make release12-timing``. It fails when any net gains more than 0.05 fF, and also when a net is missing from either file or a file has no unit line or an unread net record.
 
-It failed on release 1.2's first layout (commit 8557676), whose new wires ran beside release 1.1's nets: 23 nets risen, ``eco_channel_clear[1]`` by 1.559 fF. It fails on release 1.2's layout too, with 11 nets risen, the most ``eco_sync_channel_n[0]`` by 0.792 fF, although no endpoint of release 1.1's listed miss is slower there than on release 1.1 (``runs/release_1_2.rst``). The tolerance is not widened to make it pass; it stays a listed miss.
+It fails on release 1.2's layout, with 11 nets risen, the most ``eco_sync_channel_n[0]`` by 0.792 fF, although no endpoint of release 1.1's listed miss is slower there than on release 1.1 (``runs/release_1_2.rst``). The tolerance is not widened to make it pass; it stays a listed miss.

@@ -256,7 +256,7 @@ Spare cells
 
 167 spare groups (2.15% of the standard cells) stand on run flow_k, and the farthest logic cell is 129.8 um from the centre of one, against 150 um. Most groups were placed on a grid of about 184 um at placement, and the ECO rounds added eight where repair and legalisation had left logic cells beyond 130 um of every group. A group holds an inverter, a buffer, a NAND2, a NOR2, an A21OI, an O21AI, a MUX2, a scan flop with reset and four tie cells. Its cells are named ``spare_G_K_CELL`` (group G, place K), every input is tied low through the group's ``spare_G_low_N`` nets, the flop's reset is tied high (``spare_G_high``) and its clock low, and every output is open.
 
-Release 1.1's ECO (the fourth plan) takes 25 spares in nine groups around the message unit, and its release run's database has 158 groups with every cell free (``runs/eco_s2.rst``); the five plans took 23 to 31. Release 1.2's ECO takes 25 more and 5 spare inputs as antenna gate area, among them two spare flops on a leaf of the ungated core clock; its database has 55 spare cells in use in 21 groups and 146 groups whole, 2.09% of the standard cells free (``runs/release_1_2.rst``). ``make check-spares`` counts a spare whose output drives a net, or whose input has left its group's tie nets, as a logic cell.
+Release 1.1's ECO (the fourth plan) takes 25 spares in nine groups around the message unit, and its release run's database has 158 groups with every cell free (``runs/eco_s2.rst``); the five plans took 23 to 31. Release 1.2's ECO takes 25 more, among them two spare flops on a leaf of the ungated core clock, and 3 spare inputs as antenna gate area. Its database has 53 spare cells in use in 21 groups and 146 groups whole, out of 1,951 spare cells (2.10% of the standard cells, ``runs/release_1_2.rst``). ``make check-spares`` counts a spare whose output drives a net, or whose input has left its group's tie nets, as a logic cell.
 
 A metal-only fix picks a group within 150 um of the logic it changes, cuts the chosen cells' inputs from the tie nets and wires them and the outputs into the design on the metal and via layers alone, so that every base layer stays as it is. A flop taken into use needs its clock from a nearby leaf buffer of its domain's tree, and the fix is timed again with extracted wires. The combinational spare cells and ties are dont_touch in the database, so the fix's script releases the cells that it uses.
 
@@ -275,7 +275,7 @@ The design is not signed off. Release 1.2's release run (``runs/release_1_2.rst`
    * - ``pipewort:routing:top_layer``
      - 28 port nets counted on TopMetal2, where only the kit's bond pads stand (a fault of the sign-off command)
 
-* Memory BIST passes in simulation of the final netlist: sign-off's gate-level run of the bench's ``test=bist``, and ``make test-mbist-faults-gl``, which forces stuck-at bits on the macros' read data. Neither has the layout's delays.
+* Memory BIST passes sign-off's gate-level run of the bench's ``test=bist`` on release 1.2's final netlist. ``make test-mbist-faults-gl``, which forces stuck-at bits on the macros' read data, passes on release 1.0's final netlist and on that of release 1.2's first layout (commit 8557676), and has not yet run to the end on release 1.2's delivered netlist. Neither simulation has the layout's delays.
 * Release 1.1's views carry the faults of design review rows B1 to B3: a short RLM restarted after one or two parts is not acknowledged, a channel stopped during its code fetch can hang the register unit or stay unable to run, and an abort can freeze a grid word or a peak scan. Release 1.2's views do not; use them.
 * Only scan shift is constrained. No mode times a capture cycle (``test_scan_en`` low in scan mode).
-* Release 1.0's hand-off views come from run flow_k, which meets setup and hold at sign-off. The clock skew of every release is within the specification's 0.6 ns: 0.581 ns at slow and 0.451 ns at fast on releases 1.0 and 1.1, 0.577 and 0.451 ns on release 1.2. The slow-corner skew leaves 0.019 ns to the limit on release 1.0.
+* Release 1.0's hand-off views come from run flow_k, which meets setup and hold at sign-off. The clock skew of every release is within the specification's 0.6 ns: 0.581 ns at slow and 0.451 ns at fast on releases 1.0 and 1.1, 0.568 and 0.447 ns on release 1.2. The slow-corner skew leaves 0.019 ns to the limit on release 1.0.

@@ -28,8 +28,8 @@ The RTL and bench change is `eco/restart_and_stop.patch`. Make applies it after 
 
   Release 1.1's ECO stage applies the plan (`make release12-plan release12-eco`). It joins 25 spare cells and 3 spare inputs for antennas and routes 96 nets again, with every other wire kept but 38 that the router moved. No cell is added, removed or moved.
 - **Release 1.1's clear kept as fast.** Release 1.2's new wires keep out of a band of 1.26 um (`RELEASE12_GUARD_BAND`) beside the wires of 656 nets of release 1.1's change on their own layers: every net that release 1.1's plan connects and every net on a path through it with less than 0.5 ns of setup slack (`make release12-guard`, `flow/eco_guard.tcl`, `flow/eco_guard.py`). No guarded net was moved. Each of release 1.1's 84 failing endpoints is 2.75 to 15.67 ps faster in sign-off than on release 1.1, and the worst path's OAI21 net (`spare_103_5_o21ai_1`) carries 149.5 fF against release 1.1's 150.5 fF. `make release12-timing` also compares each guarded net's extracted capacitance with release 1.1's, and that check **fails**: 11 nets gain more than its 0.05 fF tolerance, the most `eco_sync_channel_n[0]` (+0.792 fF), while the sum over the 656 nets falls by 0.829 fF (`runs/release_1_2.rst`, listed miss).
-- **Release run.** `make -o ... release12-signoff` ran `signoff run signoff/pipewort_release12.toml --record` on release 1.2's layout (started at 18:15 UTC on 2026-12-28 on commit c6c1703; 1 h 58 min). It ends `SIGNOFF OPEN pipewort_release12 (not signed off): 27 passed; open: routing, slack, electrical; not applicable: rebuilt, levels, faults, record`, each open on its listed items alone; DRC, LVS, equivalence, the RTL comparison, gate-level simulation, mutants, power and IR pass among the 27. The layout checks, the hand-off views and the hand-off check pass on the same database; scan shift and the four-state reset pass on its netlists, and idle power and the BIST fault bench have **not run** on it to the end (`runs/release_1_2.rst`). The first layout's release run (commit 484ed32) ended the same way. `make signoff` builds release 1.0, release 1.1 and release 1.2 from a clean checkout and runs all of these in one command; it has not yet run as a whole.
-- **Earlier changes.** Release 1.2's layout is built on release 1.1's database by release 1.1's own ECO stage, so every earlier script and patch is still in use; none is set aside. Release 1.2's first layout, without guard zones, is the same stage as commit 8557676 runs it (`make release12-eco` there); it slowed release 1.1's miss to -0.465 ns on 89 endpoints.
+- **Release run.** `make -o ... release12-signoff` ran `signoff run signoff/pipewort_release12.toml --record` on release 1.2's layout (started at 18:15 UTC on 2026-12-28 on commit c6c1703; 1 h 58 min). It ends `SIGNOFF OPEN pipewort_release12 (not signed off): 27 passed; open: routing, slack, electrical; not applicable: rebuilt, levels, faults, record`, each open on its listed items alone; DRC, LVS, equivalence, the RTL comparison, gate-level simulation, mutants, power and IR pass among the 27. The layout checks, the hand-off views and the hand-off check pass on the same database; scan shift and the four-state reset pass on its netlists, and idle power and the BIST fault bench have **not run** on it to the end (`runs/release_1_2.rst`). `make signoff` builds release 1.0, release 1.1 and release 1.2 from a clean checkout and runs all of these in one command; it has not yet run as a whole.
+- **Earlier changes.** Release 1.2's layout is built on release 1.1's database by release 1.1's own ECO stage, so every earlier script and patch is still in use; none is set aside.
 - **Timing.** Every path through release 1.2's cells meets setup at the slow corner, the least by 0.307 ns. The listed miss is release 1.1's, and no endpoint of it is slower than on release 1.1.
 
 ## Release 1.1 (not signed off)
@@ -57,7 +57,7 @@ The first table is release 1.2's: its finished database, the ECO of `make releas
 | target | specification | measured, release 1.2 | source |
 |---|---|---|---|
 | metal-only change | no cell added, removed or moved; base layers, pins, outline and ports of release 1.1 | 0 added, 0 removed, 0 moved, and the held layers, pins, outline and ports unchanged; 25 spare cells of the plan and 3 spare inputs for antennas; 96 nets routed again, 38 kept nets moved by the router, none of them guarded | sign-off `frozen`, `build/release12/flow/reports/eco_change.txt` |
-| bench | every run passes, under 40 s | 11 runs on the patched RTL (17 of 17 items), 68 s, over the 40 s note (row B5) | sign-off `bench` |
+| bench | every run passes, under 40 s | 11 runs on the patched RTL (17 of 17 items), 68 s in the release run of commit 484ed32, over the 40 s note (row B5) | sign-off `bench` |
 | the new runs on release 1.1's RTL | fail | `test=rlm_restart` fails with 14 checks, `test=channel_stop` with 15, `test=acq_abort` with 6 | `runs/release_1_2.rst` |
 | mutants | 85% of 30 over all modules and 70% of 20 in control logic | 86.7% (26 of 30 caught, one more proved equivalent) and 80% (16 of 20), passes; eight survivors, none in release 1.2's change, have no better test yet | sign-off `mutants` |
 | coverage | 90% of lines and branches | 99.04% of lines, 98.22% of branches, passes | sign-off `coverage` |
@@ -70,7 +70,7 @@ The first table is release 1.2's: its finished database, the ECO of `make releas
 | core utilisation | 53% +/- 2 | 54.30% | `make check-utilisation` |
 | spare cells | about 2%, every cell within 150 um | 1,951 spare cells (2.10% of the standard cells), 53 in use in 21 groups, 146 groups whole; farthest logic cell 131.7 um from a group | `make check-spares` |
 | static IR drop, BIST mode | 2% (24 mV) | 20.28 mV VDD, 15.12 mV VSS | `make check-bist-ir` |
-| static IR at full load | 1.6% | 0.72% (8.65 mV, VSS) worst; VDD 0.70% (8.38 mV) on the first layout | sign-off `ir` |
+| static IR at full load | 1.6% | passes; the figures, 0.72% (8.65 mV) on VSS and 0.70% (8.38 mV) on VDD, are from the release run of release 1.2's first layout (commit 484ed32), since this layout's run kept none | sign-off `ir` |
 | power | | 115.16 mW on the bench's workload (typical corner) | sign-off `power` |
 | idle standard-cell power | at most 15% of full load | 11.89% of 114.33 mW on the first layout's netlist (passes; 12.02% on release 1.1); **not run** on this layout's | `make check-idle-power` |
 | scan, reset | scan shift passes; no control output unknown after reset | scan shift passes on the four chains of 2,905 to 2,912 flops; no unknown control output after reset on the synthesised and the final netlist in functional, BIST and scan mode; each bad input fails | `make check-scan-shift check-reset-x` |
